@@ -1,0 +1,157 @@
+=====================
+Design review table
+=====================
+
+The engine's plan was reviewed against the requirements before design work
+started, by working concrete cases through it. Each finding below gives the
+case that failed, its severity, what the design does about it and the test or
+run that covers it. A cover marked open has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One stage after the precoder held the correction add, two 16-bit
+       squares and the 33-bit peak compare (about 800 ps at SS against about
+       750 ps available), while its neighbour held 300 ps, a spread of 2.8
+       times the 136 ps allowed.
+     - serious
+     - Stages are cut by logic depth, with registers inside the multiplier
+       and squarer trees, the lookup merged with recoding, rounding merged
+       with the correction add, and the peak compare in a stage of its own
+       off the latency path.
+     - scripts/check_stage_spread on the placed database (CI) and the routed
+       one (make signoff).
+   * - R2
+     - A two-cycle ``fh_ready`` stall between pairs 100 and 101 made a
+       fixed-offset filter take the bubble as the right-hand neighbour of
+       subcarrier 201, and the cycle-counted PRB collection failed the same
+       way.
+     - serious
+     - The filter holds a pair until its neighbour arrives or the band edge,
+       the compressor collects by count of valid pairs, and pauses are always
+       even, so the write-back distance stays odd.
+     - Bench runs ``short`` with ``+stall=prb`` and ``+stall=edge`` (stalls of
+       1, 2, 3, 40 and 5,000 cycles at every pair position of a PRB, at PRB
+       272 and at the last beat), bit-exact, with the correction store's
+       read-and-write assertion.
+   * - R3
+     - A 256QAM PRB at 0.8 A after pass 1 wrote all six words in pass 2 before
+       its sum (1.6 A) was compared, and committed at 1.26 times its
+       allowance.
+     - serious
+     - The six new words of a PRB are held until its sum is compared and are
+       written only below the allowance. Otherwise the stored correction stays
+       and the PRB is frozen.
+     - Bench case ``basic`` (a PRB whose allowance lies between its pass-1
+       and pass-2 sums), and the RTL assertion that no written PRB sum reaches
+       its allowance.
+   * - R4
+     - The register-file clock gate opened only on a write, so during
+       ``hresetn`` its flops saw no edge and kept their power-up values. A
+       pass limit of 0 never ended a symbol.
+     - serious
+     - Every clock gate's enable is forced on while its domain is in reset.
+     - Clock-gate wrapper, and the gate-level simulation from random starts
+       and all ones (sign-off gatesim, open until the first routed netlist).
+   * - R5
+     - ``rst_n`` falling 300 ps after an edge left the registered ``sym_ready``
+       and ``fh_valid`` high to the next edge, and a NONSEQ write in the first
+       cycle after ``hresetn`` was lost behind a synchronizer.
+     - serious
+     - ``sym_ready`` and ``fh_valid`` are gated by the asynchronously asserted
+       reset synchronizer output, and the register port uses ``hresetn``
+       directly as a synchronous reset.
+     - Bench case ``reset_main`` (reset at a seeded point within the cycle,
+       port check that no handshake completes in reset) and ``reset_fabric``
+       (a write in the first cycle after ``hresetn`` rises, read back).
+   * - R6
+     - ``hresetn`` alone after one write made the ``clk`` side load the
+       defaults as a new transfer, and after two writes lost a transfer, so
+       AHB read back defaults while the engine kept the old threshold.
+     - serious
+     - Each reset is synchronized into the other domain and clears both halves
+       of both hand-offs. After either reset the register port sends what it
+       holds once both domains are out of reset.
+     - Bench cases ``reset_fabric`` (one and two prior writes) and
+       ``reset_main`` (a write during ``rst_n``), the next symbol compared with
+       the model and the registers read back.
+   * - R7
+     - At one lane a pass limit of 5 took 65,520 cycles, and at two lanes a
+       written 7 took 45,864 cycles and a written 0 never ended a symbol.
+     - serious
+     - The reset value and the largest accepted value follow ``LANES`` (5 at
+       two lanes, 2 at one) and writes outside 1 to that value are clamped.
+     - Bench case ``passlimit`` (writes of 0, 6 and 7 read back, a
+       non-converging symbol committing within 39,456 cycles). The one-lane
+       simulation is open, since one lane is not built.
+   * - R8
+     - Three lanes were refused although the requirements accept them.
+     - serious
+     - The mapping for three lanes is known. It is built only if the first
+       count at two lanes falls under about 42,000 cells, and until then the
+       top refuses it at elaboration with that reason.
+     - Cell count at the first synthesis (runs/), and the elaboration check.
+   * - R9
+     - At one lane the PRB is read over 12 cycles instead of 6, so L grew to
+       34 cycles.
+     - serious
+     - L at two lanes stays within 22, and the specification gives L for each
+       lane count.
+     - The RTL assertion of L in every bench run, and the latency check on
+       the routed database (open).
+   * - R10
+     - After a 12-cycle stall reads resumed with about 7 beats in the FIFO, so
+       PRBs in the next 17 cycles left up to 7 cycles late.
+     - minor
+     - Reads resume once the FIFO has drained, and L is stated for PRBs read
+       with the FIFO empty and ``fh_ready`` high.
+     - Bench run ``short`` with ``+stall=stall12``, with the RTL assertion of
+       L.
+   * - R11
+     - The south budget was given to the inputs, while the requirements give it
+       to the compressed stream, an output.
+     - minor
+     - 407 ps applies to the north inputs and 452 ps to the south outputs, and
+       each edge's figure is also used for the other direction.
+     - ``signoff run --early`` on the placed database in CI.
+   * - R12
+     - The core sized at 53% of synthesized cells and macros left no room for
+       taps, scan flops, hold buffers and repair, so routing would reach 55 to
+       57%.
+     - serious
+     - Utilization counts cells, taps and macros over the core and is fixed
+       at 53% at RTL freeze from the routed area. The first floorplan allows
+       15 to 25% growth.
+     - scripts/check_floorplan.py in CI, and the routed utilization at RTL
+       freeze (open).
+   * - R13
+     - Every precoder operand register drives about 32 loads, and the
+       per-antenna threshold about 32, against the limit of 24.
+     - serious
+     - The repair scripts clone these registers from placed timing and split
+       their loads by location. The fanout check counts through buffers and
+       inverters.
+     - scripts/check_fanout on the synthesized netlist (expected misses
+       listed) and on the routed database (open).
+   * - R14
+     - M5 straps on the turned macros' stripe pitch left two of eight M5
+       tracks free, so most pins could not take a via.
+     - minor
+     - The macro grid reaches the turned stripes with M6 straps and stacked
+       vias, M5 power stays off the pin edges, and macro origins put the pins
+       on M5 tracks.
+     - The power-grid check of the first placement, and the first global and
+       detailed routing of the macro nets (open).
+   * - R15
+     - A 561 x 140 um core with a 2 um margin gave a 3.92:1 die.
+     - minor
+     - The die is exactly 4:1 and the core is derived inside it, with east and
+       west margins four times the north and south ones.
+     - scripts/check_floorplan.py in CI (die ratio 4.00).

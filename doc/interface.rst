@@ -1,0 +1,317 @@
+===============
+fhtx interface
+===============
+
+The engine has four interfaces: the symbol stream from the builder on the
+north edge, the compressed stream to the framer on the south edge, the
+AHB-Lite register port on the west edge, and the scan ports, also on the west
+edge. The numbers behind the fields (formats, rounding, the pass sequence) are
+in the fhtx engine specification.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 904 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - main reset, active low, asserted asynchronously
+   * - ``sym_valid``
+     - in
+     - 1
+     - ``clk``
+     - symbol stream beat valid
+   * - ``sym_ready``
+     - out
+     - 1
+     - ``clk``
+     - symbol stream beat taken when high with ``sym_valid``
+   * - ``sym_data``
+     - in
+     - 64
+     - ``clk``
+     - symbol stream beat
+   * - ``sym_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a message
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``clk``
+     - symbol start, one cycle high
+   * - ``fh_valid``
+     - out
+     - 1
+     - ``clk``
+     - compressed stream beat valid
+   * - ``fh_ready``
+     - in
+     - 1
+     - ``clk``
+     - beat taken when high with ``fh_valid``
+   * - ``fh_data``
+     - out
+     - 64
+     - ``clk``
+     - compressed stream beat
+   * - ``fh_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of an antenna-symbol
+   * - ``fh_commit``
+     - out
+     - 1
+     - ``clk``
+     - with ``fh_last``: 1 commits the antenna-symbol, 0 drops it; 0 on other beats
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, released on an ``hclk`` edge
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hmastlock``, ``hready``, ``hwdata[31:0]``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     -
+     - scan chain inputs (chains 0 to 6 on ``clk``, 7 on ``hclk``)
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+Symbol stream
+=============
+
+A beat is taken in a cycle with ``sym_valid`` and ``sym_ready`` high. Every
+message starts with a header beat whose bits 63 to 60 give its type, and ends
+with ``sym_last`` on its last beat. ``sym_strobe`` is independent of the
+stream.
+
+Weight message (type 1)
+-----------------------
+
+The header's other bits are ignored. 552 beats follow, four for each of the
+138 weight words in address order 2g + h. Beat i of word w carries bits
+64i + 63 to 64i of that word, so a beat holds two weights, each with W_I in
+its low and W_Q in its high 16 bits. The message is 553 beats.
+
+Grid message (type 2)
+---------------------
+
+Header bit 0 is the new-slot bit, and the other bits are ignored. Then for
+each PRB i from 0 to 272 come one PRB beat and six subcarrier beats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - PRB beat
+     - 2 to 0
+     - modulation code (0 empty, 1 QPSK, 2 16QAM, 3 64QAM, 4 256QAM)
+   * -
+     - 6 to 3
+     - layer mask (bit 3 + l enables layer l)
+   * -
+     - 63 to 7
+     - ignored
+   * - subcarrier beat j (0 to 5)
+     - 31 to 0
+     - layer indices of subcarrier 12i + 2j (bits 8l + 7 to 8l for layer l)
+   * -
+     - 63 to 32
+     - layer indices of subcarrier 12i + 2j + 1
+
+The message is 1 + 273 * 7 = 1,912 beats.
+
+Malformed messages
+------------------
+
+A header of another type, a ``sym_last`` before the expected last beat or
+missing on it, and a modulation code of 5 to 7 make a message malformed. It is
+counted once and discarded, and beats are dropped up to and including the next
+one with ``sym_last``.
+
+Compressed stream
+=================
+
+Each antenna-symbol is 957 beats: a header beat and 956 beats of packed PRBs.
+A beat is taken in a cycle with ``fh_valid`` and ``fh_ready`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - 63 to 48
+     - symbol number, low 16 bits
+   * - 47 to 46
+     - antenna
+   * - 45 to 43
+     - pass
+   * - 42 to 40
+     - pass limit of the symbol
+   * - 39 to 0
+     - zero
+
+The PRB records (28 bytes each: the exponent byte and 27 bytes of 9-bit
+mantissas) follow as one byte stream, first byte in bits 63 to 56, padded with
+four zero bytes. The framer keeps an antenna-symbol when its last beat has
+``fh_commit`` high and discards it otherwise. After a reset of ``rst_n`` an
+antenna-symbol can end without a last beat, and the framer discards it.
+
+Registers
+=========
+
+The port takes single 32-bit accesses. A transfer is taken when ``hsel``,
+``hready`` and ``htrans[1]`` are high. ``hsize``, ``hburst``, ``hprot`` and
+``hmastlock`` are ignored, and every access is handled as a word. ``hreadyout``
+is always high and ``hresp`` always OKAY. Read data comes in the data phase
+after the address phase. Addresses that the table does not list read zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - PASS_LIMIT
+     - 2:0
+     - RW
+     - 5
+     - passes per symbol, writes clamped into 1 to 5
+   * - 0x004
+     - SNAPSHOT
+     - 0
+     - W1, R
+     - 0
+     - write 1 to copy the counters; reads 1 (BUSY) until the copy has arrived
+   * - 0x010 + 4a
+     - THRESHOLD0 to 3
+     - 14:0
+     - RW
+     - 0x7FFF
+     - threshold T of antenna a
+   * - 0x020 + 4(m - 1)
+     - ALLOW1 to 4
+     - 19:0
+     - RW
+     - 0xFFFFF
+     - allowance A of modulation code m
+   * - 0x030 + 4(m - 1)
+     - MU1 to 4
+     - 7:0
+     - RW
+     - 0x80
+     - update weight mu of modulation code m
+   * - 0x040
+     - SYMBOLS
+     - 15:0
+     - R
+     - 0
+     - symbols started
+   * - 0x044
+     - DROPS
+     - 15:0
+     - R
+     - 0
+     - antenna-symbols sent with ``fh_commit`` 0
+   * - 0x048
+     - LATE_GRID
+     - 15:0
+     - R
+     - 0
+     - strobes that found no complete grid
+   * - 0x04C
+     - OVERRUN
+     - 15:0
+     - R
+     - 0
+     - strobes during a running symbol
+   * - 0x050
+     - MALFORMED
+     - 15:0
+     - R
+     - 0
+     - malformed messages
+
+Unused bits read zero. The counter registers show the last snapshot, not the
+live counts.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Loader write and precoder read of one grid macro
+     - Cannot meet. The loader writes only a bank that is neither complete nor
+       in use, and the precoder reads only the bank of the running symbol.
+   * - Loader write and weight read of one weight macro
+     - Cannot meet. The loader writes the next-slot macro and the precoder
+       reads the current one. The roles swap only at a symbol start, and only
+       when no weight message is being written (the header of a new message
+       clears the pending flag).
+   * - Correction read and write-back in one cycle
+     - Always in different macros (odd write-back distance, even pauses). The
+       correction store asserts it.
+   * - AHB write to the configuration and a symbol start in the same cycle
+     - The symbol takes the staged configuration as it stands in that cycle.
+       A transfer that completes in the same cycle is staged after the copy
+       and becomes active at the next symbol.
+   * - AHB write while a transfer is in flight
+     - The held registers stay stable. The new values are sent by a second
+       transfer once the first is answered.
+   * - Counter snapshot and a counter update in the same cycle
+     - The snapshot takes the count from before the update.
+   * - AHB read of a counter while a snapshot is in flight
+     - Returns the previous snapshot, or the new one once BUSY reads 0.
+   * - Strobe in the cycle in which a symbol ends
+     - The symbol has ended once its last beat is in the FIFO, so the strobe
+       starts the next symbol if a grid is complete.
+   * - Two strobes in one symbol
+     - The second is counted in OVERRUN.

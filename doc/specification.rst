@@ -1,0 +1,550 @@
+=============================
+fhtx engine specification
+=============================
+
+The fhtx engine takes one 100 MHz, 30 kHz carrier of four layers from the
+symbol builder, precodes it onto four antennas, limits each antenna's peaks
+by iterative clipping and filtering, and sends the result to the fronthaul
+framer as O-RAN block floating point. It is one flat block in ASAP7, clocked
+at 904 ps (1.10619 GHz, just above the required 1.10592 GHz, nine times the
+122.88 MHz sample clock) with an asynchronous 400 MHz fabric clock for its
+AHB-Lite register port. A distributed-unit chip carries twelve copies, so area
+and power count twelve times.
+
+Port and register tables, message formats and the outcome of colliding
+requests are in the interface document (fhtx interface). This document
+explains how the engine works and gives every number that the reference
+model and the testbench need.
+
+Carrier and sizes
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - PRBs per antenna-symbol
+     - 273 (PRB 0 to 272)
+   * - Subcarriers per antenna-symbol
+     - 3,276 (12 per PRB, k = 0 to 3275)
+   * - Layers, antennas
+     - 4, 4
+   * - Weight groups
+     - 69 (4 PRBs each, group 68 holds PRB 272 alone)
+   * - Lanes (``LANES``), subcarriers per cycle
+     - 2
+   * - Cycles per antenna-symbol, per pass
+     - 1,638, 6,552
+   * - Shortest symbol
+     - 39,456 cycles (2,192 samples at 61.44 MHz, 18 clocks each)
+   * - Five passes
+     - 32,760 cycles, leaving 6,696 for turnaround and drain
+
+``LANES`` is the size parameter. The requirements accept 1 to 3. At one lane a
+pass takes 13,104 cycles, so at most two passes fit a symbol. Three lanes need
+other memory maps (the grid interleaved over all four macros, with correction
+pairs that straddle cycles) and are refused at elaboration. Only two lanes are
+built, and the one-lane build is not yet simulated.
+
+A pair is two adjacent subcarriers of one antenna, k = 2j and 2j + 1, with
+j = 0 to 1637. At two lanes the engine handles one pair per cycle, lane 0
+taking the even subcarrier and lane 1 the odd one.
+
+Data flow
+=========
+
+The builder sends per-slot precoding weights and per-symbol layer grids on
+the 64-bit symbol stream. The loader writes a grid into the idle bank of the
+grid store and weights into the next-slot weight macro. A symbol strobe then
+starts a symbol on the finished grid.
+
+A symbol is processed in passes. In each pass every antenna that has not yet
+committed is processed in turn (antenna 0 first), one pair per cycle. For
+each pair the grid store gives the four layer indices and the PRB's
+modulation, the precoder maps and precodes them, the clip lanes add the stored
+correction and compress the result, and the clip path works out the clipping
+residue and a new correction. The compressor packs every PRB into block
+floating point and sends the antenna-symbol to the framer. At its last beat
+the antenna-symbol is committed or dropped. A dropped antenna-symbol is sent
+again in the next pass with its improved correction.
+
+Number formats
+==============
+
+Every value is a two's complement integer unless stated otherwise. Q is the
+quadrature part, I the in-phase part. Rounding half away from zero of x / 2^n
+is written rha(x, n) and is
+
+   rha(x, n) = sign(x) * floor((|x| + 2^(n-1)) / 2^n).
+
+sat_w(x) clamps x to the w-bit signed range, -2^(w-1) to 2^(w-1) - 1.
+floor division by a power of two (an arithmetic right shift) is written x >> n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Scale
+   * - Mapped layer value x
+     - 16-bit I and Q
+     - unit power 2^28 (amplitude 2^14)
+   * - Weight W
+     - 16-bit I and Q
+     - 2^15 is 1.0
+   * - Precoded value P and engine output y
+     - 16-bit I and Q
+     - same as x
+   * - Correction c
+     - 8-bit I and Q
+     - one step is 2^s = 64 units of y
+   * - Threshold T
+     - 15-bit unsigned
+     - units of y
+   * - Update weight mu
+     - 8-bit unsigned
+     - 256 is 1.0
+   * - Allowance A
+     - 20-bit unsigned
+     - units of c squared
+
+Constellation mapping
+=====================
+
+The mapping follows 3GPP TS 38.211, section 5.1 (Modulation mapper). The
+layer index holds the bits b(0) to b(Qm - 1) of one symbol with b(0) in bit
+Qm - 1, so the index value is the sum of b(i) * 2^(Qm - 1 - i). Index bits
+above Qm - 1 are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Modulation
+     - Qm
+     - Step u
+     - Update weight, allowance
+   * - 0
+     - empty PRB
+     - 0
+     - 0
+     - none (mu = 0, never frozen)
+   * - 1
+     - QPSK
+     - 2
+     - 11585
+     - MU1, ALLOW1
+   * - 2
+     - 16QAM
+     - 4
+     - 5181
+     - MU2, ALLOW2
+   * - 3
+     - 64QAM
+     - 6
+     - 2528
+     - MU3, ALLOW3
+   * - 4
+     - 256QAM
+     - 8
+     - 1257
+     - MU4, ALLOW4
+
+Codes 5 to 7 are reserved, and a grid message that carries one is malformed.
+The step is u = round(2^14 / sqrt(N)) with N = 2, 10, 42 and 170, so every
+constellation has an average power of about 2^28. The amplitude levels are
+those of the standard without its normalization:
+
+- QPSK: I = 1 - 2b(0), Q = 1 - 2b(1).
+- 16QAM: I = (1 - 2b(0)) (2 - (1 - 2b(2))), Q = (1 - 2b(1)) (2 - (1 - 2b(3))).
+- 64QAM: I = (1 - 2b(0)) (4 - (1 - 2b(2)) (2 - (1 - 2b(4)))), and Q alike with
+  b(1), b(3), b(5).
+- 256QAM: I = (1 - 2b(0)) (8 - (1 - 2b(2)) (4 - (1 - 2b(4)) (2 - (1 - 2b(6))))),
+  and Q alike with b(1), b(3), b(5), b(7).
+
+The mapped value is x = (u * I, u * Q). For example the 16QAM index 0b0110
+has b(0) = 0, b(1) = 1, b(2) = 1, b(3) = 0, so I = 1 * (2 + 1) = 3,
+Q = -1 * (2 - 1) = -1 and x = (15543, -5181). The largest magnitude is
+15 * 1257 = 18855 (256QAM), so x always fits 16 bits.
+
+A layer whose bit in the PRB's layer mask is 0, and every layer of an empty
+PRB, maps to x = 0.
+
+Precoding
+=========
+
+Antenna a of subcarrier k in weight group g = floor(k / 48) is
+
+   acc = sum over l = 0..3 of W(g, a, l) * x(k, l)
+
+as a complex product, so acc_I = sum (W_I x_I - W_Q x_Q) and
+acc_Q = sum (W_I x_Q + W_Q x_I). Each sum fits 35 bits and is kept exact.
+The precoded value is
+
+   P = sat16(rha(acc, 15))
+
+for I and Q separately. Until the first weight set has been taken into use
+after a reset, every weight reads as zero, so P = 0.
+
+Clipping
+========
+
+Correction add
+--------------
+
+Each lane adds the stored correction of its subcarrier:
+
+   y = sat16(P + c * 2^s), with s = 6
+
+for I and Q separately. In pass 1 the correction is zero and the correction
+macros are not read. y is the value that the compressor sends.
+
+Peak test
+---------
+
+n = y_I^2 + y_Q^2 is a 32-bit unsigned value (at most 2^31). The element
+exceeds its antenna's threshold when n > T^2. Any element above the
+threshold sets the antenna's peak flag for this pass.
+
+Clip gain
+---------
+
+For an element above the threshold the gain g = T / sqrt(n) is formed with a
+seed table and one Newton step. All values are unsigned integers.
+
+1. k is the largest integer from 0 to 15 with n * 4^k < 2^32. Then
+   m = n * 4^k lies in [2^30, 2^32).
+2. m16 = m >> 16, which lies in [2^14, 2^16).
+3. The seed index is i = m16 >> 10 (16 to 63) and the seed is
+   r0 = SEED(i) = round(2^8 / sqrt((i + 0.5) / 64)), a 9-bit value from
+   257 to 504. Ties cannot occur.
+4. t = r0 * r0 (18 bits).
+5. u = (m16 * t) >> 16 (at most 19 bits).
+6. v = 3 * 2^16 - u. The seed table keeps u below 3 * 2^16, so v is
+   positive.
+7. r1 = (r0 * v) >> 10, the reciprocal square root of m / 2^32 with 2^15 as
+   1.0 (at most 17 bits).
+8. g = min(65535, (T * r1) >> (15 - k)), with 2^16 as 1.0.
+
+The seed table is generated by the model and is written out in the RTL as a
+constant function of the same formula.
+
+Residue
+-------
+
+For an element above the threshold
+
+   y_clip = rha(y * g, 16)
+
+for I and Q separately, and the residue is r = y_clip - y (17 bits). Every
+other element has r = 0. Residues are formed in every pass for every element,
+frozen PRBs included.
+
+Residue filter
+--------------
+
+The residue is filtered across the subcarriers of one antenna with the fixed
+symmetric taps 1, 4, 6, 4, 1:
+
+   f(k) = r(k - 2) + 4 r(k - 1) + 6 r(k) + 4 r(k + 1) + r(k + 2)
+
+with r taken as zero beyond the band edges (k < 0 or k > 3275). f fits 21
+bits. The filter holds a pair until the next pair of the same antenna has
+arrived, or until the band edge, so a pause in the reads changes no result.
+
+Correction update
+-----------------
+
+For subcarrier k of a PRB with modulation code m:
+
+   delta = rha(mu(m) * f(k), 18)
+   c_new = sat8(c + delta)
+
+for I and Q separately, with mu(0) = 0. Since the taps sum to 16 and one
+correction step is 64, mu = 256 would add the filtered residue at unity gain.
+
+Error sum and freezing
+----------------------
+
+The error sum of a PRB is E = sum over its 12 subcarriers of
+c_new_I^2 + c_new_Q^2 (at most 393,216, 19 bits). The six new words of the
+PRB are held until E is known.
+
+- For a PRB that is not frozen and has E < A(m), the six words are written
+  back.
+- For a PRB that is not frozen and has E >= A(m), nothing is written, the
+  stored correction stays as it was, and the PRB is frozen for the rest of
+  the symbol. In pass 1 the stored correction is zero, so six zero words are
+  written instead.
+- A frozen PRB is neither updated nor written in later passes. Its stored
+  correction is still read and added.
+- An empty PRB (code 0) has mu = 0 and is never frozen, so its correction
+  stays zero.
+
+So the error sum of every PRB that is committed stays below its allowance.
+
+Pass sequence
+=============
+
+A symbol has passes p = 1 to PL, where PL is the pass limit that was in force
+when the symbol started. In each pass the antennas that have not committed
+are processed in ascending order, each as one antenna-symbol of 1,638 pairs.
+
+At the last beat of an antenna-symbol ``fh_commit`` is 1 when the antenna's
+peak flag for this pass is clear or p = PL, and 0 otherwise. A committed
+antenna is skipped in the later passes of the symbol. The symbol ends when
+all four antennas have committed, at the latest after pass PL.
+
+Between passes the pipeline drains, so that the commit decisions and every
+correction write of a pass are complete before the next pass reads. The
+turnaround is a few tens of cycles a pass.
+
+The pass limit resets to 5 at two lanes (2 at one lane). A write of a value
+outside 1 to that maximum is clamped into it, so 0 reads back as 1 and 6 or 7
+as 5.
+
+Symbol start, late grids and overruns
+-------------------------------------
+
+``sym_strobe`` is sampled in every cycle. A strobe is handled as follows, the
+first matching case applying:
+
+1. A symbol is running: the strobe is counted in OVERRUN and otherwise
+   ignored. The running symbol completes all its passes.
+2. No grid bank is complete: the strobe is counted in LATE_GRID and otherwise
+   ignored. Nothing is sent for it, and a grid that completes later waits for
+   the next strobe.
+3. Otherwise the symbol starts on the oldest complete bank. The configuration
+   staged from the register port becomes active, and the symbol is numbered
+   (SYMBOLS counts started symbols, and its low 16 bits go into the header).
+   If the grid message asked for a new slot and a complete weight set is
+   pending, the weight macros swap roles first.
+
+A symbol is running from its start until the last beat of its last
+antenna-symbol has entered the output FIFO.
+
+Grid and weight banks
+---------------------
+
+Grids are written to the two banks alternately, starting with bank 0 after
+reset. A grid message waits (``sym_ready`` low after its header) until its
+bank is neither complete nor in use. A bank is freed when its symbol ends. A
+malformed grid message leaves its bank free, and the next grid message uses
+the same bank.
+
+A weight message is written into the next-slot macro. Its header clears the
+pending flag, and its last beat sets it. At a symbol start with the grid's
+new-slot bit set and the flag set, the two macros swap roles and the flag is
+cleared. With the flag clear the current weights stay in use.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Contents
+     - Word
+     - Address
+   * - G0 to G3 (fakeram7_2048x39)
+     - layer grid, bank b = {G(2b), G(2b+1)}
+     - bits 8l + 7 to 8l: index of layer l, 34 to 32: modulation code,
+       38 to 35: layer mask (bit 35 + l for layer l)
+     - subcarrier k in G(2b + k mod 2) at k div 2
+   * - C0 to C3 (fakeram7_2048x39)
+     - corrections of all four antennas
+     - bits 7 to 0: c_I of subcarrier 2j, 15 to 8: c_Q of 2j, 23 to 16:
+       c_I of 2j + 1, 31 to 24: c_Q of 2j + 1, 38 to 32: zero
+     - pair q = 1638a + j in C(q mod 4) at q div 4
+   * - W0, W1 (fakeram7_256x256)
+     - weights of the current and the next slot
+     - bits 32(4e + l) + 15 to 32(4e + l): W_I of antenna 2h + e, layer l,
+       and the next 16 bits its W_Q
+     - group g, antenna half h at 2g + h (0 to 137)
+
+A fakeram read with chip enable low returns X, so each read data bus is
+captured only in the cycle after a read. The kit's fakeram simulation model
+ORs a write into the old word, so the project's simulations use a corrected
+model with the same pins.
+
+Correction read and write-back
+------------------------------
+
+The corrections of pair q are read in pass p > 1 in step with the grid read
+of the same pair, delayed by a fixed number of cycles so that they meet the
+correction add. The write-back of the read with sequence number n in a pass
+happens in the cycle of read n + D, where D = 45 is odd. After the last read
+of a pass the write-backs continue, one a cycle, without reads. A pause in
+the reads always lasts an even number of cycles, and an antenna that is
+skipped moves q by 1,638, which is 2 mod 4. So q and the pair read in the same
+cycle always differ by an odd number and lie in different macros. The
+correction store asserts that no macro sees a read and a write in one cycle.
+
+Pipeline, pauses and latency
+============================
+
+The precoder, the lanes and the compressor form a pipeline without internal
+stalls. Grid reads are issued in slots of two cycles. At the start of a slot
+the sequencer pauses when the output FIFO holds 8 or more beats, and it
+resumes at the start of a slot once the FIFO is empty. The FIFO holds 32
+beats, which is more than the pipeline can deliver after a pause begins.
+
+The latency L is counted from the clock edge at which the grid macros
+sample the read of a PRB's first pair to the clock edge at which the beat
+that holds the PRB's first byte is taken by the framer (``fh_valid`` and
+``fh_ready`` high). For a PRB read while the FIFO is empty and ``fh_ready``
+stays high, L is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - L (cycles)
+   * - 2
+     - 21 (asserted in the RTL)
+   * - 1
+     - 27 (the PRB is read over 12 cycles instead of 6)
+
+The requirement is at most 28 cycles at every accepted lane count.
+
+Compression
+===========
+
+The compressor collects the 12 subcarriers of a PRB by counting valid pairs
+from the start of the antenna-symbol. For the 24 values v (I and Q of each
+subcarrier) the exponent e is the smallest value from 0 to 7 with
+-256 <= (v >> e) <= 255 for all of them, and each mantissa is v >> e (9 bits).
+
+A PRB is 28 bytes: byte 0 is e in its low four bits (the high four are zero),
+and bytes 1 to 27 hold the 24 mantissas in the order I(0), Q(0), I(1), ...,
+Q(11), each 9 bits, most significant bit first. The antenna-symbol is one
+header beat followed by the 273 PRBs as one byte stream, padded with four zero
+bytes to 956 beats. Within a beat the first byte is bits 63 to 56. So an
+antenna-symbol is 957 beats, and ``fh_last`` and ``fh_commit`` go with the
+last one.
+
+Header beat
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63 to 48
+     - symbol number, low 16 bits (0 for the first symbol after reset)
+   * - 47 to 46
+     - antenna
+   * - 45 to 43
+     - pass p
+   * - 42 to 40
+     - pass limit PL of the symbol
+   * - 39 to 0
+     - zero
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func mode
+     - shift mode
+   * - main
+     - ``clk``
+     - 904 ps, setup uncertainty 27 ps
+     - 10 ns
+   * - fabric
+     - ``hclk``
+     - 2.5 ns, setup uncertainty 75 ps, asynchronous to ``clk``
+     - 10 ns
+
+Hold uncertainty is 8 ps everywhere. The modes are func (``scan_en`` and
+``scan_mode`` at 0) and shift (both at 1). Timing is closed at SS (0.63 V,
+100 C) with 5% OCV and checked for hold at FF as well.
+
+``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
+released through a two-flop reset synchronizer. ``hresetn`` resets the
+``hclk`` domain. AHB-Lite releases it on an ``hclk`` edge, so the register
+port uses it directly as a synchronous reset, timed as a west-edge input, and
+an access in the first cycle after its release is taken normally. Every other
+flop uses its domain's reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset, and datapath registers have no reset. A clock gate's
+enable is forced on while its domain is in reset, so every gated flop sees
+the reset edges.
+
+While a domain is in reset its ports take nothing. ``sym_ready`` and
+``fh_valid`` are gated by the asynchronously asserted output of the reset
+synchronizer, so they fall in the cycle in which ``rst_n`` falls. This
+reset-to-output path is bounded by a maximum delay of one main period. The
+register port answers with ``hreadyout`` high and OKAY during reset and
+ignores transfers.
+
+Configuration hand-off
+----------------------
+
+The register port keeps the configuration (thresholds, allowances, update
+weights, pass limit) in ``hclk`` registers. Every write starts a transfer: the
+values are copied into held registers and a request toggle changes. The
+``clk`` side synchronizes the toggle, copies the held registers into its
+staged configuration, and answers with its own toggle. A write while a
+transfer is in flight is sent by a second transfer once the first is
+answered. The staged configuration becomes active at the next symbol start,
+so a running symbol never sees a change.
+
+Counter snapshot
+----------------
+
+A write of 1 to SNAPSHOT asks for a copy of the counters. The ``clk`` side
+copies all five counters into held registers in one cycle and answers, and
+the register port then copies them into the registers that AHB reads. BUSY
+reads 1 from the write until the copy has arrived. A write to SNAPSHOT while
+BUSY is 1 is ignored. Counters are 16 bits and wrap.
+
+Reset of one domain alone
+-------------------------
+
+Each reset is brought into the other domain through a synchronizer. Either
+reset clears both halves of both hand-offs and blocks new transfers until both
+domains are out of reset.
+
+- ``rst_n`` alone: the running symbol is cut off where it stands (the framer
+  sees an antenna-symbol without a last beat, which it must discard), the
+  loader drops a message in progress, both grid banks are freed, the weight
+  pending flag clears and W0 becomes current with no weights in use (zero
+  weights until the next swap), the FIFO empties, and the counters and the
+  symbol number clear. The staged and active configuration take their reset
+  values. Once both domains are out of reset, the register port sends its
+  held configuration again, so the engine ends with what AHB reads back. A
+  snapshot that was asked for and not answered is cancelled, and BUSY clears.
+- ``hresetn`` alone: the register port returns to its reset values and its
+  counter copies read zero. A symbol in progress keeps running with its
+  active configuration. Once both domains are out of reset, the register port
+  sends its reset values, which become active at the next symbol start. No
+  counter snapshot is taken.
+
+Loader
+======
+
+The loader parses messages on the symbol stream (formats in the interface
+document). A message is malformed when its header type is unknown, when
+``sym_last`` comes before the expected last beat or is missing on it, or when
+a PRB beat carries a reserved modulation code. A malformed message is counted
+once in MALFORMED and discarded. The loader then drops beats up to and
+including the next beat with ``sym_last`` (the beat that ended the message
+early is that beat).
+
+Clock gating and scan
+=====================
+
+One clock gate serves each unit enable: the precoder, each lane, the
+compressor, the loader, the frozen map and the register file. The gates are
+ICG cells behind one wrapper, with ``scan_en`` on the test enable. Full scan
+uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on
+``clk`` and chain 7 on ``hclk``. Flops are swapped to scan flops and stitched
+by location after global placement, and synchronizer flops stay off the
+chains. Until insertion ``scan_out`` is tied low in the RTL.
