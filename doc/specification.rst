@@ -79,7 +79,7 @@ is written rha(x, n) and is
    rha(x, n) = sign(x) * floor((|x| + 2^(n-1)) / 2^n).
 
 sat_w(x) clamps x to the w-bit signed range, -2^(w-1) to 2^(w-1) - 1.
-floor division by a power of two (an arithmetic right shift) is written x >> n.
+Floor division by a power of two (an arithmetic right shift) is written x >> n.
 
 .. list-table::
    :header-rows: 1
@@ -258,11 +258,21 @@ Correction update
 
 For subcarrier k of a PRB with modulation code m:
 
-   delta = rha(mu(m) * f(k), 18)
+   delta = raz(mu(m) * f(k), 18)
    c_new = sat8(c + delta)
 
 for I and Q separately, with mu(0) = 0. Since the taps sum to 16 and one
 correction step is 64, mu = 256 would add the filtered residue at unity gain.
+
+raz is rounding away from zero, raz(x, n) = sign(x) * ceil(|x| / 2^n), so
+any nonzero filtered residue moves the correction by at least one step. We
+use it instead of rounding to nearest because one step is 64 units of y. With
+rounding to nearest, a peak less than about 86 units above its threshold
+would get no correction at all (the centre tap passes at most 6/16 of the
+residue), and the symbol would run to the pass limit. With raz a lone peak
+is pulled down by at least one step in each pass, until its correction
+saturates or its PRB is frozen. Neighbouring peaks of opposite sign can still
+cancel in the filter.
 
 Error sum and freezing
 ----------------------
