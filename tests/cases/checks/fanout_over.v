@@ -1,0 +1,36 @@
+// Register u_precoder.operand_s1_q_reg drives 25 loads behind a buffer and an inverter
+module fhtx (clk, d, y);
+  input clk;
+  input d;
+  output [24:0] y;
+  wire q, buffered, inverted, lane_q;
+  DFFHQNx1_ASAP7_75t_R \u_precoder.operand_s1_q_reg  (.CLK(clk), .D(d), .QN(q));
+  BUFx2_ASAP7_75t_R u_buf (.A(q), .Y(buffered));
+  INVx1_ASAP7_75t_R u_inv (.A(q), .Y(inverted));
+  NAND2xp5_ASAP7_75t_R u_nand0 (.A(buffered), .B(d), .Y(y[0]));
+  NAND2xp5_ASAP7_75t_R u_nand1 (.A(buffered), .B(d), .Y(y[1]));
+  NAND2xp5_ASAP7_75t_R u_nand2 (.A(buffered), .B(d), .Y(y[2]));
+  NAND2xp5_ASAP7_75t_R u_nand3 (.A(buffered), .B(d), .Y(y[3]));
+  NAND2xp5_ASAP7_75t_R u_nand4 (.A(buffered), .B(d), .Y(y[4]));
+  NAND2xp5_ASAP7_75t_R u_nand5 (.A(buffered), .B(d), .Y(y[5]));
+  NAND2xp5_ASAP7_75t_R u_nand6 (.A(buffered), .B(d), .Y(y[6]));
+  NAND2xp5_ASAP7_75t_R u_nand7 (.A(buffered), .B(d), .Y(y[7]));
+  NAND2xp5_ASAP7_75t_R u_nand8 (.A(buffered), .B(d), .Y(y[8]));
+  NAND2xp5_ASAP7_75t_R u_nand9 (.A(buffered), .B(d), .Y(y[9]));
+  NAND2xp5_ASAP7_75t_R u_nand10 (.A(buffered), .B(d), .Y(y[10]));
+  NAND2xp5_ASAP7_75t_R u_nand11 (.A(buffered), .B(d), .Y(y[11]));
+  NOR2xp33_ASAP7_75t_R u_nor12 (.A(inverted), .B(d), .Y(y[12]));
+  NOR2xp33_ASAP7_75t_R u_nor13 (.A(inverted), .B(d), .Y(y[13]));
+  NOR2xp33_ASAP7_75t_R u_nor14 (.A(inverted), .B(d), .Y(y[14]));
+  NOR2xp33_ASAP7_75t_R u_nor15 (.A(inverted), .B(d), .Y(y[15]));
+  NOR2xp33_ASAP7_75t_R u_nor16 (.A(inverted), .B(d), .Y(y[16]));
+  NOR2xp33_ASAP7_75t_R u_nor17 (.A(inverted), .B(d), .Y(y[17]));
+  NOR2xp33_ASAP7_75t_R u_nor18 (.A(inverted), .B(d), .Y(y[18]));
+  NOR2xp33_ASAP7_75t_R u_nor19 (.A(inverted), .B(d), .Y(y[19]));
+  NOR2xp33_ASAP7_75t_R u_nor20 (.A(inverted), .B(d), .Y(y[20]));
+  NOR2xp33_ASAP7_75t_R u_nor21 (.A(inverted), .B(d), .Y(y[21]));
+  NOR2xp33_ASAP7_75t_R u_nor22 (.A(inverted), .B(d), .Y(y[22]));
+  NOR2xp33_ASAP7_75t_R u_nor23 (.A(inverted), .B(d), .Y(y[23]));
+  DFFHQNx1_ASAP7_75t_R \u_lane0.peak_s4_q_reg  (.CLK(clk), .D(inverted), .QN(lane_q));
+  INVx1_ASAP7_75t_R u_out (.A(lane_q), .Y(y[24]));
+endmodule
