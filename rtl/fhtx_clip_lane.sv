@@ -1,0 +1,534 @@
+// Clip lane: adds the stored correction to the precoded value, which gives
+// the output y in the first stage, and then works out the clipping residue
+// off the latency path. The clip path squares |y|, compares it with T^2,
+// normalizes it, and forms g = T / sqrt(n) from a seed table and one Newton
+// step. The residue comes from one signed product y (g - 2^16), so that the
+// clipped value and the subtraction of y share a single carry-save tree.
+module fhtx_clip_lane #(
+  parameter int TAG_W = 1
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic in_valid,
+  input  logic [2*fhtx_pkg::PRE_W-1:0] in_p,
+  input  logic [15:0] in_corr,
+  input  logic [14:0] in_threshold,
+  input  logic [TAG_W-1:0] in_tag,
+  output logic y_valid,
+  output logic [31:0] y,
+  output logic [TAG_W-1:0] y_tag,
+  output logic peak_valid,
+  output logic peak,
+  output logic [TAG_W-1:0] peak_tag,
+  output logic res_valid,
+  output logic [33:0] res_residue,
+  output logic [15:0] res_corr,
+  output logic [TAG_W-1:0] res_tag
+);
+
+  import fhtx_pkg::*;
+
+  // Seed r0 = round(2^8 / sqrt((i + 0.5) / 64)) in integer form: the
+  // smallest r with (2r + 1)^2 (2i + 1) > 2^25. Indices below 16 only occur
+  // for n = 0, which is never a peak.
+  function automatic int seed(int index);
+    int r;
+    if (index < 16) begin
+      return 0;
+    end
+    r = 256;
+    while (longint'(2 * r + 1) * longint'(2 * r + 1) * longint'(2 * index + 1) <= 64'd33554432) begin
+      r++;
+    end
+    return r;
+  endfunction
+
+  // Per seed index: Booth digits of r0^2 and of -r0
+  function automatic logic [64*30-1:0] seed_square_digits();
+    logic [64*30-1:0] table_bits;
+    for (int index = 0; index < 64; index++) begin
+      table_bits[30*index +: 30] = 30'(booth_encode(32'(seed(index) * seed(index)), 10));
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [64*15-1:0] seed_negated_digits();
+    logic [64*15-1:0] table_bits;
+    for (int index = 0; index < 64; index++) begin
+      table_bits[15*index +: 15] = 15'(booth_encode(-32'(seed(index)), 5));
+    end
+    return table_bits;
+  endfunction
+
+  // Per seed index: 3 r0 2^16 together with the Booth constant of r0 u
+  function automatic logic [64*27-1:0] seed_newton_row();
+    logic [64*27-1:0] table_bits;
+    for (int index = 0; index < 64; index++) begin
+      table_bits[27*index +: 27] = 27'(64'(3 * seed(index)) * 64'd65536 + booth_offset(19, 5));
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [64*30-1:0] SEED_SQUARE_DIGITS = seed_square_digits();
+  localparam logic [64*15-1:0] SEED_NEGATED_DIGITS = seed_negated_digits();
+  localparam logic [64*27-1:0] SEED_NEWTON_ROW = seed_newton_row();
+
+  // Stage 1: correction add and the start of T^2
+  logic [31:0] y_next;
+  logic valid_s1_q;
+  logic [TAG_W-1:0] tag_s1_q;
+  logic [15:0] corr_s1_q;
+  logic [31:0] y_s1_q;
+  logic [14:0] threshold_s1_q;
+  logic [9*30-1:0] threshold_rows;
+  logic [2*30-1:0] threshold_final_rows;
+  logic [2*30-1:0] threshold_square_s1_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_correction_add
+    logic [19:0] high;
+    logic round_up;
+    logic [19:0] corr_scaled;
+    logic above;
+    logic below;
+    logic signed [19:0] limited;
+
+    assign high = in_p[part*PRE_W +: 20];
+    assign round_up = in_p[part*PRE_W + 20];
+    assign corr_scaled = 20'(signed'({in_corr[8*part +: 8], 6'b0}));
+
+    // P = sat16(high + round_up) is limited first, then y = sat16(P + c 64).
+    assign above = ~high[19] & ((high[18:15] != 4'b0000) | ((&high[14:0]) & round_up));
+    assign below = high[19] & (high[18:15] != 4'b1111);
+
+    always_comb begin
+      if (above) begin
+        limited = 20'sd32767 + signed'(corr_scaled);
+      end else if (below) begin
+        limited = -20'sd32768 + signed'(corr_scaled);
+      end else begin
+        limited = signed'(high + corr_scaled + 20'(round_up));
+      end
+    end
+
+    assign y_next[16*part +: 16] = (limited > 20'sd32767) ? 16'h7fff :
+                                   (limited < -20'sd32768) ? 16'h8000 : limited[15:0];
+  end
+
+  // T is unsigned, so its top Booth digit is never negative and the row for
+  // that digit's +1 is left out.
+  fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(8), .WIDTH(30)) u_threshold_rows (
+    .digits(24'(booth_encode(32'(in_threshold), 8))),
+    .multiplicand({1'b0, in_threshold}),
+    .rows(threshold_rows)
+  );
+
+  fhtx_csa_tree #(.ROWS(9), .WIDTH(30), .LEVELS(csa_depth(9))) u_threshold_tree (
+    .in_rows({30'(booth_offset(16, 8)), threshold_rows[0 +: 8*30]}),
+    .out_rows(threshold_final_rows)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s1_q <= 1'b0;
+    end else begin
+      valid_s1_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s1_q <= in_tag;
+    corr_s1_q <= in_corr;
+    y_s1_q <= y_next;
+    threshold_s1_q <= in_threshold;
+    threshold_square_s1_q <= threshold_final_rows;
+  end
+
+  assign y_valid = valid_s1_q;
+  assign y = y_s1_q;
+  assign y_tag = tag_s1_q;
+
+  // Stage 2: squares of y_I and y_Q in one tree
+  logic [19*32-1:0] square_rows;
+  logic [2*32-1:0] square_final_rows;
+  logic valid_s2_q;
+  logic [TAG_W-1:0] tag_s2_q;
+  logic [15:0] corr_s2_q;
+  logic [31:0] y_s2_q;
+  logic [23:0] threshold_digits_s2_q;
+  logic [2*32-1:0] square_s2_q;
+  logic [29:0] threshold_square_s2_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_square
+    fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(8), .WIDTH(32)) u_square_rows (
+      .digits(24'(booth_encode(32'(signed'(y_s1_q[16*part +: 16])), 8))),
+      .multiplicand(y_s1_q[16*part +: 16]),
+      .rows(square_rows[part*9*32 +: 9*32])
+    );
+  end
+
+  assign square_rows[18*32 +: 32] = 32'(64'(2) * booth_offset(16, 8));
+
+  fhtx_csa_tree #(.ROWS(19), .WIDTH(32), .LEVELS(csa_depth(19))) u_square_tree (
+    .in_rows(square_rows),
+    .out_rows(square_final_rows)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s2_q <= 1'b0;
+    end else begin
+      valid_s2_q <= valid_s1_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s2_q <= tag_s1_q;
+    corr_s2_q <= corr_s1_q;
+    y_s2_q <= y_s1_q;
+    threshold_digits_s2_q <= 24'(booth_encode(32'(threshold_s1_q), 8));
+    square_s2_q <= square_final_rows;
+    threshold_square_s2_q <= threshold_square_s1_q[0 +: 30] + threshold_square_s1_q[30 +: 30];
+  end
+
+  // Stage 3: n = y_I^2 + y_Q^2, first half of the normalization
+  logic [31:0] magnitude;
+  logic [31:0] magnitude_shifted [0:2];
+  logic [1:0] shift_high;
+  logic valid_s3_q;
+  logic [TAG_W-1:0] tag_s3_q;
+  logic [15:0] corr_s3_q;
+  logic [31:0] y_s3_q;
+  logic [23:0] threshold_digits_s3_q;
+  logic [29:0] threshold_square_s3_q;
+  logic [31:0] magnitude_s3_q;
+  logic [31:0] normalized_s3_q;
+  logic [1:0] shift_high_s3_q;
+
+  assign magnitude = square_s2_q[0 +: 32] + square_s2_q[32 +: 32];
+
+  // n 4^k with the largest k up to 15 that stays below 2^32, in steps of
+  // 16, 8, 4 and 2 bits
+  assign magnitude_shifted[0] = magnitude;
+  for (genvar step = 0; step < 2; step++) begin : g_normalize_high
+    localparam int DISTANCE = 16 >> step;
+    assign shift_high[1-step] = (magnitude_shifted[step][31 -: DISTANCE] == '0);
+    assign magnitude_shifted[step+1] = shift_high[1-step] ? (magnitude_shifted[step] << DISTANCE) : magnitude_shifted[step];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s3_q <= 1'b0;
+    end else begin
+      valid_s3_q <= valid_s2_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s3_q <= tag_s2_q;
+    corr_s3_q <= corr_s2_q;
+    y_s3_q <= y_s2_q;
+    threshold_digits_s3_q <= threshold_digits_s2_q;
+    threshold_square_s3_q <= threshold_square_s2_q;
+    magnitude_s3_q <= magnitude;
+    normalized_s3_q <= magnitude_shifted[2];
+    shift_high_s3_q <= shift_high;
+  end
+
+  // Stage 4: peak compare, rest of the normalization, m16 r0^2 begins
+  logic [31:0] normalized_low [0:2];
+  logic [1:0] shift_low;
+  logic [15:0] mantissa;
+  logic [5:0] seed_index;
+  logic [11*34-1:0] scale_rows;
+  logic [4*34-1:0] scale_cut_rows;
+  logic valid_s4_q;
+  logic [TAG_W-1:0] tag_s4_q;
+  logic [15:0] corr_s4_q;
+  logic [31:0] y_s4_q;
+  logic [23:0] threshold_digits_s4_q;
+  logic peak_s4_q;
+  logic [3:0] shift_s4_q;
+  logic [5:0] seed_index_s4_q;
+  logic [4*34-1:0] scale_s4_q;
+
+  assign normalized_low[0] = normalized_s3_q;
+  for (genvar step = 0; step < 2; step++) begin : g_normalize_low
+    localparam int DISTANCE = 4 >> step;
+    assign shift_low[1-step] = (normalized_low[step][31 -: DISTANCE] == '0);
+    assign normalized_low[step+1] = shift_low[1-step] ? (normalized_low[step] << DISTANCE) : normalized_low[step];
+  end
+
+  assign mantissa = normalized_low[2][31:16];
+  assign seed_index = mantissa[15:10];
+
+  // r0^2 is unsigned, so its top digit is never negative
+  fhtx_booth_rows #(.MULTIPLICAND_W(17), .DIGITS(10), .WIDTH(34)) u_scale_rows (
+    .digits(SEED_SQUARE_DIGITS[30*seed_index +: 30]),
+    .multiplicand({1'b0, mantissa}),
+    .rows(scale_rows)
+  );
+
+  fhtx_csa_tree #(.ROWS(11), .WIDTH(34), .LEVELS(3)) u_scale_first (
+    .in_rows({34'(booth_offset(17, 10)), scale_rows[0 +: 10*34]}),
+    .out_rows(scale_cut_rows)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s4_q <= 1'b0;
+    end else begin
+      valid_s4_q <= valid_s3_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s4_q <= tag_s3_q;
+    corr_s4_q <= corr_s3_q;
+    y_s4_q <= y_s3_q;
+    threshold_digits_s4_q <= threshold_digits_s3_q;
+    peak_s4_q <= magnitude_s3_q > {2'b00, threshold_square_s3_q};
+    shift_s4_q <= {shift_high_s3_q, shift_low};
+    seed_index_s4_q <= seed_index;
+    scale_s4_q <= scale_cut_rows;
+  end
+
+  assign peak_valid = valid_s4_q;
+  assign peak = peak_s4_q;
+  assign peak_tag = tag_s4_q;
+
+  // Stage 5: u = (m16 r0^2) >> 16
+  logic [2*34-1:0] scale_final_rows;
+  logic [33:0] scale_product;
+  logic valid_s5_q;
+  logic [TAG_W-1:0] tag_s5_q;
+  logic [15:0] corr_s5_q;
+  logic [31:0] y_s5_q;
+  logic [23:0] threshold_digits_s5_q;
+  logic peak_s5_q;
+  logic [3:0] shift_s5_q;
+  logic [17:0] scaled_s5_q;
+  logic [14:0] seed_digits_s5_q;
+  logic [26:0] seed_row_s5_q;
+
+  fhtx_csa_tree #(.ROWS(4), .WIDTH(34), .LEVELS(2)) u_scale_second (
+    .in_rows(scale_s4_q),
+    .out_rows(scale_final_rows)
+  );
+
+  assign scale_product = scale_final_rows[0 +: 34] + scale_final_rows[34 +: 34];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s5_q <= 1'b0;
+    end else begin
+      valid_s5_q <= valid_s4_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s5_q <= tag_s4_q;
+    corr_s5_q <= corr_s4_q;
+    y_s5_q <= y_s4_q;
+    threshold_digits_s5_q <= threshold_digits_s4_q;
+    peak_s5_q <= peak_s4_q;
+    shift_s5_q <= shift_s4_q;
+    scaled_s5_q <= scale_product[33:16];
+    seed_digits_s5_q <= SEED_NEGATED_DIGITS[15*seed_index_s4_q +: 15];
+    seed_row_s5_q <= SEED_NEWTON_ROW[27*seed_index_s4_q +: 27];
+  end
+
+  // Stage 6: r1 = r0 (3 2^16 - u) >> 10, as 3 r0 2^16 + (-r0) u
+  logic [6*27-1:0] newton_rows;
+  logic [2*27-1:0] newton_final_rows;
+  logic [26:0] newton_product;
+  logic valid_s6_q;
+  logic [TAG_W-1:0] tag_s6_q;
+  logic [15:0] corr_s6_q;
+  logic [31:0] y_s6_q;
+  logic [23:0] threshold_digits_s6_q;
+  logic peak_s6_q;
+  logic [3:0] shift_s6_q;
+  logic [16:0] reciprocal_s6_q;
+
+  fhtx_booth_rows #(.MULTIPLICAND_W(19), .DIGITS(5), .WIDTH(27)) u_newton_rows (
+    .digits(seed_digits_s5_q),
+    .multiplicand({1'b0, scaled_s5_q}),
+    .rows(newton_rows)
+  );
+
+  // The table row is clear below bit 16, so the top digit's +1 (bit 8)
+  // joins it there.
+  fhtx_csa_tree #(.ROWS(6), .WIDTH(27), .LEVELS(csa_depth(6))) u_newton_tree (
+    .in_rows({seed_row_s5_q | newton_rows[5*27 +: 27], newton_rows[0 +: 5*27]}),
+    .out_rows(newton_final_rows)
+  );
+
+  assign newton_product = newton_final_rows[0 +: 27] + newton_final_rows[27 +: 27];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s6_q <= 1'b0;
+    end else begin
+      valid_s6_q <= valid_s5_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s6_q <= tag_s5_q;
+    corr_s6_q <= corr_s5_q;
+    y_s6_q <= y_s5_q;
+    threshold_digits_s6_q <= threshold_digits_s5_q;
+    peak_s6_q <= peak_s5_q;
+    shift_s6_q <= shift_s5_q;
+    reciprocal_s6_q <= newton_product[26:10];
+  end
+
+  // Stage 7: T r1, added up to bit 15
+  logic [9*32-1:0] gain_rows;
+  logic [2*32-1:0] gain_final_rows;
+  logic [16:0] gain_low;
+  logic valid_s7_q;
+  logic [TAG_W-1:0] tag_s7_q;
+  logic [15:0] corr_s7_q;
+  logic [31:0] y_s7_q;
+  logic peak_s7_q;
+  logic [3:0] shift_s7_q;
+  logic [16:0] gain_low_s7_q;
+  logic [31:0] gain_high_s7_q;
+
+  fhtx_booth_rows #(.MULTIPLICAND_W(18), .DIGITS(8), .WIDTH(32)) u_gain_rows (
+    .digits(threshold_digits_s6_q),
+    .multiplicand({1'b0, reciprocal_s6_q}),
+    .rows(gain_rows)
+  );
+
+  fhtx_csa_tree #(.ROWS(9), .WIDTH(32), .LEVELS(csa_depth(9))) u_gain_tree (
+    .in_rows({32'(booth_offset(18, 8)), gain_rows[0 +: 8*32]}),
+    .out_rows(gain_final_rows)
+  );
+
+  assign gain_low = {1'b0, gain_final_rows[15:0]} + {1'b0, gain_final_rows[47:32]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s7_q <= 1'b0;
+    end else begin
+      valid_s7_q <= valid_s6_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s7_q <= tag_s6_q;
+    corr_s7_q <= corr_s6_q;
+    y_s7_q <= y_s6_q;
+    peak_s7_q <= peak_s6_q;
+    shift_s7_q <= shift_s6_q;
+    gain_low_s7_q <= gain_low;
+    gain_high_s7_q <= {gain_final_rows[63:48], gain_final_rows[31:16]};
+  end
+
+  // Stage 8: g = min(65535, T r1 >> (15 - k)), encoded as g - 2^16
+  logic [31:0] gain_product;
+  logic [31:0] gain_shifted;
+  logic [15:0] gain;
+  logic valid_s8_q;
+  logic [TAG_W-1:0] tag_s8_q;
+  logic [15:0] corr_s8_q;
+  logic [31:0] y_s8_q;
+  logic [26:0] gain_digits_s8_q;
+
+  assign gain_product[15:0] = gain_low_s7_q[15:0];
+  assign gain_product[31:16] = gain_high_s7_q[15:0] + gain_high_s7_q[31:16] + 16'(gain_low_s7_q[16]);
+  assign gain_shifted = gain_product >> (4'd15 - shift_s7_q);
+  assign gain = (gain_shifted[31:16] != '0) ? 16'hffff : gain_shifted[15:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s8_q <= 1'b0;
+    end else begin
+      valid_s8_q <= valid_s7_q;
+    end
+  end
+
+  // Zero digits make the residue zero for an element below the threshold.
+  always_ff @(posedge clk) begin
+    tag_s8_q <= tag_s7_q;
+    corr_s8_q <= corr_s7_q;
+    y_s8_q <= y_s7_q;
+    gain_digits_s8_q <= peak_s7_q ? 27'(booth_encode({15'h7fff, 1'b1, gain}, 9)) : '0;
+  end
+
+  // Stage 9: y (g - 2^16) + 2^15 - [y < 0], added up to bit 16
+  logic valid_s9_q;
+  logic [TAG_W-1:0] tag_s9_q;
+  logic [15:0] corr_s9_q;
+  logic [1:0] residue_carry_s9_q;
+  logic [4*17-1:0] residue_high_s9_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_residue
+    logic [10*33-1:0] product_rows;
+    logic [2*33-1:0] residue_final_rows;
+    logic [16:0] residue_low;
+
+    fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(9), .WIDTH(33)) u_residue_rows (
+      .digits(gain_digits_s8_q),
+      .multiplicand(y_s8_q[16*part +: 16]),
+      .rows(product_rows)
+    );
+
+    // The top digit's row is clear at bit 0, so the rounding bit for a
+    // positive y goes there.
+    fhtx_csa_tree #(.ROWS(11), .WIDTH(33), .LEVELS(csa_depth(11))) u_residue_tree (
+      .in_rows({33'(booth_offset(16, 9) + 64'(32767)), product_rows[9*33 +: 33] | {32'd0, ~y_s8_q[16*part + 15]}, product_rows[0 +: 9*33]}),
+      .out_rows(residue_final_rows)
+    );
+
+    assign residue_low = {1'b0, residue_final_rows[15:0]} + {1'b0, residue_final_rows[48:33]};
+
+    always_ff @(posedge clk) begin
+      residue_carry_s9_q[part] <= residue_low[16];
+      residue_high_s9_q[34*part +: 34] <= {residue_final_rows[65:49], residue_final_rows[32:16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s9_q <= 1'b0;
+    end else begin
+      valid_s9_q <= valid_s8_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s9_q <= tag_s8_q;
+    corr_s9_q <= corr_s8_q;
+  end
+
+  // Stage 10: r = rha(y g, 16) - y
+  logic valid_s10_q;
+  logic [TAG_W-1:0] tag_s10_q;
+  logic [15:0] corr_s10_q;
+  logic [33:0] residue_s10_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s10_q <= 1'b0;
+    end else begin
+      valid_s10_q <= valid_s9_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s10_q <= tag_s9_q;
+    corr_s10_q <= corr_s9_q;
+    for (int part = 0; part < 2; part++) begin
+      residue_s10_q[17*part +: 17] <= residue_high_s9_q[34*part +: 17] + residue_high_s9_q[34*part + 17 +: 17] + 17'(residue_carry_s9_q[part]);
+    end
+  end
+
+  assign res_valid = valid_s10_q;
+  assign res_residue = residue_s10_q;
+  assign res_corr = corr_s10_q;
+  assign res_tag = tag_s10_q;
+
+endmodule
