@@ -332,7 +332,8 @@ first matching case applying:
    pending, the weight macros swap roles first.
 
 A symbol is running from its start until the last beat of its last
-antenna-symbol has entered the output FIFO.
+antenna-symbol has entered the output FIFO and its commit is decided. DROPS
+counts at the commit decision.
 
 Grid and weight banks
 ---------------------
@@ -413,11 +414,30 @@ stays high, L is fixed:
    * - LANES
      - L (cycles)
    * - 2
-     - 21 (asserted in the RTL)
+     - 16 (asserted in the RTL)
    * - 1
-     - 27 (the PRB is read over 12 cycles instead of 6)
+     - 22 (estimate, since one lane is not built: the PRB is read over 12
+       cycles instead of 6)
 
-The requirement is at most 28 cycles at every accepted lane count.
+The requirement is at most 28 cycles at every accepted lane count. At two
+lanes the 16 cycles are spent as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 3
+     - macro access, capture beside the macro, bank select beside the precoder
+   * - 3
+     - constellation lookup with Booth recoding, carry-save reduction of all
+       eight products of an output, carry-propagate add
+   * - 1
+     - correction add with rounding and both saturations (y)
+   * - 8
+     - PRB collection (six pairs), exponent, shift, pack and FIFO write
+   * - 1
+     - output register at the south pins
 
 Compression
 ===========
@@ -487,6 +507,9 @@ asynchronous reset, and datapath registers have no reset. A clock gate's
 enable is forced on while its domain is in reset, so every gated flop sees
 the reset edges.
 
+In ``scan_mode`` the reset synchronizer is bypassed, so that the tester
+drives the ``clk`` domain's reset directly.
+
 While a domain is in reset its ports take nothing. ``sym_ready`` and
 ``fh_valid`` are gated by the asynchronously asserted output of the reset
 synchronizer, so they fall in the cycle in which ``rst_n`` falls. This
@@ -513,14 +536,19 @@ A write of 1 to SNAPSHOT asks for a copy of the counters. The ``clk`` side
 copies all five counters into held registers in one cycle and answers, and
 the register port then copies them into the registers that AHB reads. BUSY
 reads 1 from the write until the copy has arrived. A write to SNAPSHOT while
-BUSY is 1 is ignored. Counters are 16 bits and wrap.
+BUSY is 1 is ignored. A write while the ``clk`` domain is in reset is kept
+and sent once both domains are out of reset. Counters are 16 bits and wrap.
 
 Reset of one domain alone
 -------------------------
 
 Each reset is brought into the other domain through a synchronizer. Either
 reset clears both halves of both hand-offs and blocks new transfers until both
-domains are out of reset.
+domains are out of reset. A small link handshake on top of the toggles tells
+each side that the other is out of reset. After ``rst_n`` the ``clk`` side
+holds its half of the link down for 24 cycles, so that even a one-cycle reset
+is seen in the ``hclk`` domain. This relies on ``hclk`` being slower than
+about a seventh of ``clk``, which 400 MHz is.
 
 - ``rst_n`` alone: the running symbol is cut off where it stands (the framer
   sees an antenna-symbol without a last beat, which it must discard), the
@@ -536,6 +564,18 @@ domains are out of reset.
   active configuration. Once both domains are out of reset, the register port
   sends its reset values, which become active at the next symbol start. No
   counter snapshot is taken.
+
+Port registers
+==============
+
+Every north and south port is registered beside its pin, so no path runs
+from an input port to an output port. ``sym_ready`` is a register, so the
+loader can take one more beat after it decides to stop, and it holds that
+beat (for example the first beat after a grid header that waits for its
+bank). On the south edge ``fh_ready`` is registered too, so the output is a
+two-entry register stage: a beat offered while ``fh_ready`` falls is kept in
+the second entry, and the outputs pass through a 2:1 select whose control
+comes only from registers.
 
 Loader
 ======

@@ -1,0 +1,59 @@
+# Top-level testbench, built with Verilator and run once per case
+
+BENCH_DIR     := build/tb
+BENCH_OBJ     := $(BENCH_DIR)/obj
+BENCH_BIN     := $(BENCH_OBJ)/Vfhtx_tb
+BENCH_THREADS := 2
+BENCH_PERIOD  := 0.904
+BENCH_SOURCES  = tb/fhtx_tb.sv rtl/fhtx_pkg.sv \
+                 $(filter-out rtl/fhtx_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                 $(sort $(wildcard sim/*.v))
+
+BENCH_RUNS := workload basic errors passlimit reset_main reset_fabric \
+              short_prb short_edge short_stall12 basic_random
+
+BENCH_ARGS_workload      := +case=workload
+BENCH_ARGS_basic         := +case=basic
+BENCH_ARGS_errors        := +case=errors
+BENCH_ARGS_passlimit     := +case=passlimit
+BENCH_ARGS_reset_main    := +case=reset_main +seed=1
+BENCH_ARGS_reset_fabric  := +case=reset_fabric
+BENCH_ARGS_short_prb     := +case=short +stall=prb
+BENCH_ARGS_short_edge    := +case=short +stall=edge
+BENCH_ARGS_short_stall12 := +case=short +stall=stall12
+BENCH_ARGS_basic_random  := +case=basic +stall=random +seed=3
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_OBJ)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module fhtx_tb \
+	  -j $(BENCH_THREADS) -Mdir $(BENCH_OBJ) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 40 $(BENCH_DIR)/build.log; exit 1; }
+
+# A run passes when its last line before Verilator's own report is BENCH PASS
+# and no line says BENCH FAIL. Its result line goes to summary.txt.
+define bench_run
+{ start=$$(date +%s.%N); \
+  $(BENCH_BIN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
+  status=$$?; \
+  seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN { printf "%.1f", e - s }'); \
+  last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(1).log; then \
+    verdict=PASS; else verdict=FAIL; fi; \
+  printf '%-14s %-4s %6s s  %s\n' $(1) $$verdict $$seconds "$$(grep -E '^(BENCH FAIL|FIGURE)' $(BENCH_DIR)/$(1).log | head -n 1)" \
+    | tee -a $(BENCH_DIR)/summary.txt; \
+  [ $$verdict = PASS ]; }
+endef
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
+	@$(call bench_run,$*)
+
+bench: $(BENCH_BIN)
+	@rm -f $(BENCH_DIR)/summary.txt
+	@$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run)) &&) true; \
+	status=$$?; \
+	echo "bench summary ($(BENCH_DIR)/summary.txt):"; cat $(BENCH_DIR)/summary.txt; \
+	exit $$status
