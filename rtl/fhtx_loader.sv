@@ -248,7 +248,13 @@ module fhtx_loader
 
   always_ff @(posedge clk) begin
     if (take && state_q == WEIGHT) begin
-      weight_word_q[64*weight_beat_q[1:0] +: 64] <= data;
+      // A constant slice a beat, since Yosys fills the rest of a word written
+      // through a variable part-select with undefined bits
+      for (int part = 0; part < 4; part++) begin
+        if (weight_beat_q[1:0] == 2'(part)) begin
+          weight_word_q[64*part +: 64] <= data;
+        end
+      end
       weight_write_address_q <= weight_beat_q[9:2];
     end
   end

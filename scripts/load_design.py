@@ -201,16 +201,19 @@ def load_parasitics(design, path, spef=None, rc=None):
 
 
 def run(main):
-    """Runs a check so that an error or a crash ends in a FAIL line."""
+    """Runs a check so that an error or a crash ends in a FAIL line.
+
+    A check that could not run exits with 2, a measured miss with 1, so that
+    CI can accept a miss listed in signoff/pending but never an error."""
     try:
         main()
     except CheckError as error:
-        print(f"FAIL: {error}")
-        raise SystemExit(1)
+        print(f"FAIL: the check could not run: {error}")
+        raise SystemExit(2)
     except Exception:
         traceback.print_exc()
         print("FAIL: the check crashed")
-        raise SystemExit(1)
+        raise SystemExit(2)
 
 
 def finish(failures, summary):
