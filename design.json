@@ -74,7 +74,9 @@
       "+case=short +stall=prb",
       "+case=short +stall=edge",
       "+case=short +stall=stall12",
-      "+case=basic +stall=random +seed=3"
+      "+case=basic +stall=random +seed=3",
+      "+case=reset_pulses +seed=2",
+      "+case=reset_pulses +stall=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -173,7 +173,9 @@ Compressed stream
 =================
 
 Each antenna-symbol is 957 beats: a header beat and 956 beats of packed PRBs.
-A beat is taken in a cycle with ``fh_valid`` and ``fh_ready`` high.
+A beat is taken in a cycle with ``fh_valid`` and ``fh_ready`` high. A beat
+offered while ``fh_ready`` is low stays on ``fh_data``, ``fh_last`` and
+``fh_commit``, with ``fh_valid`` high, until it is taken.
 
 .. list-table::
    :header-rows: 1

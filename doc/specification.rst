@@ -537,7 +537,10 @@ copies all five counters into held registers in one cycle and answers, and
 the register port then copies them into the registers that AHB reads. BUSY
 reads 1 from the write until the copy has arrived. A write to SNAPSHOT while
 BUSY is 1 is ignored. A write while the ``clk`` domain is in reset is kept
-and sent once both domains are out of reset. Counters are 16 bits and wrap.
+and sent once both domains are out of reset, provided the register port has
+already seen the reset, a few ``hclk`` cycles after ``rst_n`` falls. A write
+in those first cycles is cancelled like a snapshot in flight. Counters are 16
+bits and wrap.
 
 Reset of one domain alone
 -------------------------
@@ -547,8 +550,8 @@ reset clears both halves of both hand-offs and blocks new transfers until both
 domains are out of reset. A small link handshake on top of the toggles tells
 each side that the other is out of reset. After ``rst_n`` the ``clk`` side
 holds its half of the link down for 24 cycles, so that even a one-cycle reset
-is seen in the ``hclk`` domain. This relies on ``hclk`` being slower than
-about a seventh of ``clk``, which 400 MHz is.
+is seen in the ``hclk`` domain. This relies on ``hclk`` running faster than
+about a seventh of the ``clk`` frequency, which 400 MHz does.
 
 - ``rst_n`` alone: the running symbol is cut off where it stands (the framer
   sees an antenna-symbol without a last beat, which it must discard), the

@@ -490,7 +490,9 @@ def encode_command(code, **fields):
         word |= (fields["address"] << 32) | (fields["data"] & 0xFFFFFFFF)
     elif code == STROBE:
         word |= (fields["outcome"] << 70) | (fields["relative"] << 64) | fields["cycle"]
-    elif code in (WAIT, RESET_MAIN, RESET_FABRIC):
+    elif code == RESET_MAIN:
+        word |= (fields.get("snapshot", 0) << 16) | fields["cycles"]
+    elif code in (WAIT, RESET_FABRIC):
         word |= fields["cycles"]
     return word
 
@@ -507,7 +509,9 @@ def decode_command(word):
                   "cycle": word & ((1 << 64) - 1)}
     elif code == WAIT:
         fields = {"cycles": word & ((1 << 64) - 1)}
-    elif code in (RESET_MAIN, RESET_FABRIC):
+    elif code == RESET_MAIN:
+        fields = {"cycles": word & 0xFFFF, "snapshot": (word >> 16) & 1}
+    elif code == RESET_FABRIC:
         fields = {"cycles": word & 0xFFFF}
     return code, fields
 
@@ -575,6 +579,7 @@ class Timing:
     pass_turnaround = Span(4, 120)
     drain = Span(20, 200)
     reset_release = 4
+    reset_snapshot_hold = 40
     hclk_per_clk = 2.5 / 0.904
 
 
@@ -604,6 +609,7 @@ class Engine:
         self.registers = Config()
         self.snapshot_copies = [0] * 5
         self.snapshot_ready = None
+        self.snapshot_rise = None
         self.config_changed = Span(0, 0, 0)
         self.last_counter_event = Span(0, 0, 0)
         self.reset_end = NEVER
@@ -627,6 +633,8 @@ class Engine:
         self.weight_event = NEVER
 
     def _count(self, name, when):
+        if self.snapshot_ready is not None and not apart(self.snapshot_ready, when, 0):
+            raise ModelError(f"{name} counted at {when} while a snapshot may be in flight")
         self.counters[name] += 1
         self.last_counter_event = self.last_counter_event.latest(when)
 
@@ -842,11 +850,18 @@ class Engine:
             raise ModelError(f"snapshot at {when} too near a reset ending {self.reset_end}")
         self.snapshot_copies = [self.counters[name] & 0xFFFF for name in COUNTER_NAMES]
         self.snapshot_ready = when + Timing.snapshot_settle
+        self.snapshot_rise = None
 
     def read(self, address):
+        # A read straight after a main reset that asked for a snapshot ends within
+        # ahb_access, before the clk side leaves its 24-cycle link hold, so BUSY is 1.
+        straight_after = self.snapshot_rise is not None and self.now is self.snapshot_rise
         when = self._ahb()
         busy_check = address == SNAPSHOT or COUNTER_BASE <= address < COUNTER_BASE + 20
-        if busy_check and self.snapshot_ready is not None and not apart(self.snapshot_ready, when, 0):
+        in_flight = self.snapshot_ready is not None and not apart(self.snapshot_ready, when, 0)
+        if address == SNAPSHOT and in_flight and straight_after:
+            return 1
+        if busy_check and in_flight:
             raise ModelError(f"read of {address:#x} at {when} while a snapshot may be in flight")
         if address == PASS_LIMIT:
             return self.registers.pass_limit
@@ -878,7 +893,7 @@ class Engine:
         mark = self.now.mark if event.mark is None else min(event.mark, self.now.mark)
         return Span(event.low, min(event.high, self.now.high), mark)
 
-    def reset_main(self, cycles):
+    def reset_main(self, cycles, snapshot=False):
         # The bench returns once rst_n has risen, somewhere in the cycle after
         # the hold, and counts absolute strobe cycles from that rise.
         start = self.now
@@ -891,6 +906,15 @@ class Engine:
         self.expect.append(expect_line(1))
         self._reset_main()
         self.snapshot_ready = None
+        self.snapshot_rise = None
+        if snapshot:
+            # The bench writes SNAPSHOT 20 cycles into the hold, after the register
+            # port has seen the link drop. The copy is of the cleared counters.
+            if cycles < Timing.reset_snapshot_hold:
+                raise ModelError(f"snapshot under a main reset of only {cycles} cycles")
+            self.snapshot_copies = [0] * 5
+            self.snapshot_ready = self.reset_end + Timing.config_settle
+            self.snapshot_rise = self.now
         self.config_changed = self.config_changed.latest(self.reset_end)
         self.last_counter_event = self.last_counter_event.latest(self.reset_end)
 
@@ -924,7 +948,7 @@ class Engine:
         elif code == DRAIN:
             self.drain()
         elif code == RESET_MAIN:
-            self.reset_main(fields["cycles"])
+            self.reset_main(fields["cycles"], bool(fields["snapshot"]))
         elif code == RESET_FABRIC:
             self.reset_fabric(fields["cycles"])
         elif code == END:

@@ -200,9 +200,9 @@ class Case:
         self.engine.drain()
         self._add(fm.DRAIN)
 
-    def reset_main(self, cycles):
-        self.engine.reset_main(cycles)
-        self._add(fm.RESET_MAIN, cycles=cycles)
+    def reset_main(self, cycles, snapshot=False):
+        self.engine.reset_main(cycles, snapshot)
+        self._add(fm.RESET_MAIN, cycles=cycles, snapshot=int(snapshot))
 
     def reset_fabric(self, cycles):
         self.engine.reset_fabric(cycles)
@@ -520,7 +520,69 @@ def short():
     return case.finish()
 
 
-BUILDERS = (workload, basic, errors, passlimit, reset_main, reset_fabric, short)
+def pass_limit_of(sent):
+    return sent[0].beats[0] >> 40 & 7
+
+
+def reset_pulses():
+    case = Case("reset_pulses", 808)
+    w_i, w_q = random_weights(case.rng, 0.3)
+    config = fm.Config(3, [0x7FFF, 0x7FFF, 0x7FFF, 15000], [fm.ALLOW_MAX] * 4, [0x80, 0x80, 0xA0, 0xC0])
+
+    def symbol(pass_limit, what):
+        # Weights again, since none are in use after a main reset
+        case.weights(w_i, w_q)
+        case.grid(random_grid(case.rng, True))
+        case.wait(32)
+        sent = case.strobe(FIRST_STROBE)
+        check(pass_limit_of(sent) == pass_limit, f"reset_pulses: {what}")
+        case.drain()
+        return sent
+
+    def snapshot(symbols):
+        case.wait(100)
+        case.write(fm.SNAPSHOT, 1)
+        case.wait(400)
+        case.read(fm.SNAPSHOT, 0)
+        case.read(fm.COUNTER_BASE, symbols)
+
+    case.write_config(config)
+    symbol(3, "symbol 0 pass limit")
+    snapshot(1)
+
+    # One-cycle rst_n: the register port must see it and send its held values again
+    case.reset_main(1)
+    case.read(fm.PASS_LIMIT, 3)
+    symbol(3, "the held configuration after a one-cycle rst_n")
+
+    # rst_n, then hresetn at once: the engine ends with the reset values and a new write
+    case.reset_main(2)
+    case.reset_fabric(2)
+    case.write(fm.PASS_LIMIT, 4)
+    case.read(fm.PASS_LIMIT, 4)
+    case.read(fm.THRESHOLD + 12, 0x7FFF)
+    symbol(4, "a write after rst_n and hresetn")
+
+    # hresetn, a write, then a one-cycle rst_n that must not lose the write
+    case.reset_fabric(1)
+    case.write(fm.PASS_LIMIT, 2)
+    case.reset_main(1)
+    case.read(fm.PASS_LIMIT, 2)
+    symbol(2, "a write between hresetn and rst_n")
+    snapshot(1)
+
+    # A snapshot asked for under rst_n is kept, and copies the cleared counters
+    case.reset_main(60, snapshot=True)
+    case.read(fm.SNAPSHOT, 1)
+    case.wait(400)
+    case.read(fm.SNAPSHOT, 0)
+    for index in range(5):
+        case.read(fm.COUNTER_BASE + 4 * index, 0)
+    symbol(2, "the last symbol")
+    return case.finish()
+
+
+BUILDERS = (workload, basic, errors, passlimit, reset_main, reset_fabric, short, reset_pulses)
 
 
 def main():

@@ -204,6 +204,29 @@ class Units(unittest.TestCase):
     def test_pass_limit_clamp(self):
         self.assertEqual([fm.clamp_pass_limit(v) for v in (0, 1, 5, 6, 7, 9)], [1, 1, 5, 5, 5, 1])
 
+    def test_snapshot_under_reset(self):
+        word = fm.encode_command(fm.RESET_MAIN, cycles=60, snapshot=1)
+        self.assertEqual(fm.decode_command(word), (fm.RESET_MAIN, {"cycles": 60, "snapshot": 1}))
+
+        # BUSY reads 1 straight after the reset and the copy holds the cleared counters
+        engine = fm.Engine()
+        engine.snapshot_copies = [7] * 5
+        engine.wait(1000)
+        engine.reset_main(60, snapshot=True)
+        self.assertEqual(engine.read(fm.SNAPSHOT), 1)
+        engine.wait(400)
+        self.assertEqual(engine.read(fm.SNAPSHOT), 0)
+        self.assertEqual(engine.read(fm.COUNTER_BASE), 0)
+
+        # Too short a hold, and a read of BUSY after other commands, are refused
+        with self.assertRaises(fm.ModelError):
+            fm.Engine().reset_main(39, snapshot=True)
+        engine = fm.Engine()
+        engine.reset_main(60, snapshot=True)
+        engine.wait(10)
+        with self.assertRaises(fm.ModelError):
+            engine.read(fm.SNAPSHOT)
+
 
 class Cases(unittest.TestCase):
     """Each committed case, rerun from its program alone, gives its expect file."""

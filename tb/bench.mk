@@ -10,18 +10,24 @@ BENCH_SOURCES  = tb/fhtx_tb.sv rtl/fhtx_pkg.sv \
                  $(sort $(wildcard sim/*.v))
 
 BENCH_RUNS := workload basic errors passlimit reset_main reset_fabric \
-              short_prb short_edge short_stall12 basic_random
+              short_prb short_edge short_stall12 basic_random \
+              reset_pulses reset_pulses_random
 
-BENCH_ARGS_workload      := +case=workload
-BENCH_ARGS_basic         := +case=basic
-BENCH_ARGS_errors        := +case=errors
-BENCH_ARGS_passlimit     := +case=passlimit
-BENCH_ARGS_reset_main    := +case=reset_main +seed=1
-BENCH_ARGS_reset_fabric  := +case=reset_fabric
-BENCH_ARGS_short_prb     := +case=short +stall=prb
-BENCH_ARGS_short_edge    := +case=short +stall=edge
-BENCH_ARGS_short_stall12 := +case=short +stall=stall12
-BENCH_ARGS_basic_random  := +case=basic +stall=random +seed=3
+# Most runs start from a random state of every flop and memory, each from its own seed
+BENCH_START = +verilator+rand+reset+2 +verilator+seed+$(1)
+
+BENCH_ARGS_workload            := +case=workload
+BENCH_ARGS_basic               := +case=basic
+BENCH_ARGS_errors              := +case=errors $(call BENCH_START,21)
+BENCH_ARGS_passlimit           := +case=passlimit $(call BENCH_START,22)
+BENCH_ARGS_reset_main          := +case=reset_main +seed=1 $(call BENCH_START,23)
+BENCH_ARGS_reset_fabric        := +case=reset_fabric $(call BENCH_START,24)
+BENCH_ARGS_short_prb           := +case=short +stall=prb $(call BENCH_START,25)
+BENCH_ARGS_short_edge          := +case=short +stall=edge $(call BENCH_START,26)
+BENCH_ARGS_short_stall12       := +case=short +stall=stall12 $(call BENCH_START,27)
+BENCH_ARGS_basic_random        := +case=basic +stall=random +seed=3
+BENCH_ARGS_reset_pulses        := +case=reset_pulses +seed=2 $(call BENCH_START,11)
+BENCH_ARGS_reset_pulses_random := +case=reset_pulses +stall=random +seed=4 $(call BENCH_START,28)
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 
@@ -43,7 +49,7 @@ define bench_run
   last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
   if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(1).log; then \
     verdict=PASS; else verdict=FAIL; fi; \
-  printf '%-14s %-4s %6s s  %s\n' $(1) $$verdict $$seconds "$$(grep -E '^(BENCH FAIL|FIGURE)' $(BENCH_DIR)/$(1).log | head -n 1)" \
+  printf '%-20s %-4s %6s s  %s\n' $(1) $$verdict $$seconds "$$(grep -E '^(BENCH FAIL|FIGURE)' $(BENCH_DIR)/$(1).log | head -n 1)" \
     | tee -a $(BENCH_DIR)/summary.txt; \
   [ $$verdict = PASS ]; }
 endef

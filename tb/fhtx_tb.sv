@@ -23,6 +23,7 @@ module fhtx_tb;
   localparam int EXPECT_DEPTH  = 1 << 20;
   localparam int SYMBOL_SLOTS  = 1 << 16;
   localparam int TAIL_CYCLES   = 1000;
+  localparam int SNAPSHOT_IN_RESET = 20;
 
   // Register addresses
   localparam logic [11:0] ADDR_PASS_LIMIT = 12'h000;
@@ -503,7 +504,7 @@ module fhtx_tb;
     return clk_period * (0.05 + 0.9 * real'(step_random(reset_random) % 1000) / 1000.0);
   endfunction
 
-  task automatic reset_main(int hold);
+  task automatic reset_main(int hold, bit snapshot);
     longint fall_count;
     if (!at_clk_edge()) clk_tick();
 
@@ -531,6 +532,15 @@ module fhtx_tb;
     // A write during rst_n that leaves the configuration as it is
     if (hold >= 16) begin
       ahb_transfer(1'b1, ADDR_PASS_LIMIT, shadow_pass_limit, 1'b0);
+    end
+
+    // Snapshot asked for under rst_n. It goes in late enough for the register
+    // port to have seen the link drop, which cancels a request still pending.
+    if (snapshot) begin
+      if (hold < 2 * SNAPSHOT_IN_RESET)
+        fail($sformatf("RESET_MAIN of %0d cycles is too short for a snapshot", hold));
+      while (clk_count + 1 - fall_count < longint'(SNAPSHOT_IN_RESET)) clk_tick();
+      ahb_transfer(1'b1, ADDR_SNAPSHOT, 32'd1, 1'b0);
     end
 
     while (clk_count + 1 - fall_count < longint'(hold)) clk_tick();
@@ -714,7 +724,7 @@ module fhtx_tb;
     failed = 1'b0;
 
     // Inputs at reset
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     hresetn = 1'b0;
     sym_valid = 1'b0;
     sym_data = '0;
@@ -734,6 +744,12 @@ module fhtx_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
+
+    // Drop rst_n before the first clk edge. From a random start rst_n can
+    // already read 0, and without a falling edge the synchronizer would not
+    // reset until that edge.
+    #0.1;
+    rst_n = 1'b0;
 
     load_case();
     plan_stalls(0);
@@ -767,7 +783,7 @@ module fhtx_tb;
         CMD_STROBE: send_strobe(line);
         CMD_WAIT: for (longint k = 0; k < longint'(line[63:0]); k++) clk_tick();
         CMD_DRAIN: while (!segment_done()) clk_tick();
-        CMD_RESET_MAIN: reset_main(int'(line[15:0]));
+        CMD_RESET_MAIN: reset_main(int'(line[15:0]), line[16]);
         CMD_RESET_FABRIC: reset_fabric(int'(line[15:0]), next_is_transfer());
         default: fail($sformatf("unknown command %02h at line %0d", line[127:120], program_index + 1));
       endcase
