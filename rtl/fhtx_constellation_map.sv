@@ -49,6 +49,21 @@ module fhtx_constellation_map (
   assign code = grid_word[34:32];
   assign mask = grid_word[38:35];
 
+  // The tables are read as an AND-OR of decoded keys rather than by index.
+  // An indexed constant becomes a ROM in synthesis, and the ROM then takes in
+  // the grid register in front of it, which puts the bank select and the
+  // lookup in one cycle.
+  function automatic logic [DIGIT_W-1:0] lookup(logic [ENTRIES*DIGIT_W-1:0] table_bits, logic [7:0] key);
+    logic [DIGIT_W-1:0] found;
+    found = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (table_bits[entry*DIGIT_W +: DIGIT_W] != '0) begin
+        found = found | ({DIGIT_W{key == 8'(entry)}} & table_bits[entry*DIGIT_W +: DIGIT_W]);
+      end
+    end
+    return found;
+  endfunction
+
   // I takes the odd index bits, Q the even ones
   for (genvar layer = 0; layer < 4; layer++) begin : g_layer
     logic [7:0] index;
@@ -59,9 +74,9 @@ module fhtx_constellation_map (
     assign key_i = {mask[layer], code, index[7], index[5], index[3], index[1]};
     assign key_q = {mask[layer], code, index[6], index[4], index[2], index[0]};
 
-    assign digits_i[DIGIT_W*layer +: DIGIT_W] = DIGITS[DIGIT_W*key_i +: DIGIT_W];
-    assign digits_q[DIGIT_W*layer +: DIGIT_W] = DIGITS[DIGIT_W*key_q +: DIGIT_W];
-    assign digits_q_negated[DIGIT_W*layer +: DIGIT_W] = DIGITS_NEGATED[DIGIT_W*key_q +: DIGIT_W];
+    assign digits_i[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, key_i);
+    assign digits_q[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, key_q);
+    assign digits_q_negated[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS_NEGATED, key_q);
   end
 
 endmodule

@@ -26,17 +26,35 @@ module fhtx_evm_checker
 );
 
   // Entries and PRB sums
+  // The PRB sum is kept in carry-save form, so that the pair rate loop holds
+  // a single full-adder level.
   logic entry_valid_q;
   logic [31:0] entry_data_q;
   logic restart_q;
-  logic [18:0] sum_q;
-  logic [18:0] sum_next;
+  logic [20:0] sum_q;
+  logic [20:0] carry_q;
+  logic [20:0] sum_base;
+  logic [20:0] carry_base;
+  logic [20:0] error;
+  logic [20:0] sum_next;
+  logic [20:0] carry_next;
   logic check_q;
-  logic [18:0] prb_sum_q;
-  logic [2:0] prb_code_q;
+  logic [20:0] prb_sum_q;
+  logic [20:0] prb_carry_q;
+  logic [19:0] prb_limit_q;
+  logic prb_limited_q;
   logic [1:0] prb_antenna_q;
+  logic [2:0] code;
+  logic [1:0] limit_index;
 
-  assign sum_next = (restart_q ? 19'd0 : sum_q) + 19'(in_err);
+  assign sum_base = restart_q ? '0 : sum_q;
+  assign carry_base = restart_q ? '0 : carry_q;
+  assign error = 21'(in_err);
+  assign sum_next = sum_base ^ carry_base ^ error;
+  assign carry_next = {(sum_base[19:0] & carry_base[19:0]) | (sum_base[19:0] & error[19:0]) | (carry_base[19:0] & error[19:0]), 1'b0};
+
+  assign code = in_tag[TAG_CODE +: 3];
+  assign limit_index = code[1:0] - 2'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,10 +76,13 @@ module fhtx_evm_checker
     entry_data_q <= 32'(in_corr_new);
     if (in_valid) begin
       sum_q <= sum_next;
+      carry_q <= carry_next;
     end
     if (in_valid && in_tag[TAG_PRB_END]) begin
       prb_sum_q <= sum_next;
-      prb_code_q <= in_tag[TAG_CODE +: 3];
+      prb_carry_q <= carry_next;
+      prb_limit_q <= allowance[20*limit_index +: 20];
+      prb_limited_q <= (code >= 3'd1) && (code <= 3'd4);
       prb_antenna_q <= in_tag[TAG_ANTENNA +: 2];
     end
   end
@@ -70,17 +91,41 @@ module fhtx_evm_checker
   assign entry_data = entry_data_q;
 
   // Allowance compare
-  logic [19:0] limit;
-  logic [1:0] limit_index;
-  logic limited;
-  logic over;
+  // The sum is over the limit when sum - limit, taken to 21 bits, is not
+  // negative. Its sign needs the carry into bit 20 of the two rows left after
+  // adding ~limit, which we form from two 10-bit halves to keep the carry
+  // chain short.
+  logic [20:0] difference_sum;
+  logic [20:0] difference_carry;
+  logic [10:0] low_half;
+  logic [10:0] high_half;
+  logic high_propagate;
+  logic carry_high;
+  logic compared_q;
+  logic over_q;
+  logic [1:0] compared_antenna_q;
   logic frozen;
   logic write;
 
-  assign limited = (prb_code_q >= 3'd1) && (prb_code_q <= 3'd4);
-  assign limit_index = prb_code_q[1:0] - 2'd1;
-  assign limit = allowance[20*limit_index +: 20];
-  assign over = limited && (20'(prb_sum_q) >= limit);
+  assign difference_sum = prb_sum_q ^ prb_carry_q ^ ~21'(prb_limit_q);
+  assign difference_carry = {(prb_sum_q[19:0] & prb_carry_q[19:0]) | (prb_sum_q[19:0] & ~prb_limit_q) | (prb_carry_q[19:0] & ~prb_limit_q), 1'b1};
+  assign low_half = {1'b0, difference_sum[9:0]} + {1'b0, difference_carry[9:0]};
+  assign high_half = {1'b0, difference_sum[19:10]} + {1'b0, difference_carry[19:10]};
+  assign high_propagate = &(difference_sum[19:10] ^ difference_carry[19:10]);
+  assign carry_high = high_half[10] | (high_propagate & low_half[10]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      compared_q <= 1'b0;
+    end else begin
+      compared_q <= check_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    over_q <= prb_limited_q && !(difference_sum[20] ^ difference_carry[20] ^ carry_high);
+    compared_antenna_q <= prb_antenna_q;
+  end
 
   // Frozen map, on its own clock gate
   logic map_clk;
@@ -92,7 +137,7 @@ module fhtx_evm_checker
   fhtx_clock_gate u_map_gate (
     .clk(clk),
     .reset(rst),
-    .enable(map_clear || check_q),
+    .enable(map_clear || compared_q),
     .scan_en(scan_en),
     .gated_clk(map_clk)
   );
@@ -101,14 +146,14 @@ module fhtx_evm_checker
     for (int a = 0; a < NUM_ANTENNAS; a++) begin
       if (rst || map_clear) begin
         map_q[a] <= '0;
-      end else if (check_q && prb_antenna_q == 2'(a)) begin
-        map_q[a] <= {map_q[a][0] || over, map_q[a][NUM_PRBS-1:1]};
+      end else if (compared_q && compared_antenna_q == 2'(a)) begin
+        map_q[a] <= {map_q[a][0] || over_q, map_q[a][NUM_PRBS-1:1]};
       end
     end
   end
 
-  assign frozen = map_q[prb_antenna_q][0];
-  assign write = pass_one || (!frozen && !over);
+  assign frozen = map_q[compared_antenna_q][0];
+  assign write = pass_one || (!frozen && !over_q);
 
   // Decision
   logic decision_valid_q;
@@ -119,13 +164,13 @@ module fhtx_evm_checker
     if (rst) begin
       decision_valid_q <= 1'b0;
     end else begin
-      decision_valid_q <= check_q;
+      decision_valid_q <= compared_q;
     end
   end
 
   always_ff @(posedge clk) begin
     decision_write_q <= write;
-    decision_zero_q <= over;
+    decision_zero_q <= over_q;
   end
 
   assign decision_valid = decision_valid_q;
@@ -133,8 +178,8 @@ module fhtx_evm_checker
   assign decision_zero = decision_zero_q;
 
   always_ff @(posedge clk) begin
-    if (!rst && check_q && write && !(pass_one && over)) begin
-      assert (!limited || 20'(prb_sum_q) < limit) else $error("PRB written at or over its allowance");
+    if (!rst && compared_q && write && !(pass_one && over_q)) begin
+      assert (!prb_limited_q || 20'(prb_sum_q + prb_carry_q) < prb_limit_q) else $error("PRB written at or over its allowance");
     end
   end
 

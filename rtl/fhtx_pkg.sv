@@ -106,9 +106,10 @@ package fhtx_pkg;
   localparam int OUTPUT_LATENCY = 1;
   localparam int LATENCY = GRID_READ_LATENCY + PRECODER_LATENCY + CLIP_Y_LATENCY + COMPRESSOR_LATENCY + OUTPUT_LATENCY;
   // Read n is written back at read n + D. D must be odd and must cover the
-  // PRB decision, which waits for the read after the PRB's last pair.
+  // PRB decision, which waits for the read after the PRB's last pair. The EVM
+  // checker takes three cycles from the update's output to its decision.
   localparam int WRITEBACK_DISTANCE = 45;
-  localparam int WRITEBACK_MIN = 6 + GRID_READ_LATENCY + CLIP_RES_LATENCY + FILTER_LATENCY + UPDATE_LATENCY + 4;
+  localparam int WRITEBACK_MIN = 6 + GRID_READ_LATENCY + CLIP_RES_LATENCY + FILTER_LATENCY + UPDATE_LATENCY + 5;
   // Reads pause at a slot start with this many beats in the FIFO, and resume
   // at a slot start with the FIFO empty.
   localparam int PAUSE_BEATS = 8;
