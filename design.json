@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/fhtx_func.sdc",
-      "flow/constraints/fhtx_shift.sdc"
+      "flow/constraints/fhtx_func.sdc"
     ]
   },
   "goal": {
