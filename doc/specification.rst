@@ -414,13 +414,13 @@ stays high, L is fixed:
    * - LANES
      - L (cycles)
    * - 2
-     - 16 (asserted in the RTL)
+     - 17 (asserted in the RTL)
    * - 1
-     - 22 (estimate, since one lane is not built: the PRB is read over 12
+     - 23 (estimate, since one lane is not built: the PRB is read over 12
        cycles instead of 6)
 
 The requirement is at most 28 cycles at every accepted lane count. At two
-lanes the 16 cycles are spent as follows:
+lanes the 17 cycles are spent as follows:
 
 .. list-table::
    :header-rows: 1
@@ -429,9 +429,9 @@ lanes the 16 cycles are spent as follows:
      - Step
    * - 3
      - macro access, capture beside the macro, bank select beside the precoder
-   * - 3
+   * - 4
      - constellation lookup with Booth recoding, carry-save reduction of all
-       eight products of an output, carry-propagate add
+       eight products of an output, carry-propagate add in two halves
    * - 1
      - correction add with rounding and both saturations (y)
    * - 8

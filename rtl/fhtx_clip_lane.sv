@@ -4,6 +4,7 @@
 // normalizes it, and forms g = T / sqrt(n) from a seed table and one Newton
 // step. The residue comes from one signed product y (g - 2^16), so that the
 // clipped value and the subtraction of y share a single carry-save tree.
+// Every carry-propagate add of the clip path has a stage of its own.
 module fhtx_clip_lane #(
   parameter int TAG_W = 1
 ) (
@@ -73,6 +74,18 @@ module fhtx_clip_lane #(
   localparam logic [64*15-1:0] SEED_NEGATED_DIGITS = seed_negated_digits();
   localparam logic [64*27-1:0] SEED_NEWTON_ROW = seed_newton_row();
 
+  // Digits of r0^2 as an AND-OR of decoded indices. Read by index, the table
+  // becomes a ROM that takes in the mantissa register in front of it and
+  // moves the lookup back into the normalization stage.
+  function automatic logic [29:0] seed_square_lookup(logic [5:0] index);
+    logic [29:0] found;
+    found = '0;
+    for (int entry = 0; entry < 64; entry++) begin
+      found = found | ({30{index == 6'(entry)}} & SEED_SQUARE_DIGITS[30*entry +: 30]);
+    end
+    return found;
+  endfunction
+
   // Stage 1: correction add and the start of T^2
   logic [31:0] y_next;
   logic valid_s1_q;
@@ -81,8 +94,8 @@ module fhtx_clip_lane #(
   logic [31:0] y_s1_q;
   logic [14:0] threshold_s1_q;
   logic [9*30-1:0] threshold_rows;
-  logic [2*30-1:0] threshold_final_rows;
-  logic [2*30-1:0] threshold_square_s1_q;
+  logic [3*30-1:0] threshold_cut_rows;
+  logic [3*30-1:0] threshold_rows_s1_q;
 
   for (genvar part = 0; part < 2; part++) begin : g_correction_add
     logic [19:0] high;
@@ -122,9 +135,9 @@ module fhtx_clip_lane #(
     .rows(threshold_rows)
   );
 
-  fhtx_csa_tree #(.ROWS(9), .WIDTH(30), .LEVELS(csa_depth(9))) u_threshold_tree (
+  fhtx_csa_tree #(.ROWS(9), .WIDTH(30), .LEVELS(3)) u_threshold_first (
     .in_rows({30'(booth_offset(16, 8)), threshold_rows[0 +: 8*30]}),
-    .out_rows(threshold_final_rows)
+    .out_rows(threshold_cut_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -140,22 +153,23 @@ module fhtx_clip_lane #(
     corr_s1_q <= in_corr;
     y_s1_q <= y_next;
     threshold_s1_q <= in_threshold;
-    threshold_square_s1_q <= threshold_final_rows;
+    threshold_rows_s1_q <= threshold_cut_rows;
   end
 
   assign y_valid = valid_s1_q;
   assign y = y_s1_q;
   assign y_tag = tag_s1_q;
 
-  // Stage 2: squares of y_I and y_Q in one tree
+  // Stage 2: squares of y_I and y_Q in one tree, T^2 added
   logic [19*32-1:0] square_rows;
-  logic [2*32-1:0] square_final_rows;
+  logic [4*32-1:0] square_cut_rows;
+  logic [2*30-1:0] threshold_final_rows;
   logic valid_s2_q;
   logic [TAG_W-1:0] tag_s2_q;
   logic [15:0] corr_s2_q;
   logic [31:0] y_s2_q;
   logic [23:0] threshold_digits_s2_q;
-  logic [2*32-1:0] square_s2_q;
+  logic [4*32-1:0] square_s2_q;
   logic [29:0] threshold_square_s2_q;
 
   for (genvar part = 0; part < 2; part++) begin : g_square
@@ -168,9 +182,14 @@ module fhtx_clip_lane #(
 
   assign square_rows[18*32 +: 32] = 32'(64'(2) * booth_offset(16, 8));
 
-  fhtx_csa_tree #(.ROWS(19), .WIDTH(32), .LEVELS(csa_depth(19))) u_square_tree (
+  fhtx_csa_tree #(.ROWS(19), .WIDTH(32), .LEVELS(4)) u_square_first (
     .in_rows(square_rows),
-    .out_rows(square_final_rows)
+    .out_rows(square_cut_rows)
+  );
+
+  fhtx_csa_tree #(.ROWS(3), .WIDTH(30), .LEVELS(1)) u_threshold_second (
+    .in_rows(threshold_rows_s1_q),
+    .out_rows(threshold_final_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -186,14 +205,12 @@ module fhtx_clip_lane #(
     corr_s2_q <= corr_s1_q;
     y_s2_q <= y_s1_q;
     threshold_digits_s2_q <= 24'(booth_encode(32'(threshold_s1_q), 8));
-    square_s2_q <= square_final_rows;
-    threshold_square_s2_q <= threshold_square_s1_q[0 +: 30] + threshold_square_s1_q[30 +: 30];
+    square_s2_q <= square_cut_rows;
+    threshold_square_s2_q <= threshold_final_rows[0 +: 30] + threshold_final_rows[30 +: 30];
   end
 
-  // Stage 3: n = y_I^2 + y_Q^2, first half of the normalization
-  logic [31:0] magnitude;
-  logic [31:0] magnitude_shifted [0:2];
-  logic [1:0] shift_high;
+  // Stage 3: n = y_I^2 + y_Q^2
+  logic [2*32-1:0] square_final_rows;
   logic valid_s3_q;
   logic [TAG_W-1:0] tag_s3_q;
   logic [15:0] corr_s3_q;
@@ -201,19 +218,11 @@ module fhtx_clip_lane #(
   logic [23:0] threshold_digits_s3_q;
   logic [29:0] threshold_square_s3_q;
   logic [31:0] magnitude_s3_q;
-  logic [31:0] normalized_s3_q;
-  logic [1:0] shift_high_s3_q;
 
-  assign magnitude = square_s2_q[0 +: 32] + square_s2_q[32 +: 32];
-
-  // n 4^k with the largest k up to 15 that stays below 2^32, in steps of
-  // 16, 8, 4 and 2 bits
-  assign magnitude_shifted[0] = magnitude;
-  for (genvar step = 0; step < 2; step++) begin : g_normalize_high
-    localparam int DISTANCE = 16 >> step;
-    assign shift_high[1-step] = (magnitude_shifted[step][31 -: DISTANCE] == '0);
-    assign magnitude_shifted[step+1] = shift_high[1-step] ? (magnitude_shifted[step] << DISTANCE) : magnitude_shifted[step];
-  end
+  fhtx_csa_tree #(.ROWS(4), .WIDTH(32), .LEVELS(2)) u_square_second (
+    .in_rows(square_s2_q),
+    .out_rows(square_final_rows)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,18 +238,13 @@ module fhtx_clip_lane #(
     y_s3_q <= y_s2_q;
     threshold_digits_s3_q <= threshold_digits_s2_q;
     threshold_square_s3_q <= threshold_square_s2_q;
-    magnitude_s3_q <= magnitude;
-    normalized_s3_q <= magnitude_shifted[2];
-    shift_high_s3_q <= shift_high;
+    magnitude_s3_q <= square_final_rows[0 +: 32] + square_final_rows[32 +: 32];
   end
 
-  // Stage 4: peak compare, rest of the normalization, m16 r0^2 begins
-  logic [31:0] normalized_low [0:2];
-  logic [1:0] shift_low;
-  logic [15:0] mantissa;
-  logic [5:0] seed_index;
-  logic [11*34-1:0] scale_rows;
-  logic [4*34-1:0] scale_cut_rows;
+  // Stage 4: peak compare and normalization. n 4^k with the largest k up to
+  // 15 that stays below 2^32, where k is the count of leading zero bit pairs.
+  logic [3:0] shift;
+  logic [31:0] magnitude_shifted;
   logic valid_s4_q;
   logic [TAG_W-1:0] tag_s4_q;
   logic [15:0] corr_s4_q;
@@ -248,30 +252,21 @@ module fhtx_clip_lane #(
   logic [23:0] threshold_digits_s4_q;
   logic peak_s4_q;
   logic [3:0] shift_s4_q;
-  logic [5:0] seed_index_s4_q;
-  logic [4*34-1:0] scale_s4_q;
+  logic [15:0] mantissa_s4_q;
 
-  assign normalized_low[0] = normalized_s3_q;
-  for (genvar step = 0; step < 2; step++) begin : g_normalize_low
-    localparam int DISTANCE = 4 >> step;
-    assign shift_low[1-step] = (normalized_low[step][31 -: DISTANCE] == '0);
-    assign normalized_low[step+1] = shift_low[1-step] ? (normalized_low[step] << DISTANCE) : normalized_low[step];
+  always_comb begin
+    logic leading;
+    shift = '0;
+    leading = 1'b1;
+    for (int pair = 0; pair < 15; pair++) begin
+      leading = leading & (magnitude_s3_q[31-2*pair -: 2] == 2'b00);
+      if (leading) begin
+        shift = 4'(pair + 1);
+      end
+    end
   end
 
-  assign mantissa = normalized_low[2][31:16];
-  assign seed_index = mantissa[15:10];
-
-  // r0^2 is unsigned, so its top digit is never negative
-  fhtx_booth_rows #(.MULTIPLICAND_W(17), .DIGITS(10), .WIDTH(34)) u_scale_rows (
-    .digits(SEED_SQUARE_DIGITS[30*seed_index +: 30]),
-    .multiplicand({1'b0, mantissa}),
-    .rows(scale_rows)
-  );
-
-  fhtx_csa_tree #(.ROWS(11), .WIDTH(34), .LEVELS(3)) u_scale_first (
-    .in_rows({34'(booth_offset(17, 10)), scale_rows[0 +: 10*34]}),
-    .out_rows(scale_cut_rows)
-  );
+  assign magnitude_shifted = magnitude_s3_q << {shift, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -287,18 +282,18 @@ module fhtx_clip_lane #(
     y_s4_q <= y_s3_q;
     threshold_digits_s4_q <= threshold_digits_s3_q;
     peak_s4_q <= magnitude_s3_q > {2'b00, threshold_square_s3_q};
-    shift_s4_q <= {shift_high_s3_q, shift_low};
-    seed_index_s4_q <= seed_index;
-    scale_s4_q <= scale_cut_rows;
+    shift_s4_q <= shift;
+    mantissa_s4_q <= magnitude_shifted[31:16];
   end
 
   assign peak_valid = valid_s4_q;
   assign peak = peak_s4_q;
   assign peak_tag = tag_s4_q;
 
-  // Stage 5: u = (m16 r0^2) >> 16
-  logic [2*34-1:0] scale_final_rows;
-  logic [33:0] scale_product;
+  // Stage 5: m16 r0^2 begins, seed index is the top six bits of m16
+  logic [5:0] seed_index;
+  logic [11*34-1:0] scale_rows;
+  logic [6*34-1:0] scale_cut_rows;
   logic valid_s5_q;
   logic [TAG_W-1:0] tag_s5_q;
   logic [15:0] corr_s5_q;
@@ -306,16 +301,23 @@ module fhtx_clip_lane #(
   logic [23:0] threshold_digits_s5_q;
   logic peak_s5_q;
   logic [3:0] shift_s5_q;
-  logic [17:0] scaled_s5_q;
   logic [14:0] seed_digits_s5_q;
   logic [26:0] seed_row_s5_q;
+  logic [6*34-1:0] scale_s5_q;
 
-  fhtx_csa_tree #(.ROWS(4), .WIDTH(34), .LEVELS(2)) u_scale_second (
-    .in_rows(scale_s4_q),
-    .out_rows(scale_final_rows)
+  assign seed_index = mantissa_s4_q[15:10];
+
+  // r0^2 is unsigned, so its top digit is never negative
+  fhtx_booth_rows #(.MULTIPLICAND_W(17), .DIGITS(10), .WIDTH(34)) u_scale_rows (
+    .digits(seed_square_lookup(seed_index)),
+    .multiplicand({1'b0, mantissa_s4_q}),
+    .rows(scale_rows)
   );
 
-  assign scale_product = scale_final_rows[0 +: 34] + scale_final_rows[34 +: 34];
+  fhtx_csa_tree #(.ROWS(11), .WIDTH(34), .LEVELS(2)) u_scale_first (
+    .in_rows({34'(booth_offset(17, 10)), scale_rows[0 +: 10*34]}),
+    .out_rows(scale_cut_rows)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -332,15 +334,14 @@ module fhtx_clip_lane #(
     threshold_digits_s5_q <= threshold_digits_s4_q;
     peak_s5_q <= peak_s4_q;
     shift_s5_q <= shift_s4_q;
-    scaled_s5_q <= scale_product[33:16];
-    seed_digits_s5_q <= SEED_NEGATED_DIGITS[15*seed_index_s4_q +: 15];
-    seed_row_s5_q <= SEED_NEWTON_ROW[27*seed_index_s4_q +: 27];
+    seed_digits_s5_q <= SEED_NEGATED_DIGITS[15*seed_index +: 15];
+    seed_row_s5_q <= SEED_NEWTON_ROW[27*seed_index +: 27];
+    scale_s5_q <= scale_cut_rows;
   end
 
-  // Stage 6: r1 = r0 (3 2^16 - u) >> 10, as 3 r0 2^16 + (-r0) u
-  logic [6*27-1:0] newton_rows;
-  logic [2*27-1:0] newton_final_rows;
-  logic [26:0] newton_product;
+  // Stage 6: u = (m16 r0^2) >> 16
+  logic [2*34-1:0] scale_final_rows;
+  logic [33:0] scale_product;
   logic valid_s6_q;
   logic [TAG_W-1:0] tag_s6_q;
   logic [15:0] corr_s6_q;
@@ -348,22 +349,16 @@ module fhtx_clip_lane #(
   logic [23:0] threshold_digits_s6_q;
   logic peak_s6_q;
   logic [3:0] shift_s6_q;
-  logic [16:0] reciprocal_s6_q;
+  logic [14:0] seed_digits_s6_q;
+  logic [26:0] seed_row_s6_q;
+  logic [17:0] scaled_s6_q;
 
-  fhtx_booth_rows #(.MULTIPLICAND_W(19), .DIGITS(5), .WIDTH(27)) u_newton_rows (
-    .digits(seed_digits_s5_q),
-    .multiplicand({1'b0, scaled_s5_q}),
-    .rows(newton_rows)
+  fhtx_csa_tree #(.ROWS(6), .WIDTH(34), .LEVELS(3)) u_scale_second (
+    .in_rows(scale_s5_q),
+    .out_rows(scale_final_rows)
   );
 
-  // The table row is clear below bit 16, so the top digit's +1 (bit 8)
-  // joins it there.
-  fhtx_csa_tree #(.ROWS(6), .WIDTH(27), .LEVELS(csa_depth(6))) u_newton_tree (
-    .in_rows({seed_row_s5_q | newton_rows[5*27 +: 27], newton_rows[0 +: 5*27]}),
-    .out_rows(newton_final_rows)
-  );
-
-  assign newton_product = newton_final_rows[0 +: 27] + newton_final_rows[27 +: 27];
+  assign scale_product = scale_final_rows[0 +: 34] + scale_final_rows[34 +: 34];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -380,34 +375,35 @@ module fhtx_clip_lane #(
     threshold_digits_s6_q <= threshold_digits_s5_q;
     peak_s6_q <= peak_s5_q;
     shift_s6_q <= shift_s5_q;
-    reciprocal_s6_q <= newton_product[26:10];
+    seed_digits_s6_q <= seed_digits_s5_q;
+    seed_row_s6_q <= seed_row_s5_q;
+    scaled_s6_q <= scale_product[33:16];
   end
 
-  // Stage 7: T r1, added up to bit 15
-  logic [9*32-1:0] gain_rows;
-  logic [2*32-1:0] gain_final_rows;
-  logic [16:0] gain_low;
+  // Stage 7: r1 = r0 (3 2^16 - u) >> 10, as 3 r0 2^16 + (-r0) u in carry-save form
+  logic [6*27-1:0] newton_rows;
+  logic [2*27-1:0] newton_final_rows;
   logic valid_s7_q;
   logic [TAG_W-1:0] tag_s7_q;
   logic [15:0] corr_s7_q;
   logic [31:0] y_s7_q;
+  logic [23:0] threshold_digits_s7_q;
   logic peak_s7_q;
   logic [3:0] shift_s7_q;
-  logic [16:0] gain_low_s7_q;
-  logic [31:0] gain_high_s7_q;
+  logic [2*27-1:0] newton_s7_q;
 
-  fhtx_booth_rows #(.MULTIPLICAND_W(18), .DIGITS(8), .WIDTH(32)) u_gain_rows (
-    .digits(threshold_digits_s6_q),
-    .multiplicand({1'b0, reciprocal_s6_q}),
-    .rows(gain_rows)
+  fhtx_booth_rows #(.MULTIPLICAND_W(19), .DIGITS(5), .WIDTH(27)) u_newton_rows (
+    .digits(seed_digits_s6_q),
+    .multiplicand({1'b0, scaled_s6_q}),
+    .rows(newton_rows)
   );
 
-  fhtx_csa_tree #(.ROWS(9), .WIDTH(32), .LEVELS(csa_depth(9))) u_gain_tree (
-    .in_rows({32'(booth_offset(18, 8)), gain_rows[0 +: 8*32]}),
-    .out_rows(gain_final_rows)
+  // The table row is clear below bit 16, so the top digit's +1 (bit 8)
+  // joins it there.
+  fhtx_csa_tree #(.ROWS(6), .WIDTH(27), .LEVELS(csa_depth(6))) u_newton_tree (
+    .in_rows({seed_row_s6_q | newton_rows[5*27 +: 27], newton_rows[0 +: 5*27]}),
+    .out_rows(newton_final_rows)
   );
-
-  assign gain_low = {1'b0, gain_final_rows[15:0]} + {1'b0, gain_final_rows[47:32]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,26 +417,24 @@ module fhtx_clip_lane #(
     tag_s7_q <= tag_s6_q;
     corr_s7_q <= corr_s6_q;
     y_s7_q <= y_s6_q;
+    threshold_digits_s7_q <= threshold_digits_s6_q;
     peak_s7_q <= peak_s6_q;
     shift_s7_q <= shift_s6_q;
-    gain_low_s7_q <= gain_low;
-    gain_high_s7_q <= {gain_final_rows[63:48], gain_final_rows[31:16]};
+    newton_s7_q <= newton_final_rows;
   end
 
-  // Stage 8: g = min(65535, T r1 >> (15 - k)), encoded as g - 2^16
-  logic [31:0] gain_product;
-  logic [31:0] gain_shifted;
-  logic [15:0] gain;
+  // Stage 8: r1 added
+  logic [26:0] newton_product;
   logic valid_s8_q;
   logic [TAG_W-1:0] tag_s8_q;
   logic [15:0] corr_s8_q;
   logic [31:0] y_s8_q;
-  logic [26:0] gain_digits_s8_q;
+  logic [23:0] threshold_digits_s8_q;
+  logic peak_s8_q;
+  logic [3:0] shift_s8_q;
+  logic [16:0] reciprocal_s8_q;
 
-  assign gain_product[15:0] = gain_low_s7_q[15:0];
-  assign gain_product[31:16] = gain_high_s7_q[15:0] + gain_high_s7_q[31:16] + 16'(gain_low_s7_q[16]);
-  assign gain_shifted = gain_product >> (4'd15 - shift_s7_q);
-  assign gain = (gain_shifted[31:16] != '0) ? 16'hffff : gain_shifted[15:0];
+  assign newton_product = newton_s7_q[0 +: 27] + newton_s7_q[27 +: 27];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -450,46 +444,37 @@ module fhtx_clip_lane #(
     end
   end
 
-  // Zero digits make the residue zero for an element below the threshold.
   always_ff @(posedge clk) begin
     tag_s8_q <= tag_s7_q;
     corr_s8_q <= corr_s7_q;
     y_s8_q <= y_s7_q;
-    gain_digits_s8_q <= peak_s7_q ? 27'(booth_encode({15'h7fff, 1'b1, gain}, 9)) : '0;
+    threshold_digits_s8_q <= threshold_digits_s7_q;
+    peak_s8_q <= peak_s7_q;
+    shift_s8_q <= shift_s7_q;
+    reciprocal_s8_q <= newton_product[26:10];
   end
 
-  // Stage 9: y (g - 2^16) + 2^15 - [y < 0], added up to bit 16
+  // Stage 9: T r1 in carry-save form
+  logic [9*32-1:0] gain_rows;
+  logic [2*32-1:0] gain_final_rows;
   logic valid_s9_q;
   logic [TAG_W-1:0] tag_s9_q;
   logic [15:0] corr_s9_q;
-  logic [1:0] residue_carry_s9_q;
-  logic [4*17-1:0] residue_high_s9_q;
+  logic [31:0] y_s9_q;
+  logic peak_s9_q;
+  logic [3:0] shift_s9_q;
+  logic [2*32-1:0] gain_s9_q;
 
-  for (genvar part = 0; part < 2; part++) begin : g_residue
-    logic [10*33-1:0] product_rows;
-    logic [2*33-1:0] residue_final_rows;
-    logic [16:0] residue_low;
+  fhtx_booth_rows #(.MULTIPLICAND_W(18), .DIGITS(8), .WIDTH(32)) u_gain_rows (
+    .digits(threshold_digits_s8_q),
+    .multiplicand({1'b0, reciprocal_s8_q}),
+    .rows(gain_rows)
+  );
 
-    fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(9), .WIDTH(33)) u_residue_rows (
-      .digits(gain_digits_s8_q),
-      .multiplicand(y_s8_q[16*part +: 16]),
-      .rows(product_rows)
-    );
-
-    // The top digit's row is clear at bit 0, so the rounding bit for a
-    // positive y goes there.
-    fhtx_csa_tree #(.ROWS(11), .WIDTH(33), .LEVELS(csa_depth(11))) u_residue_tree (
-      .in_rows({33'(booth_offset(16, 9) + 64'(32767)), product_rows[9*33 +: 33] | {32'd0, ~y_s8_q[16*part + 15]}, product_rows[0 +: 9*33]}),
-      .out_rows(residue_final_rows)
-    );
-
-    assign residue_low = {1'b0, residue_final_rows[15:0]} + {1'b0, residue_final_rows[48:33]};
-
-    always_ff @(posedge clk) begin
-      residue_carry_s9_q[part] <= residue_low[16];
-      residue_high_s9_q[34*part +: 34] <= {residue_final_rows[65:49], residue_final_rows[32:16]};
-    end
-  end
+  fhtx_csa_tree #(.ROWS(9), .WIDTH(32), .LEVELS(csa_depth(9))) u_gain_tree (
+    .in_rows({32'(booth_offset(18, 8)), gain_rows[0 +: 8*32]}),
+    .out_rows(gain_final_rows)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -502,13 +487,20 @@ module fhtx_clip_lane #(
   always_ff @(posedge clk) begin
     tag_s9_q <= tag_s8_q;
     corr_s9_q <= corr_s8_q;
+    y_s9_q <= y_s8_q;
+    peak_s9_q <= peak_s8_q;
+    shift_s9_q <= shift_s8_q;
+    gain_s9_q <= gain_final_rows;
   end
 
-  // Stage 10: r = rha(y g, 16) - y
+  // Stage 10: T r1 added
   logic valid_s10_q;
   logic [TAG_W-1:0] tag_s10_q;
   logic [15:0] corr_s10_q;
-  logic [33:0] residue_s10_q;
+  logic [31:0] y_s10_q;
+  logic peak_s10_q;
+  logic [3:0] shift_s10_q;
+  logic [31:0] gain_product_s10_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -521,14 +513,119 @@ module fhtx_clip_lane #(
   always_ff @(posedge clk) begin
     tag_s10_q <= tag_s9_q;
     corr_s10_q <= corr_s9_q;
-    for (int part = 0; part < 2; part++) begin
-      residue_s10_q[17*part +: 17] <= residue_high_s9_q[34*part +: 17] + residue_high_s9_q[34*part + 17 +: 17] + 17'(residue_carry_s9_q[part]);
+    y_s10_q <= y_s9_q;
+    peak_s10_q <= peak_s9_q;
+    shift_s10_q <= shift_s9_q;
+    gain_product_s10_q <= gain_s9_q[0 +: 32] + gain_s9_q[32 +: 32];
+  end
+
+  // Stage 11: g = min(65535, T r1 >> (15 - k)), encoded as g - 2^16
+  logic [31:0] gain_shifted;
+  logic [15:0] gain;
+  logic valid_s11_q;
+  logic [TAG_W-1:0] tag_s11_q;
+  logic [15:0] corr_s11_q;
+  logic [31:0] y_s11_q;
+  logic [26:0] gain_digits_s11_q;
+
+  assign gain_shifted = gain_product_s10_q >> (4'd15 - shift_s10_q);
+  assign gain = (gain_shifted[31:16] != '0) ? 16'hffff : gain_shifted[15:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s11_q <= 1'b0;
+    end else begin
+      valid_s11_q <= valid_s10_q;
     end
   end
 
-  assign res_valid = valid_s10_q;
-  assign res_residue = residue_s10_q;
-  assign res_corr = corr_s10_q;
-  assign res_tag = tag_s10_q;
+  // Zero digits make the residue zero for an element below the threshold.
+  always_ff @(posedge clk) begin
+    tag_s11_q <= tag_s10_q;
+    corr_s11_q <= corr_s10_q;
+    y_s11_q <= y_s10_q;
+    gain_digits_s11_q <= peak_s10_q ? 27'(booth_encode({15'h7fff, 1'b1, gain}, 9)) : '0;
+  end
+
+  // Stage 12: y (g - 2^16) + 2^15 - [y < 0] in carry-save form
+  logic valid_s12_q;
+  logic [TAG_W-1:0] tag_s12_q;
+  logic [15:0] corr_s12_q;
+  logic [2*3*33-1:0] residue_s12_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_residue
+    logic [10*33-1:0] product_rows;
+    logic [3*33-1:0] residue_cut_rows;
+
+    fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(9), .WIDTH(33)) u_residue_rows (
+      .digits(gain_digits_s11_q),
+      .multiplicand(y_s11_q[16*part +: 16]),
+      .rows(product_rows)
+    );
+
+    // The top digit's row is clear at bit 0, so the rounding bit for a
+    // positive y goes there.
+    fhtx_csa_tree #(.ROWS(11), .WIDTH(33), .LEVELS(4)) u_residue_first (
+      .in_rows({33'(booth_offset(16, 9) + 64'(32767)), product_rows[9*33 +: 33] | {32'd0, ~y_s11_q[16*part + 15]}, product_rows[0 +: 9*33]}),
+      .out_rows(residue_cut_rows)
+    );
+
+    always_ff @(posedge clk) begin
+      residue_s12_q[3*33*part +: 3*33] <= residue_cut_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s12_q <= 1'b0;
+    end else begin
+      valid_s12_q <= valid_s11_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s12_q <= tag_s11_q;
+    corr_s12_q <= corr_s11_q;
+  end
+
+  // Stage 13: r = rha(y g, 16) - y
+  logic valid_s13_q;
+  logic [TAG_W-1:0] tag_s13_q;
+  logic [15:0] corr_s13_q;
+  logic [33:0] residue_s13_q;
+
+  for (genvar part = 0; part < 2; part++) begin : g_residue_add
+    logic [2*33-1:0] residue_final_rows;
+    logic [32:0] residue_sum;
+
+    fhtx_csa_tree #(.ROWS(3), .WIDTH(33), .LEVELS(1)) u_residue_second (
+      .in_rows(residue_s12_q[3*33*part +: 3*33]),
+      .out_rows(residue_final_rows)
+    );
+
+    assign residue_sum = residue_final_rows[0 +: 33] + residue_final_rows[33 +: 33];
+
+    always_ff @(posedge clk) begin
+      residue_s13_q[17*part +: 17] <= residue_sum[32:16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_s13_q <= 1'b0;
+    end else begin
+      valid_s13_q <= valid_s12_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_s13_q <= tag_s12_q;
+    corr_s13_q <= corr_s12_q;
+  end
+
+  assign res_valid = valid_s13_q;
+  assign res_residue = residue_s13_q;
+  assign res_corr = corr_s13_q;
+  assign res_tag = tag_s13_q;
 
 endmodule

@@ -49,34 +49,42 @@ module fhtx_constellation_map (
   assign code = grid_word[34:32];
   assign mask = grid_word[38:35];
 
-  // The tables are read as an AND-OR of decoded keys rather than by index.
-  // An indexed constant becomes a ROM in synthesis, and the ROM then takes in
-  // the grid register in front of it, which puts the bank select and the
-  // lookup in one cycle.
-  function automatic logic [DIGIT_W-1:0] lookup(logic [ENTRIES*DIGIT_W-1:0] table_bits, logic [7:0] key);
+  // We read the tables as an AND-OR of decoded codes and axis bits, not by
+  // index. An indexed constant becomes a ROM in synthesis, which then takes in
+  // the grid register in front of it and puts the bank select and the lookup
+  // in one cycle. A code of d bits per axis decodes only the low d axis bits.
+  function automatic logic [DIGIT_W-1:0] lookup(logic [ENTRIES*DIGIT_W-1:0] table_bits, logic enabled,
+                                                logic [2:0] code_bits, logic [3:0] axis);
     logic [DIGIT_W-1:0] found;
+    logic [DIGIT_W-1:0] level_digits;
     found = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (table_bits[entry*DIGIT_W +: DIGIT_W] != '0) begin
-        found = found | ({DIGIT_W{key == 8'(entry)}} & table_bits[entry*DIGIT_W +: DIGIT_W]);
+    for (int bits = 1; bits <= 4; bits++) begin
+      level_digits = '0;
+      for (int value = 0; value < (1 << bits); value++) begin
+        if (4'(axis & 4'((1 << bits) - 1)) == 4'(value)) begin
+          level_digits = level_digits | table_bits[(128 + 16 * bits + value)*DIGIT_W +: DIGIT_W];
+        end
+      end
+      if (code_bits == 3'(bits)) begin
+        found = found | level_digits;
       end
     end
-    return found;
+    return enabled ? found : '0;
   endfunction
 
   // I takes the odd index bits, Q the even ones
   for (genvar layer = 0; layer < 4; layer++) begin : g_layer
     logic [7:0] index;
-    logic [7:0] key_i;
-    logic [7:0] key_q;
+    logic [3:0] axis_i;
+    logic [3:0] axis_q;
 
     assign index = grid_word[8*layer +: 8];
-    assign key_i = {mask[layer], code, index[7], index[5], index[3], index[1]};
-    assign key_q = {mask[layer], code, index[6], index[4], index[2], index[0]};
+    assign axis_i = {index[7], index[5], index[3], index[1]};
+    assign axis_q = {index[6], index[4], index[2], index[0]};
 
-    assign digits_i[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, key_i);
-    assign digits_q[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, key_q);
-    assign digits_q_negated[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS_NEGATED, key_q);
+    assign digits_i[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, mask[layer], code, axis_i);
+    assign digits_q[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS, mask[layer], code, axis_q);
+    assign digits_q_negated[DIGIT_W*layer +: DIGIT_W] = lookup(DIGITS_NEGATED, mask[layer], code, axis_q);
   end
 
 endmodule

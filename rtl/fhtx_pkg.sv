@@ -26,10 +26,10 @@ package fhtx_pkg;
   // a round-up bit above them. The lane finishes the rounding and both
   // saturations in its correction add.
   localparam int PRE_W = 21;
-  localparam int PRECODER_LATENCY = 3;
+  localparam int PRECODER_LATENCY = 4;
   localparam int CLIP_Y_LATENCY = 1;
   localparam int CLIP_PEAK_LATENCY = 4;
-  localparam int CLIP_RES_LATENCY = 10;
+  localparam int CLIP_RES_LATENCY = 13;
 
   // Rows left after a number of 3:2 carry-save levels
   function automatic int csa_rows(int rows, int levels);
@@ -79,9 +79,9 @@ package fhtx_pkg;
 
   // Residue filter, correction update and compressor
   // (section kept by the back-end datapath designers)
-  // Latencies at two lanes. At one lane the filter takes up to 3 cycles and the
+  // Latencies at two lanes. At one lane the filter takes up to 4 cycles and the
   // compressor 14.
-  localparam int FILTER_LATENCY = 2;
+  localparam int FILTER_LATENCY = 3;
   localparam int UPDATE_LATENCY = 4;
   localparam int COMPRESSOR_LATENCY = 8;
   localparam int FIFO_DEPTH = 32;

@@ -3,8 +3,9 @@
 // and we sum W L first from the small integer levels L (three Booth digits
 // each) and scale by u afterwards. The sum of W L stays in carry-save form,
 // and both of its rows are scaled by u as a few shifted copies in the same
-// tree, so the only carry-propagate add is the last stage. Rounding and
-// saturation are left to the clip lane's correction add.
+// tree. The carry-propagate add of the last two rows is split over two
+// stages with a registered carry. Rounding and saturation are left to the
+// clip lane's correction add.
 module fhtx_precoder #(
   parameter int LANES = 2,
   parameter int TAG_W = 1
@@ -27,10 +28,16 @@ module fhtx_precoder #(
   localparam int ACC_W = 35;
   localparam int PRODUCT_ROWS = 4;
   localparam int SUM_ROWS = 8 * PRODUCT_ROWS + 1;
-  localparam int FIRST_LEVELS = 5;
+  localparam int FIRST_LEVELS = 4;
   localparam int CUT_ROWS = csa_rows(SUM_ROWS, FIRST_LEVELS);
   localparam int TERMS = 6;
   localparam int SCALE_ROWS = 2 * TERMS + 1;
+  localparam int SCALE_LEVELS = 1;
+  localparam int SCALE_CUT_ROWS = csa_rows(SCALE_ROWS, SCALE_LEVELS);
+  // The final add takes bits [LOW_W-1:0] in stage 3 and the rest in stage 4.
+  // Bits below 15 only give the carry and the tie.
+  localparam int LOW_W = 8;
+  localparam int HIGH_W = ACC_W - LOW_W;
 
   localparam logic [63:0] SUM_CONSTANT = 64'(8) * booth_offset(16, 3);
 
@@ -87,23 +94,27 @@ module fhtx_precoder #(
     scale_constant(4), scale_constant(3), scale_constant(2), scale_constant(1), scale_constant(0)
   };
 
-  // control
+  // Valid and tag
   logic valid_s1_q;
   logic valid_s2_q;
   logic valid_s3_q;
+  logic valid_s4_q;
   logic [TAG_W-1:0] tag_s1_q;
   logic [TAG_W-1:0] tag_s2_q;
   logic [TAG_W-1:0] tag_s3_q;
+  logic [TAG_W-1:0] tag_s4_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_s1_q <= 1'b0;
       valid_s2_q <= 1'b0;
       valid_s3_q <= 1'b0;
+      valid_s4_q <= 1'b0;
     end else begin
       valid_s1_q <= in_valid;
       valid_s2_q <= valid_s1_q;
       valid_s3_q <= valid_s2_q;
+      valid_s4_q <= valid_s3_q;
     end
   end
 
@@ -111,10 +122,11 @@ module fhtx_precoder #(
     tag_s1_q <= in_tag;
     tag_s2_q <= tag_s1_q;
     tag_s3_q <= tag_s2_q;
+    tag_s4_q <= tag_s3_q;
   end
 
-  assign out_valid = valid_s3_q;
-  assign out_tag = tag_s3_q;
+  assign out_valid = valid_s4_q;
+  assign out_tag = tag_s4_q;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [35:0] digits_i;
@@ -143,11 +155,19 @@ module fhtx_precoder #(
       logic [2*ACC_W-1:0] sum_rows;
       logic [SCALE_ROWS*ACC_W-1:0] scale_rows;
       logic [ACC_W-1:0] constant_row;
-      logic [2*ACC_W-1:0] scale_final_rows;
-      logic [2*ACC_W-1:0] scale_s2_q;
-      logic [ACC_W-1:0] acc;
+      logic [SCALE_CUT_ROWS*ACC_W-1:0] scale_cut_rows;
+      logic [SCALE_CUT_ROWS*ACC_W-1:0] scale_s2_q;
+      logic [2*ACC_W-1:0] final_rows;
+      logic [ACC_W-1:0] row_a;
+      logic [ACC_W-1:0] row_b;
+      logic [LOW_W:0] low_sum;
+      logic [HIGH_W-1:0] row_a_s3_q;
+      logic [HIGH_W-1:0] row_b_s3_q;
+      logic carry_s3_q;
+      logic tie_s3_q;
+      logic [HIGH_W-1:0] high_sum;
       logic round_up;
-      logic [PRE_W-1:0] acc_s3_q;
+      logic [PRE_W-1:0] acc_s4_q;
 
       for (genvar layer = 0; layer < 4; layer++) begin : g_layer
         logic [8:0] digits_w_i;
@@ -176,7 +196,7 @@ module fhtx_precoder #(
 
       assign product_rows[8*PRODUCT_ROWS*ACC_W +: ACC_W] = SUM_CONSTANT[ACC_W-1:0];
 
-      // stage 1
+      // Stage 1: lookup, Booth rows, first levels of the sum
       fhtx_csa_tree #(.ROWS(SUM_ROWS), .WIDTH(ACC_W), .LEVELS(FIRST_LEVELS)) u_sum_first (
         .in_rows(product_rows),
         .out_rows(cut_rows)
@@ -186,7 +206,8 @@ module fhtx_precoder #(
         tree_s1_q <= cut_rows;
       end
 
-      // stage 2: u S as signed shifted copies of both rows of S
+      // Stage 2: rest of the sum, then u S as signed shifted copies of both
+      // rows of S and the first level of their tree
       fhtx_csa_tree #(.ROWS(CUT_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(CUT_ROWS))) u_sum_second (
         .in_rows(tree_s1_q),
         .out_rows(sum_rows)
@@ -225,27 +246,43 @@ module fhtx_precoder #(
 
       assign scale_rows[2*TERMS*ACC_W +: ACC_W] = constant_row;
 
-      fhtx_csa_tree #(.ROWS(SCALE_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(SCALE_ROWS))) u_scale_tree (
+      fhtx_csa_tree #(.ROWS(SCALE_ROWS), .WIDTH(ACC_W), .LEVELS(SCALE_LEVELS)) u_scale_first (
         .in_rows(scale_rows),
-        .out_rows(scale_final_rows)
+        .out_rows(scale_cut_rows)
       );
 
       always_ff @(posedge clk) begin
-        scale_s2_q <= scale_final_rows;
+        scale_s2_q <= scale_cut_rows;
       end
 
-      // stage 3
-      assign acc = scale_s2_q[0 +: ACC_W] + scale_s2_q[ACC_W +: ACC_W];
+      // Stage 3: rest of the scale tree, low bits of the add
+      fhtx_csa_tree #(.ROWS(SCALE_CUT_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(SCALE_CUT_ROWS))) u_scale_second (
+        .in_rows(scale_s2_q),
+        .out_rows(final_rows)
+      );
+
+      assign row_a = final_rows[0 +: ACC_W];
+      assign row_b = final_rows[ACC_W +: ACC_W];
+      assign low_sum = {1'b0, row_a[LOW_W-1:0]} + {1'b0, row_b[LOW_W-1:0]};
 
       // The dropped bits are a tie exactly when the two rows are complements
       // there, which is known before the carries settle.
-      assign round_up = ~acc[ACC_W-1] & (&(scale_s2_q[14:0] ^ scale_s2_q[ACC_W +: 15]));
-
       always_ff @(posedge clk) begin
-        acc_s3_q <= {round_up, acc[ACC_W-1:15]};
+        row_a_s3_q <= row_a[ACC_W-1:LOW_W];
+        row_b_s3_q <= row_b[ACC_W-1:LOW_W];
+        carry_s3_q <= low_sum[LOW_W];
+        tie_s3_q <= &(row_a[LOW_W-1:0] ^ row_b[LOW_W-1:0]);
       end
 
-      assign out_p[(2*lane+part)*PRE_W +: PRE_W] = acc_s3_q;
+      // Stage 4: upper bits and the round-up bit
+      assign high_sum = row_a_s3_q + row_b_s3_q + HIGH_W'(carry_s3_q);
+      assign round_up = ~high_sum[HIGH_W-1] & tie_s3_q & (&(row_a_s3_q[14-LOW_W:0] ^ row_b_s3_q[14-LOW_W:0]));
+
+      always_ff @(posedge clk) begin
+        acc_s4_q <= {round_up, high_sum[HIGH_W-1:15-LOW_W]};
+      end
+
+      assign out_p[(2*lane+part)*PRE_W +: PRE_W] = acc_s4_q;
     end
   end
 

@@ -1,9 +1,10 @@
 // Five-tap residue filter (1, 4, 6, 4, 1) across the subcarriers of one antenna.
 // The window of pairs advances on every input pair, and after an
 // antenna-symbol's last pair also on empty steps until that pair has passed the
-// center. Each advance filters the center pair into the output register, with
-// empty slots and slots of another antenna-symbol taken as zero. At two lanes
-// pair j comes out in the cycle after pair j + 1 arrives and the last pair two
+// center. Each advance reduces the taps of the center pair to two carry-save
+// rows, with empty slots and slots of another antenna-symbol taken as zero, and
+// the rows are added into the output register in the next cycle. At two lanes
+// pair j comes out two cycles after pair j + 1 arrives and the last pair three
 // cycles after it arrives, so a pause only delays the output.
 module fhtx_residue_filter
   import fhtx_pkg::RESIDUE_W, fhtx_pkg::FILTERED_W, fhtx_pkg::csa_sum, fhtx_pkg::csa_carry;
@@ -43,10 +44,11 @@ module fhtx_residue_filter
   logic [TAG_W-1:0] slot_tag [SLOTS];
   logic [RESIDUE_W-1:0] residue_i [SUBCARRIERS];
   logic [RESIDUE_W-1:0] residue_q [SUBCARRIERS];
-  logic [LANES*42-1:0] filtered;
+  logic [2*LANES*42-1:0] rows;
   logic advance;
 
-  function automatic logic [FILTERED_W-1:0] tap_sum(
+  // Taps in carry-save form, sum row low
+  function automatic logic [2*FILTERED_W-1:0] tap_rows(
     input logic [RESIDUE_W-1:0] r0,
     input logic [RESIDUE_W-1:0] r1,
     input logic [RESIDUE_W-1:0] r2,
@@ -73,7 +75,7 @@ module fhtx_residue_filter
     c1[1] = csa_carry(w2 << 1, w3 << 2, w4);
     s2 = csa_sum(s1[0], c1[0], s1[1]);
     c2 = csa_carry(s1[0], c1[0], s1[1]);
-    return FILTERED_W'(csa_sum(s2, c2, c1[1]) + csa_carry(s2, c2, c1[1]));
+    return {FILTERED_W'(csa_carry(s2, c2, c1[1])), FILTERED_W'(csa_sum(s2, c2, c1[1]))};
   endfunction
 
   // Window slots, input last
@@ -129,13 +131,13 @@ module fhtx_residue_filter
   // Taps
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      filtered[42*lane +: FILTERED_W] = tap_sum(
+      rows[84*lane +: 2*FILTERED_W] = tap_rows(
         residue_i[AHEAD*LANES+lane-2],
         residue_i[AHEAD*LANES+lane-1],
         residue_i[AHEAD*LANES+lane],
         residue_i[AHEAD*LANES+lane+1],
         residue_i[AHEAD*LANES+lane+2]);
-      filtered[42*lane+FILTERED_W +: FILTERED_W] = tap_sum(
+      rows[84*lane+2*FILTERED_W +: 2*FILTERED_W] = tap_rows(
         residue_q[AHEAD*LANES+lane-2],
         residue_q[AHEAD*LANES+lane-1],
         residue_q[AHEAD*LANES+lane],
@@ -181,17 +183,41 @@ module fhtx_residue_filter
     end
   end
 
-  // Output register
+  // Carry-save register, then the output register
+  logic [2*LANES*42-1:0] rows_q;
+  logic [TAG_W-1:0] rows_tag_q;
+  logic rows_valid_q;
+
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_filtered <= filtered;
-      out_tag <= slot_tag[AHEAD];
+      rows_q <= rows;
+      rows_tag_q <= slot_tag[AHEAD];
+    end
+
+    if (rst) begin
+      rows_valid_q <= 1'b0;
+    end else begin
+      rows_valid_q <= advance && slot_valid[AHEAD];
+    end
+  end
+
+  for (genvar value = 0; value < 2 * LANES; value++) begin : g_add
+    always_ff @(posedge clk) begin
+      if (rows_valid_q) begin
+        out_filtered[FILTERED_W*value +: FILTERED_W] <= rows_q[2*FILTERED_W*value +: FILTERED_W] + rows_q[2*FILTERED_W*value+FILTERED_W +: FILTERED_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rows_valid_q) begin
+      out_tag <= rows_tag_q;
     end
 
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= advance && slot_valid[AHEAD];
+      out_valid <= rows_valid_q;
     end
   end
 
