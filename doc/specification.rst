@@ -601,3 +601,73 @@ uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``: chains 0 to 6 on
 ``clk`` and chain 7 on ``hclk``. Flops are swapped to scan flops and stitched
 by location after global placement, and synchronizer flops stay off the
 chains. Until insertion ``scan_out`` is tied low in the RTL.
+
+Floorplan
+=========
+
+The block sits in a strip between the symbol builder to the north and the
+framer to the south, so the die is a 4:1 rectangle with its long edges north
+and south. The core keeps east and west margins four times the north and
+south ones (8.64 and 2.16 um, whole rows and sites).
+
+Sizes
+-----
+
+The 2048x39 macro is 20.33 x 166.6 um, taller than the strip, so all eight
+are turned (R90 in the north, R270 in the south) to 166.6 x 20.33 um, with
+their pin edge towards the logic band. The 256x256 macros turn to
+84.0 x 33.25 um. Utilization counts standard cells, taps and macros over the
+core. The first synthesis gave about 11,700 um2 of cells. With 20% growth for
+scan flops, taps, hold buffers and repair, and 32,682 um2 of macros, 53% asks
+for a core of about 88,600 um2. The die is therefore 618.84 x 154.71 um
+(95,740 um2) with a 601.56 x 150.39 um core (90,469 um2). The first placed
+run came to 51.2%. Utilization is fixed at 53% at RTL freeze, from the routed
+cell area.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - north band, east
+     - grid macros in a 2 x 2 stack, bank 0 (G0, G1) next to the logic band
+       and bank 1 behind it, so each lane's grid data comes from one column
+   * - north band, west
+     - W0 and W1 side by side, with the loader between them and the grid
+       stack under the ``sym_*`` pins
+   * - middle band
+     - precoder under the grid stack, clip lanes, filter and update beside it
+       over the correction stack
+   * - south band, east
+     - correction macros in a 2 x 2 stack
+   * - south band, west
+     - compressor and output FIFO under the ``fh_*`` pins
+   * - west end
+     - register port, crossings, reset synchronizers, scan ports
+
+Macro origins are chosen so that every signal pin lies on an M5 track. Each
+macro keeps rows clear by 1.08 um east and west and 2.16 um north and south.
+
+Power grid
+----------
+
+The standard cells take M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch,
+and an M8 and M9 mesh at 21.6 um whose M9 straps are the block's supply pins.
+A turned macro's M4 stripes run north and south, where M5 straps would cover
+most pin tracks, so the macros are reached from M6 straps by stacked vias,
+with M7 straps up to the mesh, and the M6 straps start clear of the pin edge.
+The M6 to M7 vias get a cut pitch of 0.34 x 0.08 um and the M8 to M9 vias
+0.114 um, because the tool's default via arrays break the spacing rules.
+Signals route on M1 to M7.
+
+Clocking
+--------
+
+``clk`` enters on the north edge and ``hclk`` on the west edge. The macro
+clock pins hang on the register tree, not on a separate macro tree, so that
+the macros and their capture registers see the same insertion delay. Port
+registers sit beside their pins, and port delays count from the mean clock
+arrival at the registers.
