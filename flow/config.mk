@@ -1,0 +1,89 @@
+# fhtx: OpenROAD-flow-scripts configuration, ASAP7
+
+FHTX_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FHTX_ROOT
+export FHTX_FLOW_DIR = $(FHTX_ROOT)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = fhtx
+export DESIGN_NICKNAME = fhtx
+
+# Sources
+export VERILOG_FILES ?= $(sort $(wildcard $(FHTX_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = LANES 2
+export SDC_FILE = $(FHTX_FLOW_DIR)/constraints/fhtx_flow.sdc
+
+# Macros
+FHTX_MACROS = fakeram7_2048x39 fakeram7_256x256
+export ADDITIONAL_LEFS = $(foreach macro,$(FHTX_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(FHTX_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Synthesis
+# Flops and clock buffers come from the first Vt. SLVT is capped at 35% of the cells by the
+# chip's leakage budget, and RVT is loaded for the RVT clock-gate cells that the RTL instantiates.
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ABC_CLOCK_PERIOD_IN_PS = 904
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+# The RTL keeps flop arrays of up to 6,144 bits, above yosys's default stop at 4,096.
+export SYNTH_MEMORY_MAX_BITS = 8192
+# ABC's area script maps for delay. On the RTL it gave 137 ps of slack without wires against 90 with
+# the speed script, for 4.8% more cell area and 11% more cells.
+export ABC_AREA = 1
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Outline
+# The die is exactly 4:1 and the core keeps east and west margins four times the north and south ones.
+# Both margins are whole rows (0.27 um) so that the rails, tracks and sites line up with the die origin.
+# The height comes from the synthesized cell area (12,558 um2): with 20% growth, taps and the ten
+# macros (32,682 um2) at 53% the core needs 90,500 um2, so 601.6 x 150.4 um inside a
+# 618.84 x 154.71 um die (573 rows).
+export FHTX_DIE_HEIGHT = 154.71
+export FHTX_CORE_MARGIN = 2.16
+export DIE_AREA = $(shell awk 'BEGIN { h = $(FHTX_DIE_HEIGHT); printf "0 0 %.3f %.3f", 4 * h, h }')
+export CORE_AREA = $(shell awk 'BEGIN { h = $(FHTX_DIE_HEIGHT); m = $(FHTX_CORE_MARGIN); printf "%.3f %.3f %.3f %.3f", 4 * m, m, 4 * h - 4 * m, h - m }')
+
+# Utilization (cells, taps and macros over the core) allowed on the placed database
+export FHTX_UTILIZATION_MIN = 46
+export FHTX_UTILIZATION_MAX = 55
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(FHTX_FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FHTX_FLOW_DIR)/scripts/scan_swap.tcl
+export PRE_MACRO_PLACE_TCL = $(FHTX_FLOW_DIR)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FHTX_FLOW_DIR)/scripts/check_macros.tcl
+# Rows stop 1.08 um from a macro's short sides and 2.16 um from its long sides, just outside the
+# macro grids' halos, so that every row keeps its rails.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(FHTX_FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FHTX_FLOW_DIR)/scripts/check_supply.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+# Routability-driven placement returned to its snapshot every 500 iterations and never got below
+# an overflow of 0.3, with 1.2% of the routing tiles over capacity, so it is off.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FHTX_FLOW_DIR)/scripts/global_place_done.tcl
+export POST_RESIZE_TCL = $(FHTX_FLOW_DIR)/scripts/place_repair.tcl
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FHTX_FLOW_DIR)/scripts/cts_repair.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Repeatable runs
+export OR_SEED = 1

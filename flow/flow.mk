@@ -1,0 +1,109 @@
+# Physical flow targets, run through OpenROAD-flow-scripts
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/fhtx/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/fhtx/base
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command line. DFFHQx4 is
+# barred because it has no scan twin, which leaves every flop a DFFHQN for the scan swap. RVT is
+# loaded only for the clock-gate cells that the RTL instantiates.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+flow_orfs = mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(1) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_VERILOG),VERILOG_FILES='$(FLOW_VERILOG)') $(FLOW_OVERRIDES)
+FLOW_MAKE = $(call flow_orfs,$(FLOW_WORK))
+
+FLOW_CHECK_FLOORPLAN = set -o pipefail; openroad -no_splash -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
+	--config $(FLOW_ROOT)/flow/config.mk
+
+# Stages whose own scripts ORFS does not track: a stage whose scripts' content changed since it
+# was built is built again, and the stages after it follow. Dates are not compared.
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+FLOW_STALE = \
+	1_synth.odb:$(FLOW_ROOT)/flow/constraints/fhtx_flow.sdc,$(FLOW_ROOT)/flow/constraints/fhtx_func.sdc,$(FLOW_SCRIPTS)/strict_names.tcl \
+	2_1_floorplan.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/pins.tcl,$(FLOW_SCRIPTS)/scan_swap.tcl \
+	2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/macros.tcl,$(FLOW_SCRIPTS)/check_macros.tcl \
+	2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
+	3_3_place_gp.odb:$(FLOW_SCRIPTS)/global_place_done.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(FLOW_SCRIPTS)/check_constraints.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
+	3_4_place_resized.odb:$(FLOW_SCRIPTS)/place_repair.tcl
+
+.PHONY: flow-stale synth floorplan place ci-flow cts route final flow-image flow-gate-tests flow-clean
+
+flow-stale:
+	@mkdir -p $(FLOW_RESULTS)
+	@for entry in $(FLOW_STALE); do \
+	    stage=$(FLOW_RESULTS)/$${entry%%:*}; \
+	    digest=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha256sum | cut -c1-64); \
+	    if [ -f $$stage ] && [ "$$(cat $$stage.inputs 2>/dev/null)" != "$$digest" ]; then \
+	        echo "$$(basename $$stage): its scripts changed, so it is built again"; rm -f $$stage; \
+	    fi; \
+	    echo $$digest > $$stage.inputs; \
+	done
+
+synth: flow-stale
+	$(FLOW_MAKE) synth
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_synth FLOW_STAGE=1_synth
+
+floorplan: flow-stale
+	$(FLOW_MAKE) floorplan
+
+place: flow-stale
+	$(FLOW_MAKE) place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_place FLOW_STAGE=3_place
+	$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_place.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_place.log
+
+# CI: through global placement, with the flow's gates in the hooks, then each sign-off mode's
+# constraints and the floorplan and scan check on the globally placed database. An endpoint
+# fails only if neither mode times it.
+ci-flow: flow-stale
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(foreach mode,func shift,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_mode.tcl RUN_LOG_NAME_STEM=check_mode_$(mode) \
+	    FLOW_STAGE=3_3_place_gp FHTX_SDC=$(FLOW_ROOT)/flow/constraints/fhtx_$(mode).sdc \
+	    FHTX_ENDPOINTS_FILE=$(FLOW_LOGS)/unconstrained_$(mode).txt && ) true
+	@untimed=$$(sort $(FLOW_LOGS)/unconstrained_func.txt | comm -12 - <(sort $(FLOW_LOGS)/unconstrained_shift.txt)); \
+	if [ -n "$$untimed" ]; then echo "$$untimed" | head -20; echo "FAIL  $$(echo "$$untimed" | wc -l) endpoints are timed in no mode"; exit 1; fi; \
+	echo "PASS  every endpoint is timed in func or shift mode"
+	$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_gp.log
+
+cts: place
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) route
+
+final: route
+	$(FLOW_MAKE) finish
+
+# Layout picture of the placed database
+flow-image:
+	openroad -no_splash -exit -python $(FLOW_SCRIPTS)/layout_boxes.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/3_place.json
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_WORK)/3_place.json $(FLOW_WORK)/3_place.png
+
+# Each gate of ci-flow made to fail once on a bad input from tests/cases/flow_gates, in scratch
+# folders seeded from the last flow run. A gate test passes when its step fails with the gate's message.
+FLOW_GATES = $(FLOW_WORK)_gates
+FLOW_CASES = $(FLOW_ROOT)/tests/cases/flow_gates
+flow_seed = rm -rf $(FLOW_GATES)/$(1) && mkdir -p $(FLOW_GATES)/$(1)/results/asap7/fhtx/base && \
+	cp $(foreach file,$(2),$(FLOW_RESULTS)/$(file)) $(FLOW_GATES)/$(1)/results/asap7/fhtx/base/
+flow_expect_failure = if $(1) > $(FLOW_GATES)/$(2).log 2>&1; then echo "FAIL  gate $(2) passed a bad input"; exit 1; fi; \
+	grep -q '$(3)' $(FLOW_GATES)/$(2).log && echo "PASS  gate $(2) failed as it should: $$(grep -m1 '$(3)' $(FLOW_GATES)/$(2).log)"
+
+flow-gate-tests:
+	@$(call flow_seed,unmatched,1_2_yosys.v)
+	@cp $(FLOW_CASES)/unmatched_name.sdc $(FLOW_GATES)/unmatched/results/asap7/fhtx/base/1_2_yosys.sdc
+	@$(call flow_expect_failure,$(call flow_orfs,$(FLOW_GATES)/unmatched) do-1_synth,unmatched,matches nothing)
+	@$(call flow_expect_failure,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_mode.tcl RUN_LOG_NAME_STEM=gate_unconstrained \
+	    FLOW_STAGE=3_3_place_gp FHTX_SDC=$(FLOW_CASES)/unconstrained.sdc,unconstrained,FLW-0940)
+	@$(call flow_seed,macros,2_1_floorplan.odb 2_1_floorplan.sdc)
+	@$(call flow_expect_failure,$(call flow_orfs,$(FLOW_GATES)/macros) do-2_2_floorplan_macro \
+	    PRE_MACRO_PLACE_TCL=$(FLOW_CASES)/overlapping_macros.tcl,macros,FLW-0960)
+	@$(call flow_seed,supply,2_3_floorplan_tapcell.odb 2_1_floorplan.sdc)
+	@$(call flow_expect_failure,$(call flow_orfs,$(FLOW_GATES)/supply) do-2_4_floorplan_pdn \
+	    PDN_TCL=$(FLOW_CASES)/unconnected_supply.tcl,supply,FLW-0950)
+	@$(call flow_expect_failure,$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_2_floorplan_macro.odb,floorplan_check,FAIL  floorplan check)
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,notes
+flow-synth-1,2026-12-19,d0ea78a+rtl 23:07,synth,-74.2,-6135.6,,,,14286,111352,first synthesis of the full RTL; func SDC at SS without wires; 12278 flops; SLVT 10.8%
+flow-synth-2,2026-12-19,d0ea78a+rtl 23:34,synth,-93.8,-13253.4,,,,11724,90515,RTL revised; 11860 flops; SLVT 10.5%; die resized from this area
+flow-synth-3,2026-12-20,e3bd1ac,synth,89.8,0.0,,,,11988,91910,committed RTL; ABC speed script; 12281 flops; SLVT 9.1%
+flow-synth-4,2026-12-20,e3bd1ac,synth,137.2,0.0,,,,12558,102190,committed RTL; ABC_AREA=1 chosen; SLVT 11.3%; final die sized from this area
+flow-place-1,2026-12-20,d0ea78a+rtl 23:34,global place (stopped),,,,,,,,routability-driven placement cycled between overflow 0.3 and 0.56 for 2000 iterations; turned off
+flow-place-2,2026-12-20,d0ea78a+rtl 23:34,detailed place,-199.2,-18945.8,,,,13097,95069,no setup repair after placement; pins moved by the flow's pin placer; worst path EVM frozen-map compare
+flow-place-3,2026-12-20,d0ea78a+rtl 23:34,setup repair after placement (stopped),-88.7,,,,,,,flow SDC; repair from -148.6 ps in 1640 iterations; stopped for the committed RTL
+flow-place-4,2026-12-20,e3bd1ac,detailed place,11.8,0.0,,,,13471,100898,ABC_AREA=1; die 618.84 x 154.71; utilization 51.19%; SLVT 7.6%; 8 chains stitched; floorplan check and ci-flow and check_power_grid pass

@@ -1,0 +1,327 @@
+#!/usr/bin/env -S openroad -no_splash -exit -python
+"""Floorplan and scan check of a placed fhtx database against the flow's settings.
+
+Run: openroad -no_splash -exit -python scripts/check_floorplan.py DATABASE.odb [--config flow/config.mk]
+"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+CHAINS = 8
+CLOCK_OF_CHAIN = ["clk"] * 7 + ["hclk"]
+TOP_SIGNAL_LAYER = "M7"
+
+# Planned edge of each port, first match wins
+PORT_EDGES = [
+    (r"sym_.*|clk|rst_n", "north"),
+    (r"fh_.*", "south"),
+    (r"h.*|scan_.*", "west"),
+]
+
+# Planned orientation and band of each macro
+MACRO_PLAN = [
+    (r"u_grid_store[./]u_g[0-3][./]u_macro", "fakeram7_2048x39", "R90", "north"),
+    (r"u_corr_store[./]u_c[0-3][./]u_macro", "fakeram7_2048x39", "R270", "south"),
+    (r"u_weight_store[./]u_w[01][./]u_macro", "fakeram7_256x256", "R90", "north"),
+]
+
+PASSING_CELLS = re.compile(r"^(BUF|HB|INV|CKINV)")
+FIRST_STAGE = re.compile(r"sync_s1_q")
+SECOND_STAGE = re.compile(r"sync_s2_q")
+
+
+class Report:
+    def __init__(self):
+        self.failed = []
+
+    def item(self, name, passed, figure):
+        print(f"{'PASS' if passed else 'FAIL'}  {name:<18} {figure}")
+        if not passed:
+            self.failed.append(name)
+
+    def detail(self, text):
+        print(f"      {text}")
+
+
+def read_config(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
+        if found:
+            settings[found[1]] = found[2]
+    return settings
+
+
+def setting(settings, name):
+    if name not in settings:
+        raise SystemExit(f"FAIL  config: {name} is not set")
+    return settings[name]
+
+
+def is_flop(inst):
+    return re.match(r"^(DFF|SDF)", inst.getMaster().getName()) is not None
+
+
+def driver_of(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    for other in net.getITerms():
+        if other.isOutputSignal():
+            return other.getInst()
+    return None
+
+
+def input_of(inst):
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            return iterm
+    return None
+
+
+def is_synchronizer(inst):
+    """First stages by name; second stages by name or by the first stage that drives their D."""
+    name = inst.getName()
+    if FIRST_STAGE.search(name) or SECOND_STAGE.search(name):
+        return True
+    data = inst.findITerm("D")
+    driver = driver_of(data) if data else None
+    while driver is not None and PASSING_CELLS.match(driver.getMaster().getName()):
+        driver = driver_of(input_of(driver))
+    return driver is not None and FIRST_STAGE.search(driver.getName()) is not None
+
+
+def clock_port(inst):
+    """The port that clocks a flop, through buffers, inverters and clock gates."""
+    iterm = inst.findITerm("CLK")
+    for _ in range(256):
+        net = iterm.getNet() if iterm else None
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        driver = driver_of(iterm)
+        if driver is None:
+            return None
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            iterm = driver.findITerm("CLK")
+        elif PASSING_CELLS.match(master) or master.startswith("CKBUF"):
+            iterm = input_of(driver)
+        else:
+            return None
+    return None
+
+
+def sinks(net):
+    """Input pins and ports that a net reaches, through repair buffers and inverters."""
+    pins, ports, nets, seen = [], [], [net], set()
+    while nets:
+        current = nets.pop()
+        if current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if PASSING_CELLS.match(inst.getMaster().getName()):
+                for out in inst.getITerms():
+                    if out.isOutputSignal() and out.getNet() is not None:
+                        nets.append(out.getNet())
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
+def trace_chain(block, chain):
+    """The flops of one chain from scan_in to scan_out, or the reason it is broken."""
+    start = block.findBTerm(f"scan_in[{chain}]")
+    if start is None or start.getNet() is None:
+        return [], "scan_in port missing or unconnected"
+    net, flops, seen = start.getNet(), [], set()
+    while True:
+        pins, ports = sinks(net)
+        scan_pins = [pin for pin in pins if pin.getMTerm().getName() == "SI"]
+        if len(scan_pins) > 1:
+            return flops, f"branches into {len(scan_pins)} SI pins after {len(flops)} flops"
+        if not scan_pins:
+            if f"scan_out[{chain}]" in ports:
+                return flops, None
+            return flops, f"ends after {len(flops)} flops without reaching scan_out[{chain}]"
+        flop = scan_pins[0].getInst()
+        if flop.getId() in seen:
+            return flops, f"loops back to {flop.getName()}"
+        seen.add(flop.getId())
+        flops.append(flop)
+        output = flop.findITerm("QN")
+        if output is None or output.getNet() is None:
+            return flops, f"{flop.getName()} has no QN net"
+        net = output.getNet()
+
+
+def edge_of(box, die):
+    if box.yMax() >= die.yMax():
+        return "north"
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    return "inside"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("odb")
+    parser.add_argument("--config", default=str(Path(__file__).resolve().parent.parent / "flow" / "config.mk"))
+    args = parser.parse_args()
+
+    settings = read_config(args.config)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, args.odb) is None or db.getChip() is None:
+        raise SystemExit(f"FAIL  database: {args.odb} could not be read")
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    grid = tech.getManufacturingGrid()
+    die, core = block.getDieArea(), block.getCoreArea()
+    report = Report()
+    print(f"database {args.odb}, config {args.config}")
+
+    # Outline
+    width, height = die.dx(), die.dy()
+    report.item("die ratio", abs(width - 4 * height) <= grid,
+                f"{width / dbu:.3f} x {height / dbu:.3f} um, {width / height:.5f}:1 (4.00 within {grid / dbu:g} um)")
+    north, south = die.yMax() - core.yMax(), core.yMin() - die.yMin()
+    west, east = core.xMin() - die.xMin(), die.xMax() - core.xMax()
+    report.item("core margins", north == south and west == east and west == 4 * north,
+                f"north {north / dbu:g}, south {south / dbu:g}, west {west / dbu:g}, east {east / dbu:g} um (east and west four times north and south)")
+
+    # Utilization: standard cells, taps and macros over the core
+    cell_area = macro_area = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        size = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += size
+        elif master.getType() in ("CORE", "CORE_WELLTAP", "ENDCAP", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL") \
+                and not master.isFiller():
+            cell_area += size
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    low, high = float(setting(settings, "FHTX_UTILIZATION_MIN")), float(setting(settings, "FHTX_UTILIZATION_MAX"))
+    report.item("utilization", low <= utilization <= high,
+                f"{utilization:.2f}% ({cell_area / dbu ** 2:.0f} um2 cells and taps, {macro_area / dbu ** 2:.0f} um2 macros, "
+                f"core {core_area / dbu ** 2:.0f} um2; band {low:g} to {high:g}%)")
+
+    # Macros: keep-outs and planned orientation and band
+    halo_x = round(float(setting(settings, "MACRO_ROWS_HALO_X")) * dbu)
+    halo_y = round(float(setting(settings, "MACRO_ROWS_HALO_Y")) * dbu)
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    rows = [row.getBBox() for row in block.getRows()]
+    intruders, wrong, unplanned = [], [], []
+    middle = (core.yMin() + core.yMax()) / 2
+    for inst in macros:
+        box = inst.getBBox()
+        near = [row for row in rows if row.xMin() < box.xMax() + halo_x and box.xMin() - halo_x < row.xMax()
+                and row.yMin() < box.yMax() + halo_y and box.yMin() - halo_y < row.yMax()]
+        if near:
+            intruders.append(inst.getName())
+        plan = [entry for entry in MACRO_PLAN if re.search(entry[0], inst.getName()) and entry[1] == inst.getMaster().getName()]
+        if not plan:
+            unplanned.append(inst.getName())
+            continue
+        band = "north" if (box.yMin() + box.yMax()) / 2 > middle else "south"
+        if inst.getOrient() != plan[0][2] or band != plan[0][3]:
+            wrong.append(f"{inst.getName()} {inst.getOrient()} {band} (planned {plan[0][2]} {plan[0][3]})")
+    report.item("macro keep-outs", bool(macros) and not intruders,
+                f"{len(macros)} macros, rows kept {halo_x / dbu:g} um east-west and {halo_y / dbu:g} um north-south; "
+                f"{len(intruders)} with rows inside")
+    for name in intruders:
+        report.detail(f"rows inside the keep-out of {name}")
+    planned = sum(1 for entry in MACRO_PLAN for inst in macros if re.search(entry[0], inst.getName()))
+    report.item("macro orientation", len(macros) == 10 and not wrong and not unplanned and planned == 10,
+                f"{len(macros) - len(wrong) - len(unplanned)} of 10 planned macros turned and banded as planned")
+    for text in wrong + [f"{name} is not in the plan" for name in unplanned]:
+        report.detail(text)
+
+    # Ports on their edges
+    misplaced, counted = [], {}
+    signal_ports = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
+    for bterm in signal_ports:
+        name = bterm.getName()
+        planned_edge = next((edge for pattern, edge in PORT_EDGES if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name))), None)
+        box = bterm.getBBox()
+        placed = bterm.getFirstPinPlacementStatus() not in ("NONE", "UNPLACED")
+        edge = edge_of(box, die) if placed else "unplaced"
+        counted[edge] = counted.get(edge, 0) + 1
+        if edge != planned_edge:
+            misplaced.append(f"{name} on {edge} (planned {planned_edge})")
+    report.item("pin edges", not misplaced,
+                ", ".join(f"{count} {edge}" for edge, count in sorted(counted.items())) + f"; {len(misplaced)} misplaced")
+    for text in misplaced[:20]:
+        report.detail(text)
+
+    # Routing layers for signals
+    top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    allowed = setting(settings, "MAX_ROUTING_LAYER")
+    layer = tech.findLayer(allowed)
+    high_pins = [bterm.getName() for bterm in signal_ports for pin in bterm.getBPins() for box in pin.getBoxes()
+                 if box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > top]
+    high_wires = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder = odb.dbWireDecoder()
+        decoder.begin(net.getWire())
+        while (step := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+            if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT) \
+                    and decoder.getLayer().getRoutingLevel() > top:
+                high_wires.append(net.getName())
+                break
+    report.item("signal layers", layer is not None and layer.getRoutingLevel() <= top and not high_pins and not high_wires,
+                f"MAX_ROUTING_LAYER {allowed} (at most {TOP_SIGNAL_LAYER}); {len(high_pins)} ports and {len(high_wires)} signal nets above it")
+
+    # Scan chains
+    flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    synchronizers = {inst.getId() for inst in flops if is_synchronizer(inst)}
+    on_chain, lengths, faults = {}, [], []
+    for chain in range(CHAINS):
+        members, broken = trace_chain(block, chain)
+        lengths.append(len(members))
+        if broken:
+            faults.append(f"chain {chain} {broken}")
+        for inst in members:
+            if inst.getId() in on_chain:
+                faults.append(f"{inst.getName()} is on chains {on_chain[inst.getId()]} and {chain}")
+            on_chain[inst.getId()] = chain
+            if inst.getId() in synchronizers:
+                faults.append(f"synchronizer flop {inst.getName()} is on chain {chain}")
+            clock = clock_port(inst)
+            if clock != CLOCK_OF_CHAIN[chain]:
+                faults.append(f"{inst.getName()} on chain {chain} is clocked from {clock}, not {CLOCK_OF_CHAIN[chain]}")
+    left_out = [inst.getName() for inst in flops if inst.getId() not in on_chain and inst.getId() not in synchronizers]
+    main = lengths[:7]
+    if max(main) - min(main) > 1:
+        faults.append(f"chains 0 to 6 are unequal: {main}")
+    if min(lengths) == 0:
+        faults.append("a chain is missing")
+    report.item("scan chains", not faults and not left_out,
+                f"lengths {lengths}; {len(on_chain)} scan flops on chains, {len(synchronizers)} synchronizer flops off them, "
+                f"{len(left_out)} other flops left out")
+    for text in faults[:20] + [f"{name} is on no chain" for name in left_out[:20]]:
+        report.detail(text)
+
+    print(f"{'FAIL' if report.failed else 'PASS'}  floorplan check ({len(report.failed)} items failed)")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
