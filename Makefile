@@ -1,7 +1,7 @@
 # fhtx: top-level targets
 SHELL := /bin/bash
 PYTHON ?= python3
-SIGNOFF_JOBS ?= 12
+SIGNOFF_JOBS ?= 6
 
 .PHONY: all cases cases-check model-test signoff-ci signoff-early own-checks signoff ci ci-sources ci-physical
 

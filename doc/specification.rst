@@ -41,6 +41,14 @@ Carrier and sizes
    * - Five passes
      - 32,760 cycles, leaving 6,696 for turnaround and drain
 
+The first synthesis at two lanes gave about 102,000 standard cells (12,600
+um2), twice the 50,000 first estimated, because the multipliers and squarers
+keep carry-save registers inside their trees and the output FIFO, the frozen
+map and the tag pipelines are flops. So the planned size is about 100,000
+cells at two lanes. A synthesis at one lane gave about 60,000, nearer the
+estimate, but one lane is not built (see below) and cuts the pass limit to
+two, so the block is built at two lanes.
+
 ``LANES`` is the size parameter. The requirements accept 1 to 3. At one lane a
 pass takes 13,104 cycles, so at most two passes fit a symbol. Three lanes need
 other memory maps (the grid interleaved over all four macros, with correction
