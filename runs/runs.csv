@@ -7,3 +7,4 @@ flow-place-1,2026-12-20,d0ea78a+rtl 23:34,global place (stopped),,,,,,,,routabil
 flow-place-2,2026-12-20,d0ea78a+rtl 23:34,detailed place,-199.2,-18945.8,,,,13097,95069,no setup repair after placement; pins moved by the flow's pin placer; worst path EVM frozen-map compare
 flow-place-3,2026-12-20,d0ea78a+rtl 23:34,setup repair after placement (stopped),-88.7,,,,,,,flow SDC; repair from -148.6 ps in 1640 iterations; stopped for the committed RTL
 flow-place-4,2026-12-20,e3bd1ac,detailed place,11.8,0.0,,,,13471,100898,ABC_AREA=1; die 618.84 x 154.71; utilization 51.19%; SLVT 7.6%; 8 chains stitched; floorplan check and ci-flow and check_power_grid pass
+flow-synth-lanes1,2026-12-19,d0ea78a+rtl 23:34,synth,-70.4,-2256.2,,,,7725,60246,LANES=1 count only: that RTL elaborated at one lane but did not work (two grid macros were removed); one lane is refused at elaboration since
