@@ -40,9 +40,15 @@ own-checks:
 	scripts/pending_gate.sh fanout scripts/check_fanout.py $(GP_ODB)
 
 # CI: the sources' checks beside the flow through global placement
-ci-sources: model-test cases-check signoff-ci
+ci-sources:
+	$(MAKE) model-test
+	$(MAKE) cases-check
+	$(MAKE) signoff-ci
 
-ci-physical: ci-flow signoff-early own-checks
+ci-physical:
+	$(MAKE) ci-flow
+	$(MAKE) signoff-early
+	$(MAKE) own-checks
 
 ci:
 	$(MAKE) -j 2 ci-sources ci-physical
