@@ -214,3 +214,48 @@ and the DRC deck, so the via arrays of the grid are unchecked against the spacin
 Hold before the clock tree means little (the worst is -9.7 ps at a weight macro's input,
 with ideal clocks), and the fakeram inputs need about 50 ps of hold at every corner, so
 hold is left to the clock tree stage.
+
+flow-place-5
+------------
+
+The same flow on the RTL rebalanced by logic depth (40cb797, L = 17), run with
+``make place FLOW_THREADS=6`` in a folder of its own. Setup meets after
+placement with more room than before:
+
+.. code-block:: text
+
+   FLOW 3_place cells 100690 area_um2 14071.8 macro_area_um2 32681.8 flops 14507
+        scan_flops 14493 lvt_pct 90.9 slvt_pct 9.1 rvt_pct 0.0 wns_ps 31.2 tns_ps 0.0
+
+The floorplan check passes every item (utilization 51.85%). The project's own
+checks on this database still miss two targets, which stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - flow-place-4
+     - flow-place-5
+     - Limit
+   * - Stage spread (precoder and lanes)
+     - 234 ps over 12 stages
+     - 336 ps over 16 stages
+     - 136 ps
+   * - Registers over 24 loads
+     - 197 of 3,356
+     - 123 of 5,223
+     - 0 at routing
+   * - SLVT share
+     - 7.6%
+     - 9.1%
+     - 35%
+
+The spread grew because the synthesis check of the new RTL (129.5 ps without
+wires) did not hold once placed. Precoder stage 1, from the grid capture
+register through the constellation lookup and Booth recoding into the first
+carry-save levels, takes 820 ps with wires, while the clip path's new stages
+take 490 to 700 ps. The fix is in the RTL: move carry-save levels from
+precoder stage 1 into stage 2 (625 ps), and merge the light clip stages. The
+fanout misses are the valid bit used as an enable on every lane stage (795
+loads) and the operand registers of the precoder, which the plan clones from
+placed timing after the clock tree.

@@ -10,29 +10,29 @@ carries twelve copies.
 
 ![Placed fhtx](runs/fhtx_place.png)
 
-The picture is the placed database of run flow-place-4: grid macros
+The picture is the placed database of run flow-place-5: grid macros
 north-east, correction macros south-east, weight macros north-west, pins in
 red. Most of the logic sits in the west half, and the band under the grid
 stack, where the floorplan puts the precoder, is still nearly empty.
 
 ## Targets and measured figures
 
-Figures come from commit e3bd1ac (placement) and 40cb797 (bench and mutants) unless the run says otherwise. The design
+Figures come from commit 40cb797 unless the run says otherwise. The design
 is not signed off: it has been carried through placement only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV | 904 ps, WNS >= 0 | +11.8 ps after placement (ideal clocks) | flow-place-4 (placed, not routed) |
-| Placed timing for this stage | WNS no worse than -45 ps | met (+11.8 ps) | flow-place-4 |
-| Throughput | symbol_cycles <= 39,456 | 32,993 | bench, workload run |
-| Symbols per second | >= 28,000 | 33,520 | from symbol_cycles |
+| Main clock at SS, 5% OCV | 904 ps, WNS >= 0 | +31.2 ps after placement (ideal clocks), TNS 0 | flow-place-5 (placed, not routed) |
+| Placed timing for this stage | WNS no worse than -45 ps | met (+31.2 ps) | flow-place-5 |
+| Throughput | symbol_cycles <= 39,456 | 32,998 | bench, workload run |
+| Symbols per second | >= 28,000 | 33,514 | from symbol_cycles |
 | Latency L (grid read to first beat) | <= 28 cycles | 17 cycles, asserted in RTL | bench, every run |
-| Cells | about 50,000 planned | 102,190 synthesized | flow-synth-4 |
-| SLVT share | <= 35% of cells | 7.6% | flow-place-4 |
-| Stage spread (precoder, lanes) | <= 136 ps | 234 ps (open) | flow-place-4 |
-| Fanout of precoder and lane registers | <= 24 loads | 197 registers over 24 (open) | flow-place-4 |
-| Utilization | 53% at RTL freeze | 51.2% after placement | flow-place-4 |
-| Die | 4:1 | 618.84 x 154.71 um, 4.00:1 | flow-place-4 |
+| Cells | about 50,000 planned | 100,690 placed (102,190 synthesized at e3bd1ac) | flow-place-5, flow-synth-4 |
+| SLVT share | <= 35% of cells | 9.1% | flow-place-5 |
+| Stage spread (precoder, lanes) | <= 136 ps | 336 ps (open) | flow-place-5 |
+| Fanout of precoder and lane registers | <= 24 loads | 123 registers over 24 (open) | flow-place-5 |
+| Utilization | 53% at RTL freeze | 51.85% after placement | flow-place-5 |
+| Die | 4:1 | 618.84 x 154.71 um, 4.00:1 | flow-place-5 |
 | Bench, mutants | pass | 12 runs pass; mutants 45 caught, 5 survived (bars met) | signoff --only bench,mutants |
 | Static IR drop, DRC, LVS, hold at FF | see specification | not run | not routed yet |
 
