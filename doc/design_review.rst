@@ -26,8 +26,9 @@ run that covers it. A cover marked open has not been run yet.
        and squarer trees, the lookup merged with recoding, rounding merged
        with the correction add, and the peak compare in a stage of its own
        off the latency path.
-     - scripts/check_stage_spread on the placed database (CI) and the routed
-       one (make signoff).
+     - scripts/check_stage_spread on the globally placed database in CI (a
+       miss, listed in signoff/pending with its figure) and on the routed
+       one (open).
    * - R2
      - A two-cycle ``fh_ready`` stall between pairs 100 and 101 made a
        fixed-offset filter take the bubble as the right-hand neighbour of
@@ -138,8 +139,9 @@ run that covers it. A cover marked open has not been run yet.
      - The repair scripts clone these registers from placed timing and split
        their loads by location. The fanout check counts through buffers and
        inverters.
-     - scripts/check_fanout on the synthesized netlist (expected misses
-       listed) and on the routed database (open).
+     - scripts/check_fanout on the globally placed database in CI (the miss
+       is listed in signoff/pending with its figure) and on the routed
+       database (open).
    * - R14
      - M5 straps on the turned macros' stripe pitch left two of eight M5
        tracks free, so most pins could not take a via.

@@ -7,7 +7,7 @@ ROUTED_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SYNTH_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
 FUNC_SDC ?= flow/constraints/fhtx_func.sdc
 
-.PHONY: check-stage-spread check-fanout check-fanout-synth check-slvt check-clock-tree check-latency
+.PHONY: check-stage-spread check-fanout check-slvt check-clock-tree check-latency
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -17,11 +17,6 @@ check-stage-spread: | $(CHECKS_DIR)
 
 check-fanout: | $(CHECKS_DIR)
 	set -o pipefail; scripts/check_fanout.py $(ODB) 2>&1 | tee $(CHECKS_DIR)/fanout.log
-
-# Synthesis leaves the Booth digit and select registers above the limit until
-# the placed repair clones them, so those are listed as expected here.
-check-fanout-synth: | $(CHECKS_DIR)
-	set -o pipefail; scripts/check_fanout.py $(SYNTH_ODB) --expected scripts/fanout_synth_expected.txt 2>&1 | tee $(CHECKS_DIR)/fanout_synth.log
 
 check-slvt: | $(CHECKS_DIR)
 	set -o pipefail; scripts/check_slvt.py $(ODB) 2>&1 | tee $(CHECKS_DIR)/slvt.log
