@@ -1,5 +1,6 @@
 # Physical flow targets, run through OpenROAD-flow-scripts
 
+SHELL := /bin/bash
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 8
@@ -53,12 +54,16 @@ floorplan: flow-stale
 place: flow-stale
 	$(FLOW_MAKE) place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_place FLOW_STAGE=3_place
-	$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_place.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_place.log
+	set -o pipefail; $(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_place.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_place.log
 
 # CI: through global placement, with the flow's gates in the hooks, then each sign-off mode's
 # constraints and the floorplan and scan check on the globally placed database. An endpoint
 # fails only if neither mode times it.
+# ORFS has no rule for a floorplan's side files, so a clean build goes through its stage targets
+# before asking for the globally placed database.
 ci-flow: flow-stale
+	$(FLOW_MAKE) synth
+	$(FLOW_MAKE) floorplan
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(foreach mode,func shift,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_mode.tcl RUN_LOG_NAME_STEM=check_mode_$(mode) \
 	    FLOW_STAGE=3_3_place_gp FHTX_SDC=$(FLOW_ROOT)/flow/constraints/fhtx_$(mode).sdc \
@@ -66,7 +71,7 @@ ci-flow: flow-stale
 	@untimed=$$(sort $(FLOW_LOGS)/unconstrained_func.txt | comm -12 - <(sort $(FLOW_LOGS)/unconstrained_shift.txt)); \
 	if [ -n "$$untimed" ]; then echo "$$untimed" | head -20; echo "FAIL  $$(echo "$$untimed" | wc -l) endpoints are timed in no mode"; exit 1; fi; \
 	echo "PASS  every endpoint is timed in func or shift mode"
-	$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_gp.log
+	set -o pipefail; $(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/3_3_place_gp.odb 2>&1 | tee $(FLOW_LOGS)/check_floorplan_gp.log
 
 cts: place
 	$(FLOW_MAKE) cts
