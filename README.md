@@ -42,11 +42,15 @@ Closed: the specification, the reference model, the full RTL at two lanes, the
 testbench with its twelve runs bit-exact against the model, mutants, the
 constraints of both modes, and the flow through placement on the designed
 floorplan with scan stitched. Open items stand in `signoff/pending`, each with
-its figure. The main ones are placed timing, the stage spread and the fanout of
-the precoder and lane operand registers (cloning comes with the clock tree),
-and everything after placement: clock trees, routing, GDS and the full
-sign-off run. One and three lanes are refused at elaboration, since only the
-two-lane sequencer and memory maps are built.
+its figure. The main ones are the stage spread, the fanout of the precoder
+and lane registers (cloning comes with the clock tree), and everything after
+placement: clock trees, routing, GDS and the full sign-off run.
+
+The block has about 100,000 cells at two lanes, twice the first estimate, and
+the specification's planned size says so. A one-lane build would come nearer
+50,000, but it is not built (its sequencer would read single subcarriers) and
+it would cut the pass limit from five to two, so one and three lanes are
+refused at elaboration.
 
 ## Tools
 
