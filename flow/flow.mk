@@ -12,7 +12,9 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/fhtx/base
 # loaded only for the clock-gate cells that the RTL instantiates.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-flow_orfs = mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs one step at a time: under a parent make's jobserver it races on the floorplan's
+# side files, which it has no rule for.
+flow_orfs = mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(1) NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_VERILOG),VERILOG_FILES='$(FLOW_VERILOG)') $(FLOW_OVERRIDES)
 FLOW_MAKE = $(call flow_orfs,$(FLOW_WORK))
