@@ -1,0 +1,35 @@
+CI on a clean checkout
+======================
+
+``.ci/run`` was run on a fresh clone of a857395 with an empty ``HOME``. It
+passed in 32 min 17 s of wall time (83 min of CPU), with the two halves of
+``make ci`` side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - model self-checks, cases equal to the generator's
+     - pass
+   * - ``signoff --only lock,design,bench,mutants``
+     - pass (bench 12 runs, symbol_cycles 32,998; mutants 5 survivors,
+       both bars met, 461 s at six jobs)
+   * - flow through global placement with its gates
+     - pass (macros legal, supplies connected, no endpoint untimed in both
+       modes)
+   * - floorplan and scan check
+     - pass (eight chains, 2,006 flops each on ``clk`` and 451 on ``hclk``)
+   * - ``signoff --early`` on the globally placed database
+     - pass (lock, placement, exceptions, constrained, sdc)
+   * - SLVT share
+     - pass, 9.1%
+   * - stage spread, fanout
+     - miss, listed in signoff/pending (341 ps over 16 stages; 123 registers
+       over 24 loads)
+
+Two earlier attempts failed and were fixed before this run. The first asked
+ORFS for the globally placed database directly, and ORFS has no rule for the
+floorplan's SDC from a clean tree. The second ran ORFS under the parallel
+make of ``make ci``, where it raced on the same file, so ORFS now runs with
+``-j1``.
