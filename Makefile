@@ -3,13 +3,14 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all cases cases-check model-test signoff-ci signoff-early own-checks signoff ci ci-sources ci-physical
+.PHONY: all cases cases-check model-test signoff-ci signoff-early own-checks own-checks-routed signoff ci ci-sources ci-physical
 
 all: ci
 
 -include flow/flow.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/sims.mk
 
 # Reference model and bench cases
 cases:
@@ -25,23 +26,38 @@ cases-check: cases
 
 # Sign-off checks that need only the sources
 signoff-ci:
-	signoff run signoff/fhtx.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/fhtx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 # Constraints and taps of the globally placed database
 signoff-early:
 	signoff run signoff/fhtx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # The project's own checks on the globally placed database. A miss passes only
-# while signoff/pending lists it under the same key.
+# while signoff/pending lists it under the same key (with _placed, apart from the
+# keys of the routed database).
 GP_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 own-checks:
-	scripts/pending_gate.sh slvt_share scripts/check_slvt.py $(GP_ODB)
-	scripts/pending_gate.sh stage_spread scripts/check_stage_spread.py $(GP_ODB) --sdc $(FUNC_SDC)
-	scripts/pending_gate.sh fanout scripts/check_fanout.py $(GP_ODB)
+	scripts/pending_gate.sh slvt_share_placed scripts/check_slvt.py $(GP_ODB)
+	scripts/pending_gate.sh stage_spread_placed scripts/check_stage_spread.py $(GP_ODB) --sdc $(FUNC_SDC)
+	scripts/pending_gate.sh fanout_placed scripts/check_fanout.py $(GP_ODB)
+	scripts/pending_gate.sh scan_shift_placed scripts/check_scan_shift.py $(GP_ODB) --out build/sims/scan_shift_gp
+
+# The same checks and the clock trees, latency and utilization on the routed database
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+own-checks-routed:
+	scripts/pending_gate.sh slvt_share scripts/check_slvt.py $(FINAL_ODB)
+	scripts/pending_gate.sh stage_spread scripts/check_stage_spread.py $(FINAL_ODB) --sdc $(FUNC_SDC)
+	scripts/pending_gate.sh fanout scripts/check_fanout.py $(FINAL_ODB)
+	scripts/pending_gate.sh clock_trees scripts/check_clock_tree.py $(FINAL_ODB) --sdc $(FUNC_SDC)
+	scripts/pending_gate.sh latency scripts/check_latency.py $(FINAL_ODB) --reference $(FLOW_RESULTS)/1_synth.odb
+	scripts/pending_gate.sh utilization openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk $(FINAL_ODB)
+	scripts/pending_gate.sh scan_shift scripts/check_scan_shift.py $(FINAL_ODB) --out build/sims/scan_shift_final
 
 # CI: the sources' checks beside the flow through global placement
 ci-sources:
 	$(MAKE) model-test
+	$(MAKE) bench
+	$(MAKE) check-reset-x check-reset-x-bad check-scan-shift-bad
 	$(MAKE) cases-check
 	$(MAKE) signoff-ci
 

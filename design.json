@@ -66,17 +66,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+case=workload",
-      "+case=basic",
+      "+case=basic +stall=random +seed=3",
       "+case=errors",
       "+case=passlimit",
       "+case=reset_main +seed=1",
       "+case=reset_fabric",
       "+case=short +stall=prb",
-      "+case=short +stall=edge",
-      "+case=short +stall=stall12",
-      "+case=basic +stall=random +seed=3",
-      "+case=reset_pulses +seed=2",
-      "+case=reset_pulses +stall=random +seed=4"
+      "+case=reset_pulses +seed=2 +edge_monitor",
+      "+case=frozen_pass1 +stall=random +seed=5",
+      "+case=reset_async +reset_place=sweep +edge_monitor",
+      "+case=reset_short +reset_place=hclk",
+      "+case=strobe_drain +stall=stall12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,8 +66,9 @@ run that covers it. A cover marked open has not been run yet.
        and ``fh_valid`` high to the next edge, and a NONSEQ write in the first
        cycle after ``hresetn`` was lost behind a synchronizer.
      - serious
-     - ``sym_ready`` and ``fh_valid`` are gated by the asynchronously asserted
-       reset synchronizer output, and the register port uses ``hresetn``
+     - ``sym_ready`` and ``fh_valid`` are closed by a port reset taken from
+       clk flops after the reset synchronizer, one cycle before the logic
+       behind them is reset (see R17), and the register port uses ``hresetn``
        directly as a synchronous reset.
      - Bench case ``reset_main`` (reset at a seeded point within the cycle,
        port check that no handshake completes in reset) and ``reset_fabric``
@@ -157,3 +158,55 @@ run that covers it. A cover marked open has not been run yet.
      - The die is exactly 4:1 and the core is derived inside it, with east and
        west margins four times the north and south ones.
      - scripts/check_floorplan.py in CI (die ratio 4.00).
+   * - R16
+     - Symbol N left a correction of +100 in PRB 10 of antenna 0. In symbol
+       N+1 that PRB reached its allowance at its first update, so a frozen
+       PRB that kept its stored word would send N's correction in passes 2 to
+       5. An empty PRB with an allowance of 0 would do the same.
+     - serious
+     - Already handled: a PRB frozen in pass 1 gets six zero words, so later
+       passes read zero.
+     - Bench runs ``frozen_pass1`` and ``frozen_pass1_random`` (two symbols,
+       PRB 10 frozen in pass 1 after a non-zero correction, PRB 30 empty),
+       compared with the model over all five passes, and a model self-test.
+   * - R17
+     - ``rst_n`` falling 600 ps after a clk edge dropped ``sym_ready`` and
+       ``fh_valid`` about 300 ps later, inside the neighbours' setup window.
+       The maximum delay on the path bounded its length but not its phase.
+     - serious
+     - The synchronizer's output is resampled in two further clk flops, which
+       close the registered ports at the third edge after ``rst_n`` falls,
+       and a third flop resets the logic one cycle later. No path runs from
+       ``rst_n`` to an output.
+     - Bench run ``reset_async`` (six falls at offsets from 50 to 850 ps,
+       with a monitor that fails on any change of either output away from a
+       clk edge) and ``reset_pulses`` with the same monitor.
+   * - R18
+     - After two configuration transfers a 1 ns ``rst_n`` pulse between
+       ``hclk`` edges returned the engine to its reset thresholds while the
+       register port, seeing no reset, neither cleared its handshake nor sent
+       its configuration again.
+     - serious
+     - Already handled: the clk half of the link handshake stays down for 24
+       cycles after any reset, which the register port always sees, and it
+       then sends its configuration again. A pulse must still be caught by
+       the synchronizer's clear, so a minimum ``rst_n`` width is stated.
+     - Bench run ``reset_short`` (three rounds after two, one and two
+       transfers, each with a 0.98 ns pulse placed as in the case, then a
+       register read-back and a symbol that differs under the reset
+       configuration), with the staged and active configuration compared in
+       the local runs.
+   * - R19
+     - A symbol stretched by framer stalls ended with PRB 272 of antenna 3
+       still in the update path, and a strobe a few cycles later started the
+       next symbol at once. Its configuration load switched the update weight
+       and allowances under the old symbol's last updates.
+     - minor
+     - A strobe after the symbol end is held until the update pipeline is
+       empty (36 cycles at most) and then handled as a new strobe, and a
+       second strobe in that interval is an overrun. The frozen map was
+       already cleared only after the last decision.
+     - Bench runs ``strobe_drain`` (strobes 1 and 5 cycles after the last
+       beat, an overrun at 3, three symbols with changed configuration,
+       compared with the model) and ``strobe_drain_start`` in the local runs,
+       and RTL assertions on the start, the map clear and the wait.

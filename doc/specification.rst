@@ -328,20 +328,63 @@ Symbol start, late grids and overruns
 ``sym_strobe`` is sampled in every cycle. A strobe is handled as follows, the
 first matching case applying:
 
-1. A symbol is running: the strobe is counted in OVERRUN and otherwise
-   ignored. The running symbol completes all its passes.
-2. No grid bank is complete: the strobe is counted in LATE_GRID and otherwise
+1. A symbol is running, or another strobe is held: the strobe is counted in
+   OVERRUN and otherwise ignored. The running symbol completes all its passes.
+2. The last symbol has ended but its update pipeline is not yet empty: the
+   strobe is held and is handled by cases 3 and 4 in the first cycle in which
+   the pipeline is empty.
+3. No grid bank is complete: the strobe is counted in LATE_GRID and otherwise
    ignored. Nothing is sent for it, and a grid that completes later waits for
    the next strobe.
-3. Otherwise the symbol starts on the oldest complete bank. The configuration
+4. Otherwise the symbol starts on the oldest complete bank. The configuration
    staged from the register port becomes active, and the symbol is numbered
    (SYMBOLS counts started symbols, and its low 16 bits go into the header).
    If the grid message asked for a new slot and a complete weight set is
    pending, the weight macros swap roles first.
 
 A symbol is running from its start until the last beat of its last
-antenna-symbol has entered the output FIFO and its commit is decided. DROPS
-counts at the commit decision.
+antenna-symbol has entered the output FIFO and its commit is decided (the
+symbol end). DROPS counts at the commit decision.
+
+At the symbol end the clip path, the correction update and the write-back
+queue still hold the last PRBs. They use the symbol's update weights and
+allowances, and their decisions set bits of the frozen map. So the next
+symbol, with its configuration load and the clearing of the frozen map,
+starts only once the update pipeline is empty, which the sequencer takes to be
+when it is back in its idle state. It gets there from the pass drain only
+after the last write-back, and the correction store takes each write-back
+only after the pair's new correction has left the update and its PRB has been
+decided. The sequencer asserts that no symbol starts and no frozen map is
+cleared while pairs or PRB decisions of the last symbol are outstanding or
+a write-back is pending.
+
+A held strobe acts on the grids and the staged configuration of the cycle in
+which it is handled, so a register write that arrives while it is held is
+taken by its symbol. A strobe in the cycle in which a held strobe is handled
+is an overrun.
+
+Nothing on the way from the last grid read of a symbol stalls, so the wait is
+fixed. At two lanes, counted from the cycle in which the sequencer issues the
+last read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 15
+     - symbol end: 1 for the read register, 3 to the precoder, 4 in the
+       precoder, 1 in the lane and 6 from the compressor's last pair until
+       the sequencer has counted the last beat
+   * - 49
+     - last write-back: 1 for the read register, 3 to the correction store's
+       slot for the read, then D = 45
+   * - 51
+     - sequencer idle (1 for the store's idle flag, 1 for the state), a held
+       strobe is handled
+
+A held strobe therefore waits at most 36 cycles, counted from the cycle of
+the symbol end, and the sequencer asserts that bound.
 
 Grid and weight banks
 ---------------------
@@ -439,7 +482,8 @@ lanes the 17 cycles are spent as follows:
      - macro access, capture beside the macro, bank select beside the precoder
    * - 4
      - constellation lookup with Booth recoding, carry-save reduction of all
-       eight products of an output, carry-propagate add in two halves
+       eight products of an output and of their scaling by the step,
+       carry-propagate add
    * - 1
      - correction add with rounding and both saturations (y)
    * - 8
@@ -505,25 +549,65 @@ Hold uncertainty is 8 ps everywhere. The modes are func (``scan_en`` and
 ``scan_mode`` at 0) and shift (both at 1). Timing is closed at SS (0.63 V,
 100 C) with 5% OCV and checked for hold at FF as well.
 
-``rst_n`` resets the ``clk`` domain. It is asserted asynchronously and
-released through a two-flop reset synchronizer. ``hresetn`` resets the
-``hclk`` domain. AHB-Lite releases it on an ``hclk`` edge, so the register
-port uses it directly as a synchronous reset, timed as a west-edge input, and
-an access in the first cycle after its release is taken normally. Every other
-flop uses its domain's reset synchronously, because no ASAP7 scan flop has an
+``rst_n`` resets the ``clk`` domain. It clears a two-flop reset synchronizer
+asynchronously, and the synchronizer releases it on its second ``clk`` edge.
+Three plain flops then resample the synchronizer's output, so that the reset
+reaches the logic and the ports only at ``clk`` edges. The first two are a
+synchronizer for the asserting edge, which can come at any time, and their
+output is the port reset of the ``sym_ready`` and ``fh_valid`` registers. The
+third flop gives the domain reset for every other ``clk`` flop one cycle
+later. The port reset is released together with the domain reset.
+
+``hresetn`` resets the ``hclk`` domain. AHB-Lite releases it on an ``hclk``
+edge, so the register port uses it directly as a synchronous reset, timed as a
+west-edge input, and an access in the first cycle after its release is taken
+normally. Apart from the two flops of the reset synchronizer, every flop uses
+its domain's reset synchronously, because no ASAP7 scan flop has an
 asynchronous reset, and datapath registers have no reset. A clock gate's
 enable is forced on while its domain is in reset, so every gated flop sees
-the reset edges.
-
-In ``scan_mode`` the reset synchronizer is bypassed, so that the tester
-drives the ``clk`` domain's reset directly.
+the reset edges. In the ``clk`` domain the gates take the port reset (below),
+which comes a cycle before the domain reset and has only a few loads, because
+the gates are clocked early and the domain reset has a tree of thousands.
 
 While a domain is in reset its ports take nothing. ``sym_ready`` and
-``fh_valid`` are gated by the asynchronously asserted output of the reset
-synchronizer, so they fall in the cycle in which ``rst_n`` falls. This
-reset-to-output path is bounded by a maximum delay of one main period. The
-register port answers with ``hreadyout`` high and OKAY during reset and
-ignores transfers.
+``fh_valid`` come from registers that the port reset clears, so they fall at a
+``clk`` edge, one cycle before the logic behind them is reset, and they stay low
+until that logic is out of reset. No path runs from ``rst_n`` to an output
+port. Counted in ``clk`` edges after ``rst_n`` falls, the first edge being
+the first one after the fall:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - port reset asserted
+   * - 3
+     - ``sym_ready`` and ``fh_valid`` low, domain reset asserted
+   * - 4
+     - every ``clk`` flop with a reset holds its reset value
+
+When ``rst_n`` falls within the setup and hold window of the first edge, each
+of these events can come one edge later. Until the ports close the domain runs
+on, so handshakes at the first three edges still take place. The framer can
+take beats of the symbol that the reset cuts off, and beats taken from the
+builder are dropped. After ``rst_n`` rises, both resets are released at the
+fifth edge (or the sixth, as above), and ``sym_ready`` can rise one edge later
+at the earliest. ``rst_n`` must be held low for at least one ``clk`` period
+(904 ps). A shorter pulse may or may not clear the synchronizer, but every
+pulse that clears either of its flops holds the domain reset for at least one
+cycle. The register port answers with
+``hreadyout`` high and OKAY during reset and ignores transfers.
+
+In ``scan_mode`` the port reset and the domain reset both come straight from
+``rst_n``, past the synchronizer and the resample flops, so that the tester
+drives the ``clk`` domain's reset directly and a capture sees the pin without
+a pipeline. The resample flops still clock, but nothing reads them in test.
+The first two stay off the scan chains like every synchronizer flop. The
+third is an ordinary scan flop and holds shifted data after a test, so, as for
+every other flop, a pulse of ``rst_n`` with ``scan_mode`` low is needed before
+functional use.
 
 Configuration hand-off
 ----------------------

@@ -16,7 +16,10 @@ export SDC_FILE = $(FHTX_FLOW_DIR)/constraints/fhtx_flow.sdc
 
 # Macros
 FHTX_MACROS = fakeram7_2048x39 fakeram7_256x256
-export ADDITIONAL_LEFS = $(foreach macro,$(FHTX_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+# The LEFs are run-time copies with the supply stripes and obstruction pulled back from the pin edge
+# (flow/scripts/macro_lef.awk), made by flow/flow.mk before the floorplan.
+export FHTX_MACRO_LEF_DIR = $(FHTX_ROOT)/build/macros
+export ADDITIONAL_LEFS = $(foreach macro,$(FHTX_MACROS),$(FHTX_MACRO_LEF_DIR)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(FHTX_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 # Synthesis
@@ -77,13 +80,24 @@ export POST_GLOBAL_PLACE_TCL = $(FHTX_FLOW_DIR)/scripts/global_place_done.tcl
 export POST_RESIZE_TCL = $(FHTX_FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
+# The tree is LVT like the flops. Timing repair runs in the post-tree hook, after the SRAM clock pins
+# are back on the tree and the constraints have been read again with its arrivals.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FHTX_FLOW_DIR)/scripts/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FHTX_FLOW_DIR)/scripts/cts_repair.tcl
+export FHTX_CLONE_REGISTERS ?= 1
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Final report
+# The drop analysis is sign-off's, fed from the bump sites, so the flow's own run from every top strap is left out.
+export PRE_FINAL_REPORT_TCL = $(FHTX_FLOW_DIR)/scripts/final_rc.tcl
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
 
 # Repeatable runs
 export OR_SEED = 1

@@ -27,15 +27,25 @@ FLOW_CHECK_FLOORPLAN = set -o pipefail; openroad -no_splash -exit -python $(FLOW
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 FLOW_STALE = \
 	1_synth.odb:$(FLOW_ROOT)/flow/constraints/fhtx_flow.sdc,$(FLOW_ROOT)/flow/constraints/fhtx_func.sdc,$(FLOW_SCRIPTS)/strict_names.tcl \
-	2_1_floorplan.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/pins.tcl,$(FLOW_SCRIPTS)/scan_swap.tcl \
+	2_1_floorplan.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/pins.tcl,$(FLOW_SCRIPTS)/scan_swap.tcl,$(FLOW_SCRIPTS)/macro_lef.awk \
 	2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/macros.tcl,$(FLOW_SCRIPTS)/check_macros.tcl \
 	2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
 	3_3_place_gp.odb:$(FLOW_SCRIPTS)/global_place_done.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(FLOW_SCRIPTS)/check_constraints.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
-	3_4_place_resized.odb:$(FLOW_SCRIPTS)/place_repair.tcl
+	3_4_place_resized.odb:$(FLOW_SCRIPTS)/place_repair.tcl \
+	4_1_cts.odb:$(FLOW_SCRIPTS)/cts_prepare.tcl,$(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_SCRIPTS)/macro_clocks.tcl,$(FLOW_SCRIPTS)/clone_registers.tcl
 
-.PHONY: flow-stale synth floorplan place ci-flow cts route final flow-image flow-gate-tests flow-clean
+.PHONY: flow-macros flow-stale synth floorplan place ci-flow cts route final views flow-image flow-gate-tests flow-clean
 
-flow-stale:
+# Run-time copies of the macro LEFs
+FLOW_MACRO_LEFS = $(foreach macro,fakeram7_2048x39 fakeram7_256x256,$(FLOW_ROOT)/build/macros/$(macro).lef)
+
+$(FLOW_ROOT)/build/macros/%.lef: $(FLOW_HOME)/platforms/asap7/lef/%.lef $(FLOW_SCRIPTS)/macro_lef.awk
+	@mkdir -p $(dir $@)
+	awk -f $(FLOW_SCRIPTS)/macro_lef.awk $< > $@.tmp && mv $@.tmp $@
+
+flow-macros: $(FLOW_MACRO_LEFS)
+
+flow-stale: flow-macros
 	@mkdir -p $(FLOW_RESULTS)
 	@for entry in $(FLOW_STALE); do \
 	    stage=$(FLOW_RESULTS)/$${entry%%:*}; \
@@ -84,6 +94,12 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
+# Hand-off views: GDS, LEF, netlist, SPEF, SDC, and Liberty at SS and FF, one corner a session
+views: final
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow FHTX_VIEW_NAME=ss
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS=fast FHTX_VIEW_NAME=ff
+	ls -l $(FLOW_RESULTS)/views
+
 # Layout picture of the placed database
 flow-image:
 	openroad -no_splash -exit -python $(FLOW_SCRIPTS)/layout_boxes.py $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/3_place.json
@@ -111,6 +127,9 @@ flow-gate-tests:
 	@$(call flow_expect_failure,$(call flow_orfs,$(FLOW_GATES)/supply) do-2_4_floorplan_pdn \
 	    PDN_TCL=$(FLOW_CASES)/unconnected_supply.tcl,supply,FLW-0950)
 	@$(call flow_expect_failure,$(FLOW_CHECK_FLOORPLAN) $(FLOW_RESULTS)/2_2_floorplan_macro.odb,floorplan_check,FAIL  floorplan check)
+	@$(call flow_seed,clones,3_place.odb 3_place.sdc)
+	@$(call flow_expect_failure,$(call flow_orfs,$(FLOW_GATES)/clones) do-4_1_cts \
+	    PRE_CTS_TCL=$(FLOW_CASES)/miswired_clone.tcl,clones,FLW-0986)
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -477,7 +477,7 @@ def clamp_pass_limit(value):
 
 # Bench commands
 
-END, SYM, WRITE, READ, STROBE, WAIT, DRAIN, RESET_MAIN, RESET_FABRIC = range(9)
+END, SYM, WRITE, READ, STROBE, WAIT, DRAIN, RESET_MAIN, RESET_FABRIC, TAKEN = range(10)
 START, LATE, OVERRUN = range(3)
 OUTCOME_NAMES = ("start", "late grid", "overrun")
 
@@ -494,6 +494,8 @@ def encode_command(code, **fields):
         word |= (fields.get("snapshot", 0) << 16) | fields["cycles"]
     elif code in (WAIT, RESET_FABRIC):
         word |= fields["cycles"]
+    elif code == TAKEN:
+        word |= fields["lines"]
     return word
 
 
@@ -513,6 +515,8 @@ def decode_command(word):
         fields = {"cycles": word & 0xFFFF, "snapshot": (word >> 16) & 1}
     elif code == RESET_FABRIC:
         fields = {"cycles": word & 0xFFFF}
+    elif code == TAKEN:
+        fields = {"lines": word & ((1 << 64) - 1)}
     return code, fields
 
 
@@ -576,9 +580,10 @@ class Timing:
     snapshot_settle = 200
     counter_settle = 40
     strobe_delay = Span(2, 24)
+    update_drain = Span(0, 100)
     pass_turnaround = Span(4, 120)
     drain = Span(20, 200)
-    reset_release = 4
+    reset_release = 7
     reset_snapshot_hold = 40
     hclk_per_clk = 2.5 / 0.904
 
@@ -588,6 +593,8 @@ class RunningSymbol:
         self.bank = bank
         self.start = start
         self.end = end
+        self.taken = False
+        self.held_until = None
 
 
 class Engine:
@@ -748,7 +755,12 @@ class Engine:
         if not apart(self.reset_end, when, 1):
             raise ModelError(f"strobe at {when} falls in a reset ending {self.reset_end}")
 
-        # Running symbol
+        # Running symbol. Once its last beat has been taken it has surely ended,
+        # and a start may wait while its last corrections are written back.
+        hold = Span(0)
+        if self.running is not None and self.running.taken:
+            self._end_symbol()
+            hold = Timing.update_drain
         if self.running is not None:
             if when.high < self.running.end.low:
                 if outcome != OVERRUN:
@@ -805,7 +817,7 @@ class Engine:
         for item in sent:
             passes[item.pass_number] = passes.get(item.pass_number, 0) + 1
         work = sum(passes.values()) * NUM_PAIRS
-        duration = Timing.strobe_delay + Timing.drain + work
+        duration = Timing.strobe_delay + hold + Timing.drain + work
         for _ in passes:
             duration = duration + Timing.pass_turnaround
         duration.high = int(duration.high * self.stall_factor)
@@ -813,6 +825,8 @@ class Engine:
         end = when + duration
         end.mark = None if when.mark is None else when.mark + duration.high
         self.running = RunningSymbol(bank, when, end)
+        if hold.high > 0:
+            self.running.held_until = when + hold.high
         self.last_counter_event = self.last_counter_event.latest(end)
         self.symbols.append((when, end, config, sent))
         return START, sent
@@ -825,6 +839,9 @@ class Engine:
 
     def write(self, address, data):
         when = self._ahb()
+        held = None if self.running is None else self.running.held_until
+        if address != SNAPSHOT and held is not None and not apart(held, when, 1):
+            raise ModelError(f"write at {when} may reach a start held until {held}")
         if address == PASS_LIMIT:
             self.registers.pass_limit = clamp_pass_limit(data)
         elif THRESHOLD <= address < THRESHOLD + 16 and address % 4 == 0:
@@ -889,6 +906,17 @@ class Engine:
             self.running.end = self._behind(self.running.end)
             self.last_counter_event = self._behind(self.last_counter_event)
 
+    def taken(self, lines):
+        # The bench waits until the checker has passed this many lines of the
+        # expected output, which must be all of them so far.
+        if lines != len(self.expect):
+            raise ModelError(f"TAKEN of {lines} lines, but {len(self.expect)} are expected so far")
+        if self.running is not None:
+            self.now = self.now.wait_until(self.running.end)
+            self.running.end = self._behind(self.running.end)
+            self.running.taken = True
+            self.last_counter_event = self._behind(self.last_counter_event)
+
     def _behind(self, event):
         mark = self.now.mark if event.mark is None else min(event.mark, self.now.mark)
         return Span(event.low, min(event.high, self.now.high), mark)
@@ -951,6 +979,8 @@ class Engine:
             self.reset_main(fields["cycles"], bool(fields["snapshot"]))
         elif code == RESET_FABRIC:
             self.reset_fabric(fields["cycles"])
+        elif code == TAKEN:
+            self.taken(fields["lines"])
         elif code == END:
             self.drain()
         else:

@@ -20,7 +20,7 @@ FIRST_STROBE = 8000
 
 # Random fh_ready stalls slow a symbol down, so the strobes of the cases
 # that run with them leave room for this many times the stall-free length.
-STALL_FACTOR = {"basic": 2.5}
+STALL_FACTOR = {"basic": 2.5, "strobe_drain": 1.5}
 
 
 # Stimulus
@@ -199,6 +199,10 @@ class Case:
     def drain(self):
         self.engine.drain()
         self._add(fm.DRAIN)
+
+    def taken(self):
+        self._add(fm.TAKEN, lines=len(self.engine.expect))
+        self.engine.taken(len(self.engine.expect))
 
     def reset_main(self, cycles, snapshot=False):
         self.engine.reset_main(cycles, snapshot)
@@ -582,7 +586,272 @@ def reset_pulses():
     return case.finish()
 
 
-BUILDERS = (workload, basic, errors, passlimit, reset_main, reset_fabric, short, reset_pulses)
+# Stale corrections after a freeze in pass 1
+
+FROZEN_PRB = 10
+EMPTY_PRB = 30
+
+
+def prb_span(prb):
+    return slice(fm.PRB_SUBCARRIERS * prb, fm.PRB_SUBCARRIERS * (prb + 1))
+
+
+def passes_of(sent, antenna):
+    return [item for item in sent if item.antenna == antenna]
+
+
+def prb_record(item, prb):
+    stream = b"".join(beat.to_bytes(8, "big") for beat in item.beats[1:])
+    return stream[28 * prb:28 * (prb + 1)]
+
+
+def antenna_beats(grid, weights, config, antenna, carried=None, frozen_from_start=None):
+    """Beats of one antenna's passes, optionally with a wrong start.
+
+    carried maps PRBs to (c_I, c_Q) that stay in the correction macros after
+    pass 1 instead of what pass 1 writes there. frozen_from_start lists PRBs
+    whose frozen bit is already set when the symbol starts. Both stand for
+    an engine that gets the symbol boundary wrong.
+    """
+    p_i, p_q = fm.precode_symbol(grid, *weights)
+    mu = config.mu_of_code(np.repeat(grid.code, fm.PRB_SUBCARRIERS))
+    allowance = config.allow_of_code(grid.code)
+    stored = None
+    frozen = np.zeros(fm.NUM_PRBS, dtype=bool)
+    if frozen_from_start:
+        frozen[list(frozen_from_start)] = True
+    beats = []
+    for pass_number in range(1, config.pass_limit + 1):
+        y, peaks, stored, frozen, _ = fm.antenna_pass(
+            p_i[antenna], p_q[antenna], stored, frozen, config.threshold[antenna], mu,
+            allowance, grid.code, pass_number == 1)
+        if pass_number == 1 and carried:
+            stored = (stored[0].copy(), stored[1].copy())
+            for prb, (c_i, c_q) in carried.items():
+                stored[0][prb_span(prb)] = c_i
+                stored[1][prb_span(prb)] = c_q
+        header = fm.header_beat(0, antenna, pass_number, config.pass_limit)
+        beats.append(fm.pack_antenna_symbol(header, y[0], y[1]))
+        if peaks == 0:
+            break
+    return beats
+
+
+def check_stale_prb(previous, sent, antenna, prb, frozen):
+    """The PRB held a correction after the previous symbol and starts this one without it."""
+    last = passes_of(previous, antenna)[-1]
+    span = prb_span(prb)
+    check(np.any(last.stored[0][span] != 0) or np.any(last.stored[1][span] != 0),
+          f"PRB {prb} of antenna {antenna} has no correction left from the previous symbol")
+    items = passes_of(sent, antenna)
+    check(len(items) == 5, f"antenna {antenna} must run five passes")
+    check(bool(items[0].frozen[prb]) == frozen, f"PRB {prb} of antenna {antenna}: frozen in pass 1 must be {frozen}")
+    for item in items:
+        check(not np.any(item.stored[0][span]) and not np.any(item.stored[1][span]),
+              f"PRB {prb} of antenna {antenna} has a correction in pass {item.pass_number}")
+        check(prb_record(item, prb) == prb_record(items[0], prb),
+              f"PRB {prb} of antenna {antenna} changes in pass {item.pass_number}")
+    return {prb: (last.stored[0][span], last.stored[1][span])}
+
+
+def frozen_pass1():
+    case = Case("frozen_pass1", 909)
+    weights = random_weights(case.rng, 0.3)
+
+    # Symbol 1 leaves corrections in PRBs 10 and 30 of antenna 0
+    grid_1 = random_grid(case.rng, True, codes=(1, 2, 3))
+    for prb in (FROZEN_PRB, EMPTY_PRB):
+        add_plateau(grid_1, *weights, 0, prb, 6, case.rng.uniform(0, 2 * np.pi))
+    p_i, p_q = fm.precode_symbol(grid_1, *weights)
+    magnitude = np.hypot(p_i[0].astype(float), p_q[0].astype(float))
+    plain = np.ones(fm.NUM_SUBCARRIERS, dtype=bool)
+    plain[prb_span(FROZEN_PRB)] = plain[prb_span(EMPTY_PRB)] = False
+    threshold = int(magnitude[plain].max()) + 100
+    check(threshold < magnitude[~plain].max() - 2000, "frozen_pass1: plateaus too low")
+    config_1 = fm.Config(5, [threshold] + [fm.THRESHOLD_MAX] * 3, [fm.ALLOW_MAX] * 4, [0x80, 0x80, 0x80, 0xC0])
+
+    # Symbol 2: PRB 10 peaks again under an allowance that its first update
+    # reaches, and PRB 30 is empty
+    grid_2 = random_grid(case.rng, False, codes=(1, 2, 3))
+    add_plateau(grid_2, *weights, 0, FROZEN_PRB, 6, case.rng.uniform(0, 2 * np.pi))
+    grid_2.code[EMPTY_PRB] = 0
+    config_2 = config_1.copy()
+    first = fm.run_symbol(grid_2, *weights, config_2, 1)[0]
+    config_2.allow[3] = int(first.error_sums[FROZEN_PRB])
+
+    case.write_config(config_1)
+    case.weights(*weights)
+    case.grid(grid_1)
+    case.wait(32)
+    sent_1 = case.strobe(FIRST_STROBE)
+    case.grid(grid_2)
+    case.write(fm.ALLOW + 12, config_2.allow[3])
+    sent_2 = case.strobe(45000, relative=True)
+
+    carried = check_stale_prb(sent_1, sent_2, 0, FROZEN_PRB, True)
+    carried.update(check_stale_prb(sent_1, sent_2, 0, EMPTY_PRB, False))
+    check(grid_2.code[EMPTY_PRB] == 0 and grid_1.code[EMPTY_PRB] != 0, "frozen_pass1: PRB 30 codes")
+
+    # An engine that kept either stale correction would send other beats
+    right = [item.beats for item in passes_of(sent_2, 0)]
+    right = [[beat & ~(0xFFFF << 48) if index == 0 else beat for index, beat in enumerate(beats)] for beats in right]
+    for prb in (FROZEN_PRB, EMPTY_PRB):
+        wrong = antenna_beats(grid_2, weights, config_2, 0, carried={prb: carried[prb]})
+        check(wrong != right, f"frozen_pass1: a stale correction in PRB {prb} would not show")
+    check(antenna_beats(grid_2, weights, config_2, 0) == right, "frozen_pass1: antenna_beats disagrees with the model")
+    return case.finish()
+
+
+# Strobe while the last updates of a symbol drain
+
+DRAIN_PRB = 272
+
+
+def strobe_drain():
+    case = Case("strobe_drain", 1010)
+    weights = random_weights(case.rng, 0.3)
+
+    def plateau_grid(new_slot):
+        grid = random_grid(case.rng, new_slot, codes=(1, 2, 3))
+        add_plateau(grid, *weights, 3, DRAIN_PRB, 6, case.rng.uniform(0, 2 * np.pi))
+        return grid
+
+    def last_threshold(grid):
+        p_i, p_q = fm.precode_symbol(grid, *weights)
+        magnitude = np.hypot(p_i[3].astype(float), p_q[3].astype(float))
+        span = prb_span(DRAIN_PRB)
+        top = int(magnitude[:span.start].max()) + 50
+        check(top < magnitude[span].max() - 2000, "strobe_drain: plateau too low")
+        return top
+
+    # Symbol 1: PRB 272 of antenna 3 is the only 256QAM PRB, and ALLOW4 lies
+    # between its pass 2 and pass 3 sums, so the symbol's very last PRB
+    # freezes in its last pass
+    grid_1 = plateau_grid(True)
+    config_1 = fm.Config(3, [fm.THRESHOLD_MAX] * 3 + [last_threshold(grid_1)], [fm.ALLOW_MAX] * 4,
+                         [0x80, 0x80, 0x80, 0xC0])
+    sums = [int(item.error_sums[DRAIN_PRB]) for item in passes_of(fm.run_symbol(grid_1, *weights, config_1, 0), 3)]
+    check(len(sums) == 3 and sums[1] < sums[2], f"strobe_drain: PRB 272 sums {sums}")
+    config_1.allow[3] = (sums[1] + sums[2]) // 2
+
+    # Symbols 2 and 3 need PRB 272 of antenna 3 corrected, under another configuration
+    grid_2 = plateau_grid(False)
+    config_2 = fm.Config(4, [fm.THRESHOLD_MAX] * 3 + [last_threshold(grid_2)], [fm.ALLOW_MAX] * 4,
+                         [0x80, 0x80, 0x80, 0xA0])
+    grid_3 = plateau_grid(False)
+    config_3 = config_1.copy()
+    config_3.threshold[3] = last_threshold(grid_3)
+
+    case.write_config(config_1)
+    case.weights(*weights)
+    case.grid(grid_1)
+    case.wait(32)
+    sent_1 = case.strobe(FIRST_STROBE)
+    case.write_config(config_2)
+    case.grid(grid_2)
+    case.wait(32)
+
+    # Strobe one cycle after the last beat has been taken, and a second one
+    # two cycles later, while the first may still be held
+    case.taken()
+    sent_2 = case.strobe(0)
+    case.wait(1)
+    case.strobe(0, outcome=fm.OVERRUN)
+    case.wait(200)
+    case.write_config(config_3)
+    case.grid(grid_3)
+    case.wait(32)
+    case.taken()
+    case.wait(4)
+    sent_3 = case.strobe(0)
+    case.drain()
+
+    last = passes_of(sent_1, 3)
+    check(commit_passes(sent_1) == [1, 1, 1, 3], "strobe_drain: symbol 1 commit passes")
+    check(not last[1].frozen[DRAIN_PRB] and last[2].frozen[DRAIN_PRB], "strobe_drain: PRB 272 must freeze in pass 3")
+    for sent, grid, config in ((sent_2, grid_2, config_2), (sent_3, grid_3, config_3)):
+        items = passes_of(sent, 3)
+        check(sent[-1].antenna == 3 and len(items) == config.pass_limit, "strobe_drain: antenna 3 must end the symbol")
+        check(not items[0].frozen[DRAIN_PRB] and np.any(items[0].stored[0][prb_span(DRAIN_PRB)]),
+              "strobe_drain: PRB 272 must be corrected")
+        right = [item.beats[1:] for item in items]
+        wrong = [beats[1:] for beats in antenna_beats(grid, weights, config, 3, frozen_from_start=[DRAIN_PRB])]
+        check(wrong != right, "strobe_drain: a PRB 272 frozen from the start would not show")
+
+    # Counters
+    case.wait(100)
+    case.write(fm.SNAPSHOT, 1)
+    case.wait(400)
+    case.read(fm.SNAPSHOT, 0)
+    drops = sum(1 for sent in (sent_1, sent_2, sent_3) for item in sent if not item.commit)
+    for index, expected in enumerate([3, drops, 0, 1, 0]):
+        case.read(fm.COUNTER_BASE + 4 * index, expected)
+    return case.finish()
+
+
+# Main resets at points within the cycle, with both handshakes open
+
+RESET_SWEEP = 6
+
+
+def reset_async():
+    case = Case("reset_async", 1111)
+    weights = random_weights(case.rng, 0.3)
+    for _ in range(RESET_SWEEP):
+        case.weights(*weights)
+        case.grid(random_grid(case.rng, True))
+        case.wait(32)
+        case.strobe(0)
+        case.wait(2500)
+        case.message(grid_message(random_grid(case.rng, True), case.rng)[:300])
+        case.reset_main(4)
+    case.weights(*weights)
+    case.grid(random_grid(case.rng, True))
+    case.wait(32)
+    sent = case.strobe(0)
+    check(commit_passes(sent) == [1] * 4, "reset_async: last symbol commit passes")
+    return case.finish()
+
+
+# Short rst_n pulses after configuration transfers
+
+def reset_short():
+    case = Case("reset_short", 1212)
+    weights = random_weights(case.rng, 0.3)
+    rounds = [
+        [(fm.PASS_LIMIT, 3), (fm.THRESHOLD, 14000)],
+        [(fm.MU, 0x60)],
+        [(fm.ALLOW + 4, 20000), (fm.PASS_LIMIT, 2)],
+    ]
+    for writes in rounds:
+        # One transfer for each write
+        for address, data in writes:
+            case.write(address, data)
+            case.wait(600)
+        case.reset_main(1)
+        programmed = case.engine.registers.copy()
+        case.read(fm.PASS_LIMIT, programmed.pass_limit)
+        for index in range(4):
+            case.read(fm.THRESHOLD + 4 * index, programmed.threshold[index])
+            case.read(fm.ALLOW + 4 * index, programmed.allow[index])
+            case.read(fm.MU + 4 * index, programmed.mu[index])
+
+        # Weights again, since none are in use after a main reset
+        grid = random_grid(case.rng, True)
+        case.weights(*weights)
+        case.grid(grid)
+        case.wait(32)
+        sent = case.strobe(0)
+        case.drain()
+        beats = [item.beats for item in sent]
+        plain = [item.beats for item in fm.run_symbol(grid, *weights, fm.Config(), sent[0].beats[0] >> 48)]
+        check(beats != plain, "reset_short: the symbol does not show the programmed configuration")
+        check(commit_passes(sent)[0] == programmed.pass_limit, "reset_short: antenna 0 must run to the pass limit")
+    return case.finish()
+
+
+BUILDERS = (workload, basic, errors, passlimit, reset_main, reset_fabric, short, reset_pulses,
+            frozen_pass1, strobe_drain, reset_async, reset_short)
 
 
 def main():

@@ -227,6 +227,69 @@ class Units(unittest.TestCase):
         with self.assertRaises(fm.ModelError):
             engine.read(fm.SNAPSHOT)
 
+    def test_taken(self):
+        word = fm.encode_command(fm.TAKEN, lines=12345)
+        self.assertEqual(fm.decode_command(word), (fm.TAKEN, {"lines": 12345}))
+
+        # Only all the lines expected so far can be waited for
+        engine = fm.Engine()
+        with self.assertRaises(fm.ModelError):
+            engine.taken(1)
+        engine.taken(0)
+
+
+class FrozenInPassOne(unittest.TestCase):
+    """A PRB frozen in pass 1, and an empty PRB, get no correction for the rest of the symbol."""
+
+    def test_antenna_pass(self):
+        # PRB 10 peaks and fails an allowance of 1 at once, PRB 30 is empty.
+        # The words of an earlier symbol are offered as the stored correction.
+        p_i = np.zeros(fm.NUM_SUBCARRIERS, dtype=np.int64)
+        p_q = np.zeros_like(p_i)
+        p_i[120:126] = 30000
+        p_i[360:366] = 30000
+        code = np.ones(fm.NUM_PRBS, dtype=np.int64)
+        code[30] = 0
+        config = fm.Config(5, None, [1] * 4, [0xFF] * 4)
+        mu = config.mu_of_code(np.repeat(code, fm.PRB_SUBCARRIERS))
+        allowance = config.allow_of_code(code)
+        earlier = (np.full(fm.NUM_SUBCARRIERS, 5), np.full(fm.NUM_SUBCARRIERS, -3))
+        frozen = np.zeros(fm.NUM_PRBS, dtype=bool)
+
+        y, peaks, stored, frozen, sums = fm.antenna_pass(p_i, p_q, earlier, frozen, 20000, mu, allowance, code, True)
+        self.assertGreater(peaks, 0)
+        self.assertTrue(frozen[10] and not frozen[30])
+        self.assertGreaterEqual(sums[10], 1)
+        for prb in (10, 30):
+            span = slice(12 * prb, 12 * prb + 12)
+            self.assertFalse(np.any(stored[0][span]) or np.any(stored[1][span]))
+
+        for _ in range(4):
+            y, peaks, stored, frozen, sums = fm.antenna_pass(p_i, p_q, stored, frozen, 20000, mu, allowance, code, False)
+            for prb in (10, 30):
+                span = slice(12 * prb, 12 * prb + 12)
+                self.assertTrue(np.array_equal(y[0][span], p_i[span]) and np.array_equal(y[1][span], p_q[span]))
+                self.assertFalse(np.any(stored[0][span]) or np.any(stored[1][span]))
+            self.assertTrue(frozen[10] and not frozen[30])
+
+    def test_case(self):
+        # Symbol 2 of frozen_pass1 freezes PRB 10 of antenna 0 in pass 1 and
+        # leaves PRB 30 empty, after symbol 1 left corrections in both
+        engine = fm.Engine()
+        for word in fm.read_hex(gen_cases.CASES / "frozen_pass1" / "program.hex"):
+            engine.execute(word)
+        (_, _, _, first), (_, _, _, second) = engine.symbols
+        old = [item for item in first if item.antenna == 0][-1]
+        items = [item for item in second if item.antenna == 0]
+        self.assertEqual(len(items), 5)
+        for prb, frozen in ((gen_cases.FROZEN_PRB, True), (gen_cases.EMPTY_PRB, False)):
+            span = gen_cases.prb_span(prb)
+            self.assertTrue(np.any(old.stored[0][span]) or np.any(old.stored[1][span]))
+            self.assertEqual(bool(items[0].frozen[prb]), frozen)
+            for item in items:
+                self.assertFalse(np.any(item.stored[0][span]) or np.any(item.stored[1][span]))
+                self.assertEqual(gen_cases.prb_record(item, prb), gen_cases.prb_record(items[0], prb))
+
 
 class Cases(unittest.TestCase):
     """Each committed case, rerun from its program alone, gives its expect file."""

@@ -55,17 +55,19 @@ module fhtx
   assign scan_out = '0;
 
   // Main reset
-  logic rst_n_sync;
+  // port_rst closes sym_ready and fh_valid a cycle before rst reaches the logic behind
+  // them, and both are released at the same edge. The clock gates open on port_rst,
+  // since rst has a tree of thousands of loads and the gates are clocked early.
+  logic port_rst;
   logic rst;
 
   fhtx_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_async(rst_n),
     .scan_mode(scan_mode),
-    .rst_n_sync(rst_n_sync)
+    .port_rst(port_rst),
+    .rst(rst)
   );
-
-  assign rst = !rst_n_sync;
 
   // North port registers
   logic sym_valid_q;
@@ -86,17 +88,22 @@ module fhtx
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_strobe_q <= 1'b0;
+    end else begin
+      sym_strobe_q <= sym_strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
       sym_ready_q <= 1'b0;
       sym_ready_shown_q <= 1'b0;
     end else begin
-      sym_strobe_q <= sym_strobe;
       sym_ready_q <= loader_ready;
       sym_ready_shown_q <= sym_ready_q;
     end
   end
 
-  // Falls with rst_n, ahead of the next edge
-  assign sym_ready = sym_ready_q & rst_n_sync;
+  assign sym_ready = sym_ready_q;
   assign beat_valid = sym_valid_q & sym_ready_shown_q;
 
   // Loader
@@ -119,7 +126,7 @@ module fhtx
 
   fhtx_clock_gate u_loader_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(port_rst),
     .enable(beat_valid | loader_busy),
     .scan_en(scan_en),
     .gated_clk(loader_clk)
@@ -269,6 +276,8 @@ module fhtx
   logic commit_valid;
   logic commit;
   logic symbol_done;
+  logic entry_valid;
+  logic decision_valid;
   logic writeback_idle;
   logic [5:0] fifo_count;
   logic pipeline_busy;
@@ -313,6 +322,8 @@ module fhtx
     .commit_valid(commit_valid),
     .commit(commit),
     .symbol_done(symbol_done),
+    .entry_valid(entry_valid),
+    .decision_valid(decision_valid),
     .writeback_idle(writeback_idle),
     .fifo_count(fifo_count),
     .busy(pipeline_busy),
@@ -392,7 +403,7 @@ module fhtx
 
   fhtx_clock_gate u_precoder_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(port_rst),
     .enable(pipeline_busy),
     .scan_en(scan_en),
     .gated_clk(precoder_clk)
@@ -447,7 +458,7 @@ module fhtx
 
   fhtx_clock_gate u_lane0_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(port_rst),
     .enable(pipeline_busy),
     .scan_en(scan_en),
     .gated_clk(lane_clk[0])
@@ -477,7 +488,7 @@ module fhtx
 
   fhtx_clock_gate u_lane1_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(port_rst),
     .enable(pipeline_busy),
     .scan_en(scan_en),
     .gated_clk(lane_clk[1])
@@ -520,9 +531,7 @@ module fhtx
   logic [LANES*16-1:0] corr_new;
   logic [17:0] err;
   logic [TAG_W-1:0] update_tag;
-  logic entry_valid;
   logic [31:0] entry_data;
-  logic decision_valid;
   logic decision_write;
   logic decision_zero;
 
@@ -570,6 +579,7 @@ module fhtx
   ) u_evm (
     .clk(clk),
     .rst(rst),
+    .gate_rst(port_rst),
     .scan_en(scan_en),
     .pass_start(pass_start),
     .pass_one(pass_one),
@@ -615,7 +625,7 @@ module fhtx
 
   fhtx_clock_gate u_compressor_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(port_rst),
     .enable(pipeline_busy | fifo_valid | (fifo_count != 6'd0)),
     .scan_en(scan_en),
     .gated_clk(compressor_clk)
@@ -659,7 +669,7 @@ module fhtx
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       fh_valid_shown_q <= 1'b0;
     end else begin
       fh_valid_shown_q <= (out_count != 2'd0);
@@ -669,11 +679,11 @@ module fhtx
   assign taken = fh_ready_q & fh_valid_shown_q;
   assign out_count = out_count_q - 2'(taken);
   assign head_beat = taken ? out_beat_q[1] : out_beat_q[0];
-  assign fifo_ready = !rst && out_count != 2'd2;
+  assign fifo_ready = !port_rst && out_count != 2'd2;
   assign push = fifo_valid && fifo_ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       out_count_q <= '0;
     end else begin
       out_count_q <= out_count + 2'(push);
@@ -691,7 +701,7 @@ module fhtx
     end
   end
 
-  assign fh_valid = (out_count != 2'd0) & rst_n_sync;
+  assign fh_valid = (out_count != 2'd0);
   assign {fh_commit, fh_last, fh_data} = head_beat;
 
   // Latency check: a PRB read with the FIFO empty and fh_ready high must have its

@@ -44,7 +44,7 @@ module fhtx_clip_lane #(
     return r;
   endfunction
 
-  // Per seed index: Booth digits of r0^2 and of -r0
+  // Per seed index: Booth digits of r0^2, and -r0
   function automatic logic [64*30-1:0] seed_square_digits();
     logic [64*30-1:0] table_bits;
     for (int index = 0; index < 64; index++) begin
@@ -53,10 +53,10 @@ module fhtx_clip_lane #(
     return table_bits;
   endfunction
 
-  function automatic logic [64*15-1:0] seed_negated_digits();
-    logic [64*15-1:0] table_bits;
+  function automatic logic [64*10-1:0] seed_negated();
+    logic [64*10-1:0] table_bits;
     for (int index = 0; index < 64; index++) begin
-      table_bits[15*index +: 15] = 15'(booth_encode(-32'(seed(index)), 5));
+      table_bits[10*index +: 10] = 10'(-seed(index));
     end
     return table_bits;
   endfunction
@@ -65,13 +65,13 @@ module fhtx_clip_lane #(
   function automatic logic [64*27-1:0] seed_newton_row();
     logic [64*27-1:0] table_bits;
     for (int index = 0; index < 64; index++) begin
-      table_bits[27*index +: 27] = 27'(64'(3 * seed(index)) * 64'd65536 + booth_offset(19, 5));
+      table_bits[27*index +: 27] = 27'(64'(3 * seed(index)) * 64'd65536 + booth_offset(10, 10));
     end
     return table_bits;
   endfunction
 
   localparam logic [64*30-1:0] SEED_SQUARE_DIGITS = seed_square_digits();
-  localparam logic [64*15-1:0] SEED_NEGATED_DIGITS = seed_negated_digits();
+  localparam logic [64*10-1:0] SEED_NEGATED = seed_negated();
   localparam logic [64*27-1:0] SEED_NEWTON_ROW = seed_newton_row();
 
   // Digits of r0^2 as an AND-OR of decoded indices. Read by index, the table
@@ -162,14 +162,14 @@ module fhtx_clip_lane #(
 
   // Stage 2: squares of y_I and y_Q in one tree, T^2 added
   logic [19*32-1:0] square_rows;
-  logic [4*32-1:0] square_cut_rows;
+  logic [9*32-1:0] square_cut_rows;
   logic [2*30-1:0] threshold_final_rows;
   logic valid_s2_q;
   logic [TAG_W-1:0] tag_s2_q;
   logic [15:0] corr_s2_q;
   logic [31:0] y_s2_q;
-  logic [23:0] threshold_digits_s2_q;
-  logic [4*32-1:0] square_s2_q;
+  logic [14:0] threshold_s2_q;
+  logic [9*32-1:0] square_s2_q;
   logic [29:0] threshold_square_s2_q;
 
   for (genvar part = 0; part < 2; part++) begin : g_square
@@ -182,7 +182,7 @@ module fhtx_clip_lane #(
 
   assign square_rows[18*32 +: 32] = 32'(64'(2) * booth_offset(16, 8));
 
-  fhtx_csa_tree #(.ROWS(19), .WIDTH(32), .LEVELS(4)) u_square_first (
+  fhtx_csa_tree #(.ROWS(19), .WIDTH(32), .LEVELS(2)) u_square_first (
     .in_rows(square_rows),
     .out_rows(square_cut_rows)
   );
@@ -204,7 +204,7 @@ module fhtx_clip_lane #(
     tag_s2_q <= tag_s1_q;
     corr_s2_q <= corr_s1_q;
     y_s2_q <= y_s1_q;
-    threshold_digits_s2_q <= 24'(booth_encode(32'(threshold_s1_q), 8));
+    threshold_s2_q <= threshold_s1_q;
     square_s2_q <= square_cut_rows;
     threshold_square_s2_q <= threshold_final_rows[0 +: 30] + threshold_final_rows[30 +: 30];
   end
@@ -215,11 +215,11 @@ module fhtx_clip_lane #(
   logic [TAG_W-1:0] tag_s3_q;
   logic [15:0] corr_s3_q;
   logic [31:0] y_s3_q;
-  logic [23:0] threshold_digits_s3_q;
+  logic [14:0] threshold_s3_q;
   logic [29:0] threshold_square_s3_q;
   logic [31:0] magnitude_s3_q;
 
-  fhtx_csa_tree #(.ROWS(4), .WIDTH(32), .LEVELS(2)) u_square_second (
+  fhtx_csa_tree #(.ROWS(9), .WIDTH(32), .LEVELS(csa_depth(9))) u_square_second (
     .in_rows(square_s2_q),
     .out_rows(square_final_rows)
   );
@@ -236,37 +236,37 @@ module fhtx_clip_lane #(
     tag_s3_q <= tag_s2_q;
     corr_s3_q <= corr_s2_q;
     y_s3_q <= y_s2_q;
-    threshold_digits_s3_q <= threshold_digits_s2_q;
+    threshold_s3_q <= threshold_s2_q;
     threshold_square_s3_q <= threshold_square_s2_q;
     magnitude_s3_q <= square_final_rows[0 +: 32] + square_final_rows[32 +: 32];
   end
 
   // Stage 4: peak compare and normalization. n 4^k with the largest k up to
   // 15 that stays below 2^32, where k is the count of leading zero bit pairs.
+  // We find k one bit at a time, from 8 pairs down to one, so that each
+  // shift step can start before the lower bits of k are known.
   logic [3:0] shift;
+  logic [31:0] shifted_16;
+  logic [31:0] shifted_8;
+  logic [31:0] shifted_4;
   logic [31:0] magnitude_shifted;
   logic valid_s4_q;
   logic [TAG_W-1:0] tag_s4_q;
   logic [15:0] corr_s4_q;
   logic [31:0] y_s4_q;
-  logic [23:0] threshold_digits_s4_q;
+  logic [14:0] threshold_s4_q;
   logic peak_s4_q;
   logic [3:0] shift_s4_q;
   logic [15:0] mantissa_s4_q;
 
-  always_comb begin
-    logic leading;
-    shift = '0;
-    leading = 1'b1;
-    for (int pair = 0; pair < 15; pair++) begin
-      leading = leading & (magnitude_s3_q[31-2*pair -: 2] == 2'b00);
-      if (leading) begin
-        shift = 4'(pair + 1);
-      end
-    end
-  end
-
-  assign magnitude_shifted = magnitude_s3_q << {shift, 1'b0};
+  assign shift[3] = (magnitude_s3_q[31:16] == '0);
+  assign shifted_16 = shift[3] ? {magnitude_s3_q[15:0], 16'd0} : magnitude_s3_q;
+  assign shift[2] = (shifted_16[31:24] == '0);
+  assign shifted_8 = shift[2] ? {shifted_16[23:0], 8'd0} : shifted_16;
+  assign shift[1] = (shifted_8[31:28] == '0);
+  assign shifted_4 = shift[1] ? {shifted_8[27:0], 4'd0} : shifted_8;
+  assign shift[0] = (shifted_4[31:30] == '0);
+  assign magnitude_shifted = shift[0] ? {shifted_4[29:0], 2'd0} : shifted_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,7 +280,7 @@ module fhtx_clip_lane #(
     tag_s4_q <= tag_s3_q;
     corr_s4_q <= corr_s3_q;
     y_s4_q <= y_s3_q;
-    threshold_digits_s4_q <= threshold_digits_s3_q;
+    threshold_s4_q <= threshold_s3_q;
     peak_s4_q <= magnitude_s3_q > {2'b00, threshold_square_s3_q};
     shift_s4_q <= shift;
     mantissa_s4_q <= magnitude_shifted[31:16];
@@ -290,20 +290,19 @@ module fhtx_clip_lane #(
   assign peak = peak_s4_q;
   assign peak_tag = tag_s4_q;
 
-  // Stage 5: m16 r0^2 begins, seed index is the top six bits of m16
+  // Stage 5: Booth rows of m16 r0^2, seed index is the top six bits of m16
   logic [5:0] seed_index;
   logic [11*34-1:0] scale_rows;
-  logic [6*34-1:0] scale_cut_rows;
   logic valid_s5_q;
   logic [TAG_W-1:0] tag_s5_q;
   logic [15:0] corr_s5_q;
   logic [31:0] y_s5_q;
-  logic [23:0] threshold_digits_s5_q;
+  logic [14:0] threshold_s5_q;
   logic peak_s5_q;
   logic [3:0] shift_s5_q;
-  logic [14:0] seed_digits_s5_q;
+  logic [9:0] seed_negated_s5_q;
   logic [26:0] seed_row_s5_q;
-  logic [6*34-1:0] scale_s5_q;
+  logic [10*34-1:0] scale_s5_q;
 
   assign seed_index = mantissa_s4_q[15:10];
 
@@ -312,11 +311,6 @@ module fhtx_clip_lane #(
     .digits(seed_square_lookup(seed_index)),
     .multiplicand({1'b0, mantissa_s4_q}),
     .rows(scale_rows)
-  );
-
-  fhtx_csa_tree #(.ROWS(11), .WIDTH(34), .LEVELS(2)) u_scale_first (
-    .in_rows({34'(booth_offset(17, 10)), scale_rows[0 +: 10*34]}),
-    .out_rows(scale_cut_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -331,12 +325,12 @@ module fhtx_clip_lane #(
     tag_s5_q <= tag_s4_q;
     corr_s5_q <= corr_s4_q;
     y_s5_q <= y_s4_q;
-    threshold_digits_s5_q <= threshold_digits_s4_q;
+    threshold_s5_q <= threshold_s4_q;
     peak_s5_q <= peak_s4_q;
     shift_s5_q <= shift_s4_q;
-    seed_digits_s5_q <= SEED_NEGATED_DIGITS[15*seed_index +: 15];
+    seed_negated_s5_q <= SEED_NEGATED[10*seed_index +: 10];
     seed_row_s5_q <= SEED_NEWTON_ROW[27*seed_index +: 27];
-    scale_s5_q <= scale_cut_rows;
+    scale_s5_q <= scale_rows[0 +: 10*34];
   end
 
   // Stage 6: u = (m16 r0^2) >> 16
@@ -346,15 +340,15 @@ module fhtx_clip_lane #(
   logic [TAG_W-1:0] tag_s6_q;
   logic [15:0] corr_s6_q;
   logic [31:0] y_s6_q;
-  logic [23:0] threshold_digits_s6_q;
+  logic [14:0] threshold_s6_q;
   logic peak_s6_q;
   logic [3:0] shift_s6_q;
-  logic [14:0] seed_digits_s6_q;
+  logic [9:0] seed_negated_s6_q;
   logic [26:0] seed_row_s6_q;
   logic [17:0] scaled_s6_q;
 
-  fhtx_csa_tree #(.ROWS(6), .WIDTH(34), .LEVELS(3)) u_scale_second (
-    .in_rows(scale_s5_q),
+  fhtx_csa_tree #(.ROWS(11), .WIDTH(34), .LEVELS(csa_depth(11))) u_scale_tree (
+    .in_rows({34'(booth_offset(17, 10)), scale_s5_q}),
     .out_rows(scale_final_rows)
   );
 
@@ -372,37 +366,37 @@ module fhtx_clip_lane #(
     tag_s6_q <= tag_s5_q;
     corr_s6_q <= corr_s5_q;
     y_s6_q <= y_s5_q;
-    threshold_digits_s6_q <= threshold_digits_s5_q;
+    threshold_s6_q <= threshold_s5_q;
     peak_s6_q <= peak_s5_q;
     shift_s6_q <= shift_s5_q;
-    seed_digits_s6_q <= seed_digits_s5_q;
+    seed_negated_s6_q <= seed_negated_s5_q;
     seed_row_s6_q <= seed_row_s5_q;
     scaled_s6_q <= scale_product[33:16];
   end
 
   // Stage 7: r1 = r0 (3 2^16 - u) >> 10, as 3 r0 2^16 + (-r0) u in carry-save form
-  logic [6*27-1:0] newton_rows;
-  logic [2*27-1:0] newton_final_rows;
+  logic [11*27-1:0] newton_rows;
+  logic [4*27-1:0] newton_cut_rows;
   logic valid_s7_q;
   logic [TAG_W-1:0] tag_s7_q;
   logic [15:0] corr_s7_q;
   logic [31:0] y_s7_q;
-  logic [23:0] threshold_digits_s7_q;
+  logic [14:0] threshold_s7_q;
   logic peak_s7_q;
   logic [3:0] shift_s7_q;
-  logic [2*27-1:0] newton_s7_q;
+  logic [4*27-1:0] newton_s7_q;
 
-  fhtx_booth_rows #(.MULTIPLICAND_W(19), .DIGITS(5), .WIDTH(27)) u_newton_rows (
-    .digits(seed_digits_s6_q),
-    .multiplicand({1'b0, scaled_s6_q}),
+  // u is unsigned, so its top digit is never negative and the row for that
+  // digit's +1 is left out.
+  fhtx_booth_rows #(.MULTIPLICAND_W(10), .DIGITS(10), .WIDTH(27)) u_newton_rows (
+    .digits(30'(booth_encode(32'(scaled_s6_q), 10))),
+    .multiplicand(seed_negated_s6_q),
     .rows(newton_rows)
   );
 
-  // The table row is clear below bit 16, so the top digit's +1 (bit 8)
-  // joins it there.
-  fhtx_csa_tree #(.ROWS(6), .WIDTH(27), .LEVELS(csa_depth(6))) u_newton_tree (
-    .in_rows({seed_row_s6_q | newton_rows[5*27 +: 27], newton_rows[0 +: 5*27]}),
-    .out_rows(newton_final_rows)
+  fhtx_csa_tree #(.ROWS(11), .WIDTH(27), .LEVELS(3)) u_newton_first (
+    .in_rows({seed_row_s6_q, newton_rows[0 +: 10*27]}),
+    .out_rows(newton_cut_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -417,24 +411,30 @@ module fhtx_clip_lane #(
     tag_s7_q <= tag_s6_q;
     corr_s7_q <= corr_s6_q;
     y_s7_q <= y_s6_q;
-    threshold_digits_s7_q <= threshold_digits_s6_q;
+    threshold_s7_q <= threshold_s6_q;
     peak_s7_q <= peak_s6_q;
     shift_s7_q <= shift_s6_q;
-    newton_s7_q <= newton_final_rows;
+    newton_s7_q <= newton_cut_rows;
   end
 
   // Stage 8: r1 added
+  logic [2*27-1:0] newton_final_rows;
   logic [26:0] newton_product;
   logic valid_s8_q;
   logic [TAG_W-1:0] tag_s8_q;
   logic [15:0] corr_s8_q;
   logic [31:0] y_s8_q;
-  logic [23:0] threshold_digits_s8_q;
+  logic [14:0] threshold_s8_q;
   logic peak_s8_q;
   logic [3:0] shift_s8_q;
   logic [16:0] reciprocal_s8_q;
 
-  assign newton_product = newton_s7_q[0 +: 27] + newton_s7_q[27 +: 27];
+  fhtx_csa_tree #(.ROWS(4), .WIDTH(27), .LEVELS(2)) u_newton_second (
+    .in_rows(newton_s7_q),
+    .out_rows(newton_final_rows)
+  );
+
+  assign newton_product = newton_final_rows[0 +: 27] + newton_final_rows[27 +: 27];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -448,32 +448,34 @@ module fhtx_clip_lane #(
     tag_s8_q <= tag_s7_q;
     corr_s8_q <= corr_s7_q;
     y_s8_q <= y_s7_q;
-    threshold_digits_s8_q <= threshold_digits_s7_q;
+    threshold_s8_q <= threshold_s7_q;
     peak_s8_q <= peak_s7_q;
     shift_s8_q <= shift_s7_q;
     reciprocal_s8_q <= newton_product[26:10];
   end
 
   // Stage 9: T r1 in carry-save form
-  logic [9*32-1:0] gain_rows;
-  logic [2*32-1:0] gain_final_rows;
+  logic [10*32-1:0] gain_rows;
+  logic [4*32-1:0] gain_cut_rows;
   logic valid_s9_q;
   logic [TAG_W-1:0] tag_s9_q;
   logic [15:0] corr_s9_q;
   logic [31:0] y_s9_q;
   logic peak_s9_q;
   logic [3:0] shift_s9_q;
-  logic [2*32-1:0] gain_s9_q;
+  logic [4*32-1:0] gain_s9_q;
 
-  fhtx_booth_rows #(.MULTIPLICAND_W(18), .DIGITS(8), .WIDTH(32)) u_gain_rows (
-    .digits(threshold_digits_s8_q),
-    .multiplicand({1'b0, reciprocal_s8_q}),
+  // r1 is unsigned, so its top digit is never negative and the row for that
+  // digit's +1 is left out.
+  fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(9), .WIDTH(32)) u_gain_rows (
+    .digits(27'(booth_encode(32'(reciprocal_s8_q), 9))),
+    .multiplicand({1'b0, threshold_s8_q}),
     .rows(gain_rows)
   );
 
-  fhtx_csa_tree #(.ROWS(9), .WIDTH(32), .LEVELS(csa_depth(9))) u_gain_tree (
-    .in_rows({32'(booth_offset(18, 8)), gain_rows[0 +: 8*32]}),
-    .out_rows(gain_final_rows)
+  fhtx_csa_tree #(.ROWS(10), .WIDTH(32), .LEVELS(3)) u_gain_first (
+    .in_rows({32'(booth_offset(16, 9)), gain_rows[0 +: 9*32]}),
+    .out_rows(gain_cut_rows)
   );
 
   always_ff @(posedge clk) begin
@@ -490,17 +492,29 @@ module fhtx_clip_lane #(
     y_s9_q <= y_s8_q;
     peak_s9_q <= peak_s8_q;
     shift_s9_q <= shift_s8_q;
-    gain_s9_q <= gain_final_rows;
+    gain_s9_q <= gain_cut_rows;
   end
 
-  // Stage 10: T r1 added
+  // Stage 10: T r1 added and shifted right by the upper bits of 15 - k
+  logic [2*32-1:0] gain_final_rows;
+  logic [31:0] gain_product;
+  logic [3:0] gain_shift;
   logic valid_s10_q;
   logic [TAG_W-1:0] tag_s10_q;
   logic [15:0] corr_s10_q;
   logic [31:0] y_s10_q;
   logic peak_s10_q;
-  logic [3:0] shift_s10_q;
-  logic [31:0] gain_product_s10_q;
+  logic [1:0] gain_shift_s10_q;
+  logic [31:0] gain_partial_s10_q;
+
+  fhtx_csa_tree #(.ROWS(4), .WIDTH(32), .LEVELS(2)) u_gain_second (
+    .in_rows(gain_s9_q),
+    .out_rows(gain_final_rows)
+  );
+
+  assign gain_product = gain_final_rows[0 +: 32] + gain_final_rows[32 +: 32];
+  // 15 - k in four bits
+  assign gain_shift = ~shift_s9_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -515,11 +529,11 @@ module fhtx_clip_lane #(
     corr_s10_q <= corr_s9_q;
     y_s10_q <= y_s9_q;
     peak_s10_q <= peak_s9_q;
-    shift_s10_q <= shift_s9_q;
-    gain_product_s10_q <= gain_s9_q[0 +: 32] + gain_s9_q[32 +: 32];
+    gain_shift_s10_q <= gain_shift[1:0];
+    gain_partial_s10_q <= gain_product >> {gain_shift[3:2], 2'b00};
   end
 
-  // Stage 11: g = min(65535, T r1 >> (15 - k)), encoded as g - 2^16
+  // Stage 11: rest of the shift, g = min(65535, T r1 >> (15 - k)), encoded as g - 2^16
   logic [31:0] gain_shifted;
   logic [15:0] gain;
   logic valid_s11_q;
@@ -528,7 +542,7 @@ module fhtx_clip_lane #(
   logic [31:0] y_s11_q;
   logic [26:0] gain_digits_s11_q;
 
-  assign gain_shifted = gain_product_s10_q >> (4'd15 - shift_s10_q);
+  assign gain_shifted = gain_partial_s10_q >> gain_shift_s10_q;
   assign gain = (gain_shifted[31:16] != '0) ? 16'hffff : gain_shifted[15:0];
 
   always_ff @(posedge clk) begin
@@ -551,11 +565,11 @@ module fhtx_clip_lane #(
   logic valid_s12_q;
   logic [TAG_W-1:0] tag_s12_q;
   logic [15:0] corr_s12_q;
-  logic [2*3*33-1:0] residue_s12_q;
+  logic [2*4*33-1:0] residue_s12_q;
 
   for (genvar part = 0; part < 2; part++) begin : g_residue
     logic [10*33-1:0] product_rows;
-    logic [3*33-1:0] residue_cut_rows;
+    logic [4*33-1:0] residue_cut_rows;
 
     fhtx_booth_rows #(.MULTIPLICAND_W(16), .DIGITS(9), .WIDTH(33)) u_residue_rows (
       .digits(gain_digits_s11_q),
@@ -565,13 +579,13 @@ module fhtx_clip_lane #(
 
     // The top digit's row is clear at bit 0, so the rounding bit for a
     // positive y goes there.
-    fhtx_csa_tree #(.ROWS(11), .WIDTH(33), .LEVELS(4)) u_residue_first (
+    fhtx_csa_tree #(.ROWS(11), .WIDTH(33), .LEVELS(3)) u_residue_first (
       .in_rows({33'(booth_offset(16, 9) + 64'(32767)), product_rows[9*33 +: 33] | {32'd0, ~y_s11_q[16*part + 15]}, product_rows[0 +: 9*33]}),
       .out_rows(residue_cut_rows)
     );
 
     always_ff @(posedge clk) begin
-      residue_s12_q[3*33*part +: 3*33] <= residue_cut_rows;
+      residue_s12_q[4*33*part +: 4*33] <= residue_cut_rows;
     end
   end
 
@@ -598,8 +612,8 @@ module fhtx_clip_lane #(
     logic [2*33-1:0] residue_final_rows;
     logic [32:0] residue_sum;
 
-    fhtx_csa_tree #(.ROWS(3), .WIDTH(33), .LEVELS(1)) u_residue_second (
-      .in_rows(residue_s12_q[3*33*part +: 3*33]),
+    fhtx_csa_tree #(.ROWS(4), .WIDTH(33), .LEVELS(2)) u_residue_second (
+      .in_rows(residue_s12_q[4*33*part +: 4*33]),
       .out_rows(residue_final_rows)
     );
 

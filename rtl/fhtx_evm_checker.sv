@@ -10,6 +10,7 @@ module fhtx_evm_checker
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 gate_rst,
   input  logic                 scan_en,
   input  logic                 pass_start,
   input  logic                 pass_one,
@@ -136,7 +137,7 @@ module fhtx_evm_checker
 
   fhtx_clock_gate u_map_gate (
     .clk(clk),
-    .reset(rst),
+    .reset(gate_rst),
     .enable(map_clear || compared_q),
     .scan_en(scan_en),
     .gated_clk(map_clk)

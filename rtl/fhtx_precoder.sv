@@ -2,10 +2,11 @@
 // four layers of a subcarrier share one modulation, x = u L with one step u,
 // and we sum W L first from the small integer levels L (three Booth digits
 // each) and scale by u afterwards. The sum of W L stays in carry-save form,
-// and both of its rows are scaled by u as a few shifted copies in the same
-// tree. The carry-propagate add of the last two rows is split over two
-// stages with a registered carry. Rounding and saturation are left to the
-// clip lane's correction add.
+// and both of its rows are scaled by u as a few shifted copies in a second
+// tree. The stages are cut for placed timing: the first holds the grid
+// wires, the lookup and the Booth rows, and the last holds the final levels
+// and the carry-propagate add. Rounding and saturation are left to the clip
+// lane's correction add.
 module fhtx_precoder #(
   parameter int LANES = 2,
   parameter int TAG_W = 1
@@ -28,16 +29,12 @@ module fhtx_precoder #(
   localparam int ACC_W = 35;
   localparam int PRODUCT_ROWS = 4;
   localparam int SUM_ROWS = 8 * PRODUCT_ROWS + 1;
-  localparam int FIRST_LEVELS = 4;
-  localparam int CUT_ROWS = csa_rows(SUM_ROWS, FIRST_LEVELS);
   localparam int TERMS = 6;
   localparam int SCALE_ROWS = 2 * TERMS + 1;
-  localparam int SCALE_LEVELS = 1;
+  localparam int SCALE_LEVELS = csa_depth(SCALE_ROWS) - 3;
   localparam int SCALE_CUT_ROWS = csa_rows(SCALE_ROWS, SCALE_LEVELS);
-  // The final add takes bits [LOW_W-1:0] in stage 3 and the rest in stage 4.
-  // Bits below 15 only give the carry and the tie.
-  localparam int LOW_W = 8;
-  localparam int HIGH_W = ACC_W - LOW_W;
+  // Bits below 15 of the final sum only give the carry and the tie.
+  localparam int DROP_W = 15;
 
   localparam logic [63:0] SUM_CONSTANT = 64'(8) * booth_offset(16, 3);
 
@@ -133,6 +130,7 @@ module fhtx_precoder #(
     logic [35:0] digits_q;
     logic [35:0] digits_q_negated;
     logic [4:1] modulation_s1_q;
+    logic [4:1] modulation_s2_q;
 
     fhtx_constellation_map u_map (
       .grid_word(in_grid[39*lane +: 39]),
@@ -145,27 +143,21 @@ module fhtx_precoder #(
       for (int code = 1; code <= 4; code++) begin
         modulation_s1_q[code] <= (in_grid[39*lane + 32 +: 3] == 3'(code));
       end
+      modulation_s2_q <= modulation_s1_q;
     end
 
     // S_I = sum W_I L_I + W_Q (-L_Q), S_Q = sum W_I L_Q + W_Q L_I
     for (genvar part = 0; part < 2; part++) begin : g_part
       logic [SUM_ROWS*ACC_W-1:0] product_rows;
-      logic [CUT_ROWS*ACC_W-1:0] cut_rows;
-      logic [CUT_ROWS*ACC_W-1:0] tree_s1_q;
+      logic [SUM_ROWS*ACC_W-1:0] tree_s1_q;
       logic [2*ACC_W-1:0] sum_rows;
+      logic [2*ACC_W-1:0] sum_s2_q;
       logic [SCALE_ROWS*ACC_W-1:0] scale_rows;
       logic [ACC_W-1:0] constant_row;
       logic [SCALE_CUT_ROWS*ACC_W-1:0] scale_cut_rows;
-      logic [SCALE_CUT_ROWS*ACC_W-1:0] scale_s2_q;
+      logic [SCALE_CUT_ROWS*ACC_W-1:0] scale_s3_q;
       logic [2*ACC_W-1:0] final_rows;
-      logic [ACC_W-1:0] row_a;
-      logic [ACC_W-1:0] row_b;
-      logic [LOW_W:0] low_sum;
-      logic [HIGH_W-1:0] row_a_s3_q;
-      logic [HIGH_W-1:0] row_b_s3_q;
-      logic carry_s3_q;
-      logic tie_s3_q;
-      logic [HIGH_W-1:0] high_sum;
+      logic [ACC_W-1:0] total;
       logic round_up;
       logic [PRE_W-1:0] acc_s4_q;
 
@@ -196,36 +188,35 @@ module fhtx_precoder #(
 
       assign product_rows[8*PRODUCT_ROWS*ACC_W +: ACC_W] = SUM_CONSTANT[ACC_W-1:0];
 
-      // Stage 1: lookup, Booth rows, first levels of the sum
-      fhtx_csa_tree #(.ROWS(SUM_ROWS), .WIDTH(ACC_W), .LEVELS(FIRST_LEVELS)) u_sum_first (
-        .in_rows(product_rows),
-        .out_rows(cut_rows)
-      );
-
+      // Stage 1: lookup and Booth rows
       always_ff @(posedge clk) begin
-        tree_s1_q <= cut_rows;
+        tree_s1_q <= product_rows;
       end
 
-      // Stage 2: rest of the sum, then u S as signed shifted copies of both
-      // rows of S and the first level of their tree
-      fhtx_csa_tree #(.ROWS(CUT_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(CUT_ROWS))) u_sum_second (
+      // Stage 2: the sum
+      fhtx_csa_tree #(.ROWS(SUM_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(SUM_ROWS))) u_sum_tree (
         .in_rows(tree_s1_q),
         .out_rows(sum_rows)
       );
 
+      always_ff @(posedge clk) begin
+        sum_s2_q <= sum_rows;
+      end
+
+      // Stage 3: u S as signed shifted copies of both rows of S, reduced to six rows
       for (genvar term = 0; term < TERMS; term++) begin : g_term
         for (genvar row = 0; row < 2; row++) begin : g_row
           logic [ACC_W-1:0] source;
           logic [4:1][ACC_W-1:0] choice;
 
-          assign source = sum_rows[row*ACC_W +: ACC_W];
+          assign source = sum_s2_q[row*ACC_W +: ACC_W];
 
           for (genvar code = 1; code <= 4; code++) begin : g_code
             localparam logic [5:0] TERM = step_term(code, term);
             if (TERM[5] && TERM[4]) begin : g_negative
-              assign choice[code] = {ACC_W{modulation_s1_q[code]}} & (~source << TERM[3:0]);
+              assign choice[code] = {ACC_W{modulation_s2_q[code]}} & (~source << TERM[3:0]);
             end else if (TERM[5]) begin : g_positive
-              assign choice[code] = {ACC_W{modulation_s1_q[code]}} & (source << TERM[3:0]);
+              assign choice[code] = {ACC_W{modulation_s2_q[code]}} & (source << TERM[3:0]);
             end else begin : g_unused
               assign choice[code] = '0;
             end
@@ -238,7 +229,7 @@ module fhtx_precoder #(
       always_comb begin
         constant_row = SCALE_CONSTANTS[0 +: ACC_W];
         for (int code = 1; code <= 4; code++) begin
-          if (modulation_s1_q[code]) begin
+          if (modulation_s2_q[code]) begin
             constant_row = SCALE_CONSTANTS[code*ACC_W +: ACC_W];
           end
         end
@@ -252,34 +243,21 @@ module fhtx_precoder #(
       );
 
       always_ff @(posedge clk) begin
-        scale_s2_q <= scale_cut_rows;
+        scale_s3_q <= scale_cut_rows;
       end
 
-      // Stage 3: rest of the scale tree, low bits of the add
+      // Stage 4: last three levels, the add and the round-up bit. The dropped
+      // bits are a tie exactly when the two rows are complements there.
       fhtx_csa_tree #(.ROWS(SCALE_CUT_ROWS), .WIDTH(ACC_W), .LEVELS(csa_depth(SCALE_CUT_ROWS))) u_scale_second (
-        .in_rows(scale_s2_q),
+        .in_rows(scale_s3_q),
         .out_rows(final_rows)
       );
 
-      assign row_a = final_rows[0 +: ACC_W];
-      assign row_b = final_rows[ACC_W +: ACC_W];
-      assign low_sum = {1'b0, row_a[LOW_W-1:0]} + {1'b0, row_b[LOW_W-1:0]};
-
-      // The dropped bits are a tie exactly when the two rows are complements
-      // there, which is known before the carries settle.
-      always_ff @(posedge clk) begin
-        row_a_s3_q <= row_a[ACC_W-1:LOW_W];
-        row_b_s3_q <= row_b[ACC_W-1:LOW_W];
-        carry_s3_q <= low_sum[LOW_W];
-        tie_s3_q <= &(row_a[LOW_W-1:0] ^ row_b[LOW_W-1:0]);
-      end
-
-      // Stage 4: upper bits and the round-up bit
-      assign high_sum = row_a_s3_q + row_b_s3_q + HIGH_W'(carry_s3_q);
-      assign round_up = ~high_sum[HIGH_W-1] & tie_s3_q & (&(row_a_s3_q[14-LOW_W:0] ^ row_b_s3_q[14-LOW_W:0]));
+      assign total = final_rows[0 +: ACC_W] + final_rows[ACC_W +: ACC_W];
+      assign round_up = ~total[ACC_W-1] & (&(final_rows[0 +: DROP_W] ^ final_rows[ACC_W +: DROP_W]));
 
       always_ff @(posedge clk) begin
-        acc_s4_q <= {round_up, high_sum[HIGH_W-1:15-LOW_W]};
+        acc_s4_q <= {round_up, total[ACC_W-1:DROP_W]};
       end
 
       assign out_p[(2*lane+part)*PRE_W +: PRE_W] = acc_s4_q;

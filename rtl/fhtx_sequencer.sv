@@ -2,7 +2,8 @@
 // and each pass then reads every antenna that has not committed, one pair a cycle in
 // two-cycle slots that pause while the output FIFO is filling. At the end of a pass we
 // wait until every antenna-symbol is in the FIFO with its commit decided and every
-// correction is written back, then start the next pass or end the symbol.
+// correction is written back, then start the next pass or end the symbol. A strobe that
+// comes while the last symbol's corrections are still in flight waits for them.
 module fhtx_sequencer
   import fhtx_pkg::*;
 #(
@@ -45,6 +46,8 @@ module fhtx_sequencer
   output logic               commit_valid,
   output logic               commit,
   input  logic               symbol_done,
+  input  logic               entry_valid,
+  input  logic               decision_valid,
   input  logic               writeback_idle,
   input  logic [5:0]         fifo_count,
   output logic               busy,
@@ -60,6 +63,15 @@ module fhtx_sequencer
   } state_t;
 
   localparam logic [2:0] PASS_LIMIT_RESET = 3'(max_passes(LANES));
+
+  // Cycles from the last grid read of a symbol to its end and to the return to IDLE. The
+  // end is counted six cycles after the compressor takes the last pair (PRB done, four
+  // beats, done count). IDLE waits for the last write-back, which comes
+  // WRITEBACK_DISTANCE cycles after the correction store's slot for the last read.
+  localparam int END_AFTER_READ = 1 + GRID_READ_LATENCY + PRECODER_LATENCY + CLIP_Y_LATENCY + 6;
+  localparam int IDLE_AFTER_READ = GRID_READ_LATENCY + PRECODER_LATENCY - CORR_READ_LATENCY
+                                   + WRITEBACK_DISTANCE + 2;
+  localparam int DRAIN_CYCLES = IDLE_AFTER_READ - END_AFTER_READ;
 
   // Lowest antenna of the mask above a given one
   function automatic logic [2:0] next_antenna(logic [3:0] mask, logic [1:0] after);
@@ -150,6 +162,9 @@ module fhtx_sequencer
   logic pass_sent;
   logic ending;
   logic running;
+  logic drained;
+  logic strobe_held_q;
+  logic handle;
   logic start;
   logic issue;
   logic slot_start_read;
@@ -161,11 +176,24 @@ module fhtx_sequencer
   logic commit_now;
 
   // Symbol start, late grid and overrun
+  // A strobe after the symbol end is held until we are back in IDLE, which DRAIN reaches
+  // only after the last write-back, because the last PRBs use mu and the allowances until
+  // then. A second strobe meanwhile is an overrun.
   assign pass_sent = (state_q == DRAIN) && !pass_handled_q
                      && (done_count_q == antenna_count_q) && (commit_count_q == antenna_count_q);
   assign ending = pass_sent && (committed_q == 4'hF);
   assign running = running_q && !ending;
-  assign start = sym_strobe && !running && complete_q[next_bank_q];
+  assign drained = (state_q == IDLE) && !running_q;
+  assign handle = drained && (sym_strobe || strobe_held_q);
+  assign start = handle && complete_q[next_bank_q];
+
+  always_ff @(posedge clk) begin
+    if (rst || drained) begin
+      strobe_held_q <= 1'b0;
+    end else if (sym_strobe && !running) begin
+      strobe_held_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,10 +473,10 @@ module fhtx_sequencer
       if (decide && !commit_now) begin
         drops_q <= drops_q + 16'd1;
       end
-      if (sym_strobe && !running && !complete_q[next_bank_q]) begin
+      if (handle && !complete_q[next_bank_q]) begin
         late_grid_q <= late_grid_q + 16'd1;
       end
-      if (sym_strobe && running) begin
+      if (sym_strobe && (running || strobe_held_q)) begin
         overrun_q <= overrun_q + 16'd1;
       end
       if (malformed) begin
@@ -460,5 +488,40 @@ module fhtx_sequencer
   assign counters = {malformed_q, overrun_q, late_grid_q, drops_q, symbols_q};
 
   assign busy = running_q || (state_q != IDLE);
+
+  // Update pipeline checks
+  // Pairs and PRBs are counted from their grid read to their entry in the write-back
+  // queue and to their decision, independently of the state machine above.
+  logic [6:0] pairs_in_flight_q;
+  logic [3:0] prbs_in_flight_q;
+  logic [5:0] drain_cycles_q;
+  logic update_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pairs_in_flight_q <= '0;
+      prbs_in_flight_q <= '0;
+      drain_cycles_q <= '0;
+    end else begin
+      pairs_in_flight_q <= pairs_in_flight_q + 7'(read) - 7'(entry_valid);
+      prbs_in_flight_q <= prbs_in_flight_q + 4'(read && read_tag[TAG_PRB_END]) - 4'(decision_valid);
+      drain_cycles_q <= (running || drained) ? '0 : drain_cycles_q + 6'd1;
+    end
+  end
+
+  assign update_busy = (pairs_in_flight_q != '0) || (prbs_in_flight_q != '0) || !writeback_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(entry_valid && pairs_in_flight_q == '0)) else $error("write-back entry without a grid read");
+      assert (!(decision_valid && prbs_in_flight_q == '0)) else $error("PRB decision without a grid read");
+      assert (!(start && update_busy))
+        else $error("configuration loaded while the update pipeline holds work of the last symbol");
+      assert (!(pass_start && pass_one && update_busy))
+        else $error("frozen map cleared while the update pipeline holds work");
+      assert (drain_cycles_q <= 6'(DRAIN_CYCLES))
+        else $error("update pipeline took more than %0d cycles to drain after the symbol end", DRAIN_CYCLES);
+    end
+  end
 
 endmodule

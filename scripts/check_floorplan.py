@@ -307,14 +307,28 @@ def main():
             clock = clock_port(inst)
             if clock != CLOCK_OF_CHAIN[chain]:
                 faults.append(f"{inst.getName()} on chain {chain} is clocked from {clock}, not {CLOCK_OF_CHAIN[chain]}")
-    left_out = [inst.getName() for inst in flops if inst.getId() not in on_chain and inst.getId() not in synchronizers]
+    # A clone from the fanout repair shares its original's scan input, so it shifts the same bits
+    # without being on the chain.
+    clones = set()
+    for inst in flops:
+        match = re.match(r"(.*)_clone_\d+$", inst.getName())
+        original = block.findInst(match.group(1)) if match else None
+        if original is None or original.getId() not in on_chain:
+            continue
+        if inst.findITerm("SI").getNet() is None or \
+                inst.findITerm("SI").getNet().getId() != original.findITerm("SI").getNet().getId():
+            faults.append(f"clone {inst.getName()} does not share the scan input of {original.getName()}")
+        clones.add(inst.getId())
+    left_out = [inst.getName() for inst in flops
+                if inst.getId() not in on_chain and inst.getId() not in synchronizers and inst.getId() not in clones]
     main = lengths[:7]
     if max(main) - min(main) > 1:
         faults.append(f"chains 0 to 6 are unequal: {main}")
     if min(lengths) == 0:
         faults.append("a chain is missing")
     report.item("scan chains", not faults and not left_out,
-                f"lengths {lengths}; {len(on_chain)} scan flops on chains, {len(synchronizers)} synchronizer flops off them, "
+                f"lengths {lengths}; {len(on_chain)} scan flops on chains, {len(clones)} clones beside them, "
+                f"{len(synchronizers)} synchronizer flops off them, "
                 f"{len(left_out)} other flops left out")
     for text in faults[:20] + [f"{name} is on no chain" for name in left_out[:20]]:
         report.detail(text)

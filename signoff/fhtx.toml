@@ -3,10 +3,15 @@ include = "signoff/fhtx.limits.toml"
 design = "design.json"
 patience = 4
 
+# A run on another flow folder or stage: -D results=FOLDER -D final=STAGE
+[vars]
+results = "build/flow/results/asap7/fhtx/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/fhtx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fhtx/base/6_final.odb"
-gds = "build/flow/results/asap7/fhtx/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/$final.gds"
 
 [[mode]]
 name = "func"
@@ -16,11 +21,14 @@ sdc = ["flow/constraints/fhtx_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/fhtx_shift.sdc"]
 
+# The macros are placed from run-time copies of their LEFs (flow/scripts/macro_lef.awk).
 [[macro]]
 name = "fakeram7_2048x39"
+lef = "build/macros/fakeram7_2048x39.lef"
 
 [[macro]]
 name = "fakeram7_256x256"
+lef = "build/macros/fakeram7_256x256.lef"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -75,3 +83,28 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 20
+
+# Crossings between clk and hclk (Clocks, resets and crossings in the specification)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_handoff.acknowledge_q", "u_cfg_handoff.request_q", "u_link.engine_linked", "u_link.host_up_q", "u_snapshot.acknowledge_q", "u_snapshot.request_q"]
+reason = "request and acknowledge toggles of the two hand-offs and the link flags, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.sync_s1_q", "u_reset_sync.sync_s2_q"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_handoff.held_q"]
+to = ["u_cfg_handoff.staged_q"]
+reason = "configuration held in hclk while the request toggle crosses; staged in clk only once the synchronized toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_snapshot.held_q"]
+to = ["u_snapshot.host_counters"]
+reason = "counters held in clk while the snapshot request is answered; copied in hclk only once the synchronized acknowledge toggles"

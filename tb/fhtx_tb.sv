@@ -13,6 +13,7 @@ module fhtx_tb;
   localparam logic [7:0] CMD_DRAIN        = 8'h06;
   localparam logic [7:0] CMD_RESET_MAIN   = 8'h07;
   localparam logic [7:0] CMD_RESET_FABRIC = 8'h08;
+  localparam logic [7:0] CMD_TAKEN        = 8'h09;
 
   // Entry kinds of expect.hex
   localparam logic [7:0] KIND_BEAT  = 8'h00;
@@ -25,6 +26,11 @@ module fhtx_tb;
   localparam int TAIL_CYCLES   = 1000;
   localparam int SNAPSHOT_IN_RESET = 20;
 
+  // clk edges after a fall of rst_n at which sym_ready and fh_valid may still
+  // be high. The engine resamples its reset before closing the ports, so they
+  // close only from clk edges.
+  localparam int PORT_CLOSE_EDGES = 3;
+
   // Register addresses
   localparam logic [11:0] ADDR_PASS_LIMIT = 12'h000;
   localparam logic [11:0] ADDR_SNAPSHOT   = 12'h004;
@@ -36,6 +42,18 @@ module fhtx_tb;
   localparam logic [1:0] HTRANS_NONSEQ = 2'b10;
   localparam realtime HCLK_PERIOD = 2.5;
   localparam realtime HCLK_PHASE  = 0.314;
+
+  // rst_n fall points of the sweep, as fractions of the clk period after an
+  // edge (the first is 600 ps at 904 ps)
+  localparam int SWEEP_POINTS = 6;
+  localparam real SWEEP_FRACTION [SWEEP_POINTS] = '{0.664, 0.055, 0.277, 0.5, 0.774, 0.94};
+
+  // Short rst_n pulse: it falls PULSE_FALL after an hclk edge and rises
+  // PULSE_LEAD before the clk edge that follows about PULSE_EDGE after it.
+  localparam realtime PULSE_FALL = 0.3;
+  localparam realtime PULSE_EDGE = 1.35;
+  localparam realtime PULSE_LEAD = 0.05;
+  localparam realtime PULSE_SLACK = 0.02;
 
   // Ports
   logic        clk;
@@ -107,9 +125,14 @@ module fhtx_tb;
   // Run options
   string   case_name;
   string   stall_mode;
+  string   reset_place;
   string   period_text;
   int      seed;
   realtime clk_period;
+  bit      edge_monitor;
+  bit      config_check;
+  bit      start_check;
+  int      busy_strobes_needed;
 
   // Case files
   logic [127:0] program_mem [PROGRAM_DEPTH];
@@ -130,11 +153,26 @@ module fhtx_tb;
   logic [65:0] stalled_beat;
   longint  clk_count;
   longint  reset_rise_count;
+  longint  reset_fall_count;
   longint  watchdog_limit;
   longint  run_start_count;
   bit      failed;
   bit      main_reset_seen;
   bit      tail;
+
+  // Checks that report every miss and fail at the end of the run
+  int      violations;
+  string   first_violation;
+  int      config_checks;
+  int      active_check_in;
+  int      start_checks;
+  int      busy_strobes;
+  bit      strobe_sampled;
+  longint  last_beat_count;
+  event    beat_taken;
+  realtime clk_rise_time;
+  logic [1:0] handshake_last;
+  int      sweep_index;
 
   // Stall state
   int      stall_left;
@@ -189,6 +227,12 @@ module fhtx_tb;
     $finish(0);
   endtask
 
+  task automatic violation(string message);
+    if (violations == 0) first_violation = $sformatf("%s (at %0.3f ns)", message, $realtime);
+    violations++;
+    $display("VIOLATION at %0.3f ns: %s", $realtime, message);
+  endtask
+
   // Random streams
   function automatic int unsigned step_random(inout int unsigned state);
     state = state ^ (state << 13);
@@ -214,6 +258,8 @@ module fhtx_tb;
 
   // Every process woken by a rising edge reads the count from before it.
   always @(posedge clk) clk_count <= clk_count + 1;
+
+  always @(negedge rst_n) reset_fall_count = clk_count;
 
   function automatic longint cycle_since_reset();
     return clk_count + 1 - reset_rise_count;
@@ -294,12 +340,14 @@ module fhtx_tb;
   always @(posedge clk) begin
     if (checks_on) begin
 
-      // Ports under reset
+      // Ports under reset, closed from the PORT_CLOSE_EDGES-th edge after the fall on
       if (rst_n !== 1'b1) begin
-        if (sym_ready !== 1'b0)
-          fail($sformatf("sym_ready is %b while rst_n is low", sym_ready));
-        if (fh_valid !== 1'b0)
-          fail($sformatf("fh_valid is %b while rst_n is low", fh_valid));
+        if (clk_count - reset_fall_count >= longint'(PORT_CLOSE_EDGES)) begin
+          if (sym_ready !== 1'b0)
+            fail($sformatf("sym_ready is %b while rst_n is low", sym_ready));
+          if (fh_valid !== 1'b0)
+            fail($sformatf("fh_valid is %b while rst_n is low", fh_valid));
+        end
         stalled_before = 1'b0;
       end else begin
         if ($isunknown(sym_ready) || $isunknown(fh_valid))
@@ -358,6 +406,8 @@ module fhtx_tb;
     end
     expect_index++;
     beats_checked++;
+    last_beat_count = clk_count;
+    -> beat_taken;
 
     // Throughput
     if (beat_index == 0)
@@ -387,6 +437,18 @@ module fhtx_tb;
       if (hreadyout !== 1'b1 || hresp !== 1'b0)
         fail($sformatf("hreadyout %b, hresp %b: must stay high and OKAY", hreadyout, hresp));
     end
+  end
+
+  // Handshake outputs change only at a clk rising edge. The bench drives no
+  // output skew, so a change must come at the time of the edge itself.
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  always @(sym_ready or fh_valid) begin
+    if (edge_monitor && checks_on && {sym_ready, fh_valid} !== handshake_last && $realtime != clk_rise_time)
+      violation($sformatf("sym_ready %b -> %b, fh_valid %b -> %b, %0.3f ns after the clk edge at %0.3f ns (rst_n %b)",
+                          handshake_last[1], sym_ready, handshake_last[0], fh_valid,
+                          $realtime - clk_rise_time, clk_rise_time, rst_n));
+    handshake_last = {sym_ready, fh_valid};
   end
 
   // Symbol stream
@@ -504,15 +566,61 @@ module fhtx_tb;
     return clk_period * (0.05 + 0.9 * real'(step_random(reset_random) % 1000) / 1000.0);
   endfunction
 
+  function automatic realtime clk_rise_after(realtime moment);
+    return clk_period * ($floor(moment / clk_period - 0.5) + 1.5);
+  endfunction
+
+  // rst_n falls PULSE_FALL after an hclk edge whose following clk edge
+  // lies about PULSE_EDGE after it, so the pulse holds one clk edge and no
+  // hclk edge. Returns the clk edge before which rst_n must rise.
+  task automatic short_pulse_fall(output realtime rise_edge);
+    realtime hclk_edge;
+    int tries;
+    tries = 0;
+    do begin
+      hclk_tick();
+      hclk_edge = $realtime;
+      rise_edge = clk_rise_after(hclk_edge + PULSE_EDGE - PULSE_LEAD);
+      tries++;
+      if (tries > 1000) fail("no hclk edge found for the short rst_n pulse");
+    end while (rise_edge - hclk_edge < PULSE_EDGE - PULSE_SLACK || rise_edge - hclk_edge > PULSE_EDGE + PULSE_SLACK);
+    #(PULSE_FALL);
+    rst_n = 1'b0;
+    $display("short rst_n pulse: hclk edge at %0.3f ns, rst_n low from %0.3f to %0.3f ns, clk edges at %0.3f and %0.3f ns",
+             hclk_edge, $realtime, rise_edge - PULSE_LEAD, rise_edge - clk_period, rise_edge);
+  endtask
+
   task automatic reset_main(int hold, bit snapshot);
     longint fall_count;
+    realtime rise_edge;
     if (!at_clk_edge()) clk_tick();
 
     // Keep a beat offered while rst_n falls, so a handshake under reset shows.
     sym_valid <= 1'b1;
     sym_data <= 64'hB0DE_0000_0000_0000;
     sym_last <= 1'b0;
-    #(reset_point());
+    if (reset_place == "sweep") begin
+      // Fall in a cycle in which both handshake outputs are high
+      realtime offset;
+      int waited;
+      offset = clk_period * SWEEP_FRACTION[sweep_index % SWEEP_POINTS];
+      waited = 0;
+      forever begin
+        #(offset);
+        if (sym_ready === 1'b1 && fh_valid === 1'b1) break;
+        waited++;
+        if (waited > 5000) fail("RESET_MAIN found no cycle with sym_ready and fh_valid high");
+        clk_tick();
+      end
+      $display("reset %0d: rst_n falls at %0.3f ns, %0.3f ns after the clk edge, with sym_ready and fh_valid high",
+               sweep_index, $realtime, offset);
+      sweep_index++;
+    end else if (reset_place == "hclk") begin
+      if (hold != 1 || snapshot) fail("the short rst_n pulse needs RESET_MAIN of one cycle without a snapshot");
+      short_pulse_fall(rise_edge);
+    end else begin
+      #(reset_point());
+    end
     rst_n = 1'b0;
     main_reset_seen = 1'b1;
 
@@ -543,6 +651,17 @@ module fhtx_tb;
       ahb_transfer(1'b1, ADDR_SNAPSHOT, 32'd1, 1'b0);
     end
 
+    if (reset_place == "hclk") begin
+      sym_valid <= 1'b0;
+      #(rise_edge - PULSE_LEAD - $realtime);
+      rst_n = 1'b1;
+      reset_rise_count = clk_count;
+      last_strobe_cycle = 0;
+      clk_tick();
+      if ($realtime - rise_edge > 0.002 || rise_edge - $realtime > 0.002)
+        fail($sformatf("short rst_n pulse: expected a clk edge at %0.3f ns, got %0.3f ns", rise_edge, $realtime));
+      return;
+    end
     while (clk_count + 1 - fall_count < longint'(hold)) clk_tick();
     sym_valid <= 1'b0;
     #(reset_point());
@@ -579,6 +698,14 @@ module fhtx_tb;
     if (!more) ahb_idle();
     shadow_pass_limit = 32'd5;
     fabric_just_released = 1'b1;
+  endtask
+
+  // Returns at the edge that takes the last of the given lines, so a STROBE
+  // right after it is taken by the engine at the next edge.
+  task automatic wait_taken(int lines);
+    if (expect_index >= lines) return;
+    while (expect_index < lines) @(beat_taken);
+    runner_clk_time = $realtime;
   endtask
 
   // Case loading
@@ -666,12 +793,21 @@ module fhtx_tb;
     // Options
     case_name = "basic";
     stall_mode = "none";
+    reset_place = "random";
     seed = 1;
+    busy_strobes_needed = 0;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("stall=%s", stall_mode));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_place=%s", reset_place));
+    void'($value$plusargs("busy_strobes=%d", busy_strobes_needed));
+    edge_monitor = $test$plusargs("edge_monitor");
+    config_check = $test$plusargs("config_check");
+    start_check = $test$plusargs("start_check");
     if (!(stall_mode inside {"none", "prb", "edge", "stall12", "random"}))
       fail({"unknown stall mode ", stall_mode});
+    if (!(reset_place inside {"random", "sweep", "hclk"}))
+      fail({"unknown reset placement ", reset_place});
     stall_random = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     reset_random = 32'hC2B2_AE35 ^ (32'(seed) * 32'h27D4_EB2F);
     bus_random = 32'h1656_67B1 ^ (32'(seed) * 32'h9E37_79B1);
@@ -682,6 +818,7 @@ module fhtx_tb;
     // Bench state
     clk_count = 0;
     reset_rise_count = 0;
+    reset_fall_count = 0;
     expect_index = 0;
     beats_checked = 0;
     segments = 1;
@@ -722,6 +859,17 @@ module fhtx_tb;
     watchdog_limit = 0;
     run_start_count = 0;
     failed = 1'b0;
+    violations = 0;
+    first_violation = "";
+    config_checks = 0;
+    active_check_in = 0;
+    start_checks = 0;
+    busy_strobes = 0;
+    strobe_sampled = 1'b0;
+    last_beat_count = 0;
+    clk_rise_time = -1.0;
+    handshake_last = 2'bxx;
+    sweep_index = 0;
 
     // Inputs at reset
     rst_n = 1'b1;
@@ -748,6 +896,16 @@ module fhtx_tb;
     // Drop rst_n before the first clk edge. From a random start rst_n can
     // already read 0, and without a falling edge the synchronizer would not
     // reset until that edge.
+    // The domain reset reaches the logic at the third clk edge, so the
+    // design's assertions wait until then.
+    $assertoff;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        #0.1;
+        $asserton;
+      end
+    join_none
     #0.1;
     rst_n = 1'b0;
 
@@ -785,6 +943,7 @@ module fhtx_tb;
         CMD_DRAIN: while (!segment_done()) clk_tick();
         CMD_RESET_MAIN: reset_main(int'(line[15:0]), line[16]);
         CMD_RESET_FABRIC: reset_fabric(int'(line[15:0]), next_is_transfer());
+        CMD_TAKEN: wait_taken(int'(line[63:0]));
         default: fail($sformatf("unknown command %02h at line %0d", line[127:120], program_index + 1));
       endcase
       if (!finished) program_index++;
@@ -800,6 +959,16 @@ module fhtx_tb;
     repeat (TAIL_CYCLES) clk_tick();
     if (fh_valid !== 1'b0)
       fail("fh_valid still high after the last expected beat");
+
+    // Checks that must have run, and misses kept to the end
+    if (config_check && config_checks == 0)
+      fail("the configuration check never ran");
+    if (start_check && start_checks == 0)
+      fail("the symbol start check never ran");
+    if (busy_strobes < busy_strobes_needed)
+      fail($sformatf("%0d strobes met a busy write-back, %0d needed", busy_strobes, busy_strobes_needed));
+    if (violations > 0)
+      fail($sformatf("%0d violations, the first: %s", violations, first_violation));
 
     if (!failed) begin
       print_counts();

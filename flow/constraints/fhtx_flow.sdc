@@ -17,6 +17,14 @@ set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
 set_false_path -from [get_ports scan_mode]
 
+# Reset bypass
+# With scan_mode free, rst_n reaches every reset flop and clock gate through the test bypass of the reset
+# synchronizer, and the one-period bound on rst_n would have the flow buffer that tree. Function mode cuts
+# the bypass by case analysis, and shift mode times it at the shift period, so the flow keeps rst_n only on
+# the synchronizer's clear pins.
+set_false_path -from [get_ports rst_n] -to [all_registers -data_pins]
+set_false_path -from [get_ports rst_n] -to [get_pins */ENA]
+
 # Scan ports
 # Shift leaves 6 ns for these paths at 10 ns, so the flow keeps only their hold side.
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]

@@ -62,8 +62,8 @@ set_output_delay {*}$hclk_outside -max 1000 $west_outputs
 set_output_delay {*}$hclk_outside -min 0 $west_outputs
 
 # Main reset
-# rst_n is asserted asynchronously, so its paths into the reset synchronizer and through the synchronizer's
-# clear to sym_ready and fh_valid are bounded to one main period and their hold checks are cut.
+# rst_n is asserted asynchronously, so its paths into the reset synchronizer's clear pins are bounded to one
+# main period and their hold checks are cut. The ports and the logic take the reset from clk flops after it.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay 904 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,64 @@
+# Scan shift of a layout netlist and the four-state reset check of the RTL
+SHELL := /bin/bash
+
+SIMS_DIR ?= build/sims
+SIMS_RESULTS = $(or $(FLOW_RESULTS),build/flow/results/asap7/fhtx/base)
+NETLIST ?= $(SIMS_RESULTS)/6_final.odb
+
+.PHONY: check-scan-shift check-scan-shift-icarus check-scan-shift-bad check-scan-shift-bad-netlist check-reset-x check-reset-x-bad
+
+# Every chain, traced in the netlist and shifted in Verilator
+check-scan-shift:
+	@mkdir -p $(SIMS_DIR)
+	set -o pipefail; scripts/check_scan_shift.py $(NETLIST) --out $(SIMS_DIR)/scan_shift 2>&1 \
+	  | tee $(SIMS_DIR)/scan_shift.log
+
+# The same in Icarus from an all-X start, about 20 minutes on the full netlist
+check-scan-shift-icarus:
+	@mkdir -p $(SIMS_DIR)
+	set -o pipefail; scripts/check_scan_shift.py $(NETLIST) --simulator icarus --out $(SIMS_DIR)/scan_shift_icarus 2>&1 \
+	  | tee $(SIMS_DIR)/scan_shift_icarus.log
+
+# Bad inputs must fail with exactly the chains they break. The hand-written
+# netlist takes seconds, and the copy of a layout netlist takes a full build.
+check-scan-shift-bad:
+	@mkdir -p $(SIMS_DIR)
+	@scripts/check_scan_shift.py tests/cases/checks/scan_chain_broken.v --out $(SIMS_DIR)/scan_shift_bad \
+	  > $(SIMS_DIR)/scan_shift_bad.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(SIMS_DIR)/scan_shift_bad.log; \
+	if [ $$status -eq 1 ] && tail -n 1 $(SIMS_DIR)/scan_shift_bad.log | grep -qx 'FAIL: 2 of 8 scan chains fail the shift (chains 2, 5)'; then \
+	  echo "PASS: scan_chain_broken.v fails on chains 2 and 5 as expected"; \
+	else echo "FAIL: scan_chain_broken.v should fail on chains 2 and 5 with exit 1 (exit $$status)"; exit 1; fi
+
+check-scan-shift-bad-netlist:
+	@mkdir -p $(SIMS_DIR)/scan_shift_bad_netlist
+	case $(NETLIST) in \
+	  *.odb) echo 'read_db $(NETLIST); write_verilog $(SIMS_DIR)/scan_shift_bad_netlist/good.v' \
+	           | openroad -no_init -no_splash -exit -threads 2 ;; \
+	  *) cp $(NETLIST) $(SIMS_DIR)/scan_shift_bad_netlist/good.v ;; \
+	esac
+	tests/cases/checks/scan_enable_low.py $(SIMS_DIR)/scan_shift_bad_netlist/good.v \
+	  $(SIMS_DIR)/scan_shift_bad_netlist/enable_low.v
+	@scripts/check_scan_shift.py $(SIMS_DIR)/scan_shift_bad_netlist/enable_low.v \
+	  --out $(SIMS_DIR)/scan_shift_bad_netlist > $(SIMS_DIR)/scan_shift_bad_netlist.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(SIMS_DIR)/scan_shift_bad_netlist.log; \
+	if [ $$status -eq 1 ] && tail -n 1 $(SIMS_DIR)/scan_shift_bad_netlist.log | grep -q '^FAIL: 1 of 8 scan chains'; then \
+	  echo "PASS: the netlist with one scan enable tied low fails on one chain as expected"; \
+	else echo "FAIL: the netlist with one scan enable tied low should fail on one chain with exit 1 (exit $$status)"; exit 1; fi
+
+# Control outputs stay known from reset on, in Icarus from an all-X start
+check-reset-x:
+	@mkdir -p $(SIMS_DIR)
+	set -o pipefail; scripts/check_reset_x.py --out $(SIMS_DIR)/reset_x 2>&1 | tee $(SIMS_DIR)/reset_x.log
+
+# The output FIFO without the reset of its head_last flag must fail on fh_last
+RESET_X_BAD = $(SIMS_DIR)/reset_x_bad/fhtx_out_fifo.sv
+check-reset-x-bad:
+	@mkdir -p $(dir $(RESET_X_BAD))
+	sed "/^ *head_last <= 1'b0;$$/d" rtl/fhtx_out_fifo.sv > $(RESET_X_BAD)
+	@! cmp -s rtl/fhtx_out_fifo.sv $(RESET_X_BAD) || { echo "FAIL: the head_last reset was not found in rtl/fhtx_out_fifo.sv"; exit 2; }
+	@scripts/check_reset_x.py --out $(SIMS_DIR)/reset_x_bad $(RESET_X_BAD) > $(SIMS_DIR)/reset_x_bad.log 2>&1; status=$$?; \
+	cat $(SIMS_DIR)/reset_x_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'fh_last is x' $(SIMS_DIR)/reset_x_bad.log; then \
+	  echo "PASS: the output FIFO without its head_last reset fails on fh_last as expected"; \
+	else echo "FAIL: the output FIFO without its head_last reset should fail on fh_last with exit 1 (exit $$status)"; exit 1; fi
