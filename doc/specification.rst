@@ -758,8 +758,17 @@ Signals route on M1 to M7.
 Clocking
 --------
 
-``clk`` enters on the north edge and ``hclk`` on the west edge. The macro
-clock pins hang on the register tree, not on a separate macro tree, so that
-the macros and their capture registers see the same insertion delay. Port
-registers sit beside their pins, and port delays count from the mean clock
-arrival at the registers.
+``clk`` enters on the north edge and ``hclk`` on the west edge. The tree is
+built from LVT buffers, and its wires are estimated at M5 resistance, the
+layer they take. The macro clock pins are taken off the net before the tree
+is built and then hang on the register tree, not on a separate macro tree.
+Each joins the input of the leaf buffer nearest its pin, one buffer ahead of
+the registers beside it, because the macros need about 50 ps of hold at
+their inputs. Port registers sit beside their pins, and port delays count
+from the mean clock arrival at the registers, so the constraints are read
+again once the tree exists and before repair.
+
+The tree builder clocks each clock gate early, by the depth of the branch
+behind it, and balances the gated branches against the free registers. A
+gate's enable therefore loses that depth from its period, which is why the
+gates take the port reset rather than the domain reset and its large tree.

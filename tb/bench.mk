@@ -13,15 +13,15 @@ BENCH_RUNS := workload basic errors passlimit reset_main reset_fabric \
               short_prb short_edge short_stall12 basic_random \
               reset_pulses reset_pulses_random \
               frozen_pass1 frozen_pass1_random reset_short strobe_drain \
-              reset_async reset_pulses_edges strobe_drain_start
+              reset_async reset_pulses_edges strobe_drain_start idle_start
 
 # Most runs start from a random state of every flop and memory, each from its own seed
 BENCH_START = +verilator+rand+reset+2 +verilator+seed+$(1)
 
 BENCH_ARGS_workload            := +case=workload
-BENCH_ARGS_basic               := +case=basic
-BENCH_ARGS_errors              := +case=errors $(call BENCH_START,21)
-BENCH_ARGS_passlimit           := +case=passlimit $(call BENCH_START,22)
+BENCH_ARGS_basic               := +case=basic +handoff_check
+BENCH_ARGS_errors              := +case=errors +handoff_check $(call BENCH_START,21)
+BENCH_ARGS_passlimit           := +case=passlimit +handoff_check $(call BENCH_START,22)
 BENCH_ARGS_reset_main          := +case=reset_main +seed=1 $(call BENCH_START,23)
 BENCH_ARGS_reset_fabric        := +case=reset_fabric $(call BENCH_START,24)
 BENCH_ARGS_short_prb           := +case=short +stall=prb $(call BENCH_START,25)
@@ -30,13 +30,14 @@ BENCH_ARGS_short_stall12       := +case=short +stall=stall12 $(call BENCH_START,
 BENCH_ARGS_basic_random        := +case=basic +stall=random +seed=3
 BENCH_ARGS_reset_pulses        := +case=reset_pulses +seed=2 $(call BENCH_START,11)
 BENCH_ARGS_reset_pulses_random := +case=reset_pulses +stall=random +seed=4 $(call BENCH_START,28)
-BENCH_ARGS_frozen_pass1        := +case=frozen_pass1 +config_check $(call BENCH_START,29)
+BENCH_ARGS_frozen_pass1        := +case=frozen_pass1 +config_check +handoff_check $(call BENCH_START,29)
 BENCH_ARGS_frozen_pass1_random := +case=frozen_pass1 +stall=random +seed=5 $(call BENCH_START,30)
 BENCH_ARGS_reset_async         := +case=reset_async +reset_place=sweep +edge_monitor $(call BENCH_START,31)
 BENCH_ARGS_reset_pulses_edges  := +case=reset_pulses +seed=2 +edge_monitor $(call BENCH_START,35)
 BENCH_ARGS_reset_short         := +case=reset_short +reset_place=hclk +config_check $(call BENCH_START,32)
-BENCH_ARGS_strobe_drain        := +case=strobe_drain +stall=stall12 +config_check +busy_strobes=2 $(call BENCH_START,33)
+BENCH_ARGS_strobe_drain        := +case=strobe_drain +stall=stall12 +config_check +handoff_check +busy_strobes=2 $(call BENCH_START,33)
 BENCH_ARGS_strobe_drain_start  := +case=strobe_drain +stall=stall12 +start_check +busy_strobes=2 $(call BENCH_START,34)
+BENCH_ARGS_idle_start          := +case=short +idle_start $(call BENCH_START,36)
 
 .PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS))
 

@@ -132,6 +132,7 @@ module fhtx_tb;
   bit      edge_monitor;
   bit      config_check;
   bit      start_check;
+  bit      handoff_check;
   int      busy_strobes_needed;
 
   // Case files
@@ -166,6 +167,7 @@ module fhtx_tb;
   int      config_checks;
   int      active_check_in;
   int      start_checks;
+  int      handoff_checks;
   int      busy_strobes;
   bit      strobe_sampled;
   longint  last_beat_count;
@@ -804,6 +806,7 @@ module fhtx_tb;
     edge_monitor = $test$plusargs("edge_monitor");
     config_check = $test$plusargs("config_check");
     start_check = $test$plusargs("start_check");
+    handoff_check = $test$plusargs("handoff_check");
     if (!(stall_mode inside {"none", "prb", "edge", "stall12", "random"}))
       fail({"unknown stall mode ", stall_mode});
     if (!(reset_place inside {"random", "sweep", "hclk"}))
@@ -864,6 +867,7 @@ module fhtx_tb;
     config_checks = 0;
     active_check_in = 0;
     start_checks = 0;
+    handoff_checks = 0;
     busy_strobes = 0;
     strobe_sampled = 1'b0;
     last_beat_count = 0;
@@ -965,6 +969,8 @@ module fhtx_tb;
       fail("the configuration check never ran");
     if (start_check && start_checks == 0)
       fail("the symbol start check never ran");
+    if (handoff_check && handoff_checks == 0)
+      fail("the hand-off latency check never ran");
     if (busy_strobes < busy_strobes_needed)
       fail($sformatf("%0d strobes met a busy write-back, %0d needed", busy_strobes, busy_strobes_needed));
     if (violations > 0)

@@ -51,6 +51,103 @@ module fhtx_tb_probes;
     fhtx_tb.strobe_sampled = (fhtx_tb.sym_strobe === 1'b1);
   end
 
+  // Hand-off latency. A configuration write with no other write or reset in the
+  // HANDOFF_QUIET cycles before it starts a transfer at once, so the bits it changed
+  // must be staged within HANDOFF_EDGES clk edges of the hclk edge that ends its data
+  // phase: one hclk cycle to send, two synchronizer flops and the staging flop.
+  localparam int HANDOFF_QUIET = 200;
+  localparam int HANDOFF_EDGES = 8;
+
+  logic [174:0] handoff_before;
+  logic [174:0] handoff_after;
+  logic [174:0] handoff_changed;
+  bit      handoff_armed;
+  bit      handoff_waiting;
+  int      handoff_edges;
+  int      handoff_worst;
+  longint  handoff_quiet_from;
+
+  function automatic logic [174:0] register_config();
+    return {fhtx_tb.dut.mu, fhtx_tb.dut.allowance, fhtx_tb.dut.threshold, fhtx_tb.dut.pass_limit};
+  endfunction
+
+  function automatic logic [174:0] staged_config();
+    return {fhtx_tb.dut.staged_mu, fhtx_tb.dut.staged_allowance, fhtx_tb.dut.staged_threshold,
+            fhtx_tb.dut.staged_pass_limit};
+  endfunction
+
+  initial begin
+    handoff_armed = 1'b0;
+    handoff_waiting = 1'b0;
+    handoff_worst = 0;
+    handoff_quiet_from = 0;
+  end
+
+  always @(posedge fhtx_tb.hclk) begin
+    if (fhtx_tb.handoff_check && fhtx_tb.dut.config_write === 1'b1) begin
+      if (!handoff_waiting && fhtx_tb.clk_count - handoff_quiet_from > longint'(HANDOFF_QUIET)) begin
+        handoff_before = register_config();
+        handoff_armed = 1'b1;
+      end
+      handoff_quiet_from = fhtx_tb.clk_count;
+    end
+  end
+
+  always @(posedge fhtx_tb.clk) begin
+    if (fhtx_tb.rst_n !== 1'b1 || fhtx_tb.hresetn !== 1'b1) begin
+      handoff_quiet_from = fhtx_tb.clk_count;
+      handoff_armed = 1'b0;
+      handoff_waiting = 1'b0;
+    end else if (handoff_armed) begin
+      // The registers took the write at the hclk edge, and the next write of a burst
+      // lands a whole hclk cycle later.
+      handoff_after = register_config();
+      handoff_changed = handoff_before ^ handoff_after;
+      handoff_armed = 1'b0;
+      handoff_waiting = 1'b1;
+      handoff_edges = 1;
+    end else if (handoff_waiting) begin
+      handoff_edges++;
+    end
+    if (handoff_waiting && ((staged_config() ^ handoff_after) & handoff_changed) == '0) begin
+      handoff_waiting = 1'b0;
+      fhtx_tb.handoff_checks++;
+      if (handoff_edges > handoff_worst) handoff_worst = handoff_edges;
+      $display("hand-off: write at %0.3f ns staged after %0d clk edges (worst %0d)",
+               $realtime, handoff_edges, handoff_worst);
+    end else if (handoff_waiting && handoff_edges >= HANDOFF_EDGES) begin
+      handoff_waiting = 1'b0;
+      fhtx_tb.handoff_checks++;
+      fhtx_tb.violation($sformatf("configuration write not staged within %0d clk edges: changed bits %044h, staged %044h, written %044h",
+                                  HANDOFF_EDGES, handoff_changed, staged_config(), handoff_after));
+    end
+  end
+
+  // Power-up state with the domain reset already on, every pipeline enable low and
+  // the valid flags of the precoder and both lanes set. Only the port reset opens
+  // their clock gates then, so a gate that misses it leaves a flag set for the first
+  // symbol.
+  initial begin
+    if ($test$plusargs("idle_start")) begin
+      {fhtx_tb.dut.u_reset_sync.assert_sync_s1_q, fhtx_tb.dut.u_reset_sync.assert_sync_s2_q,
+       fhtx_tb.dut.u_reset_sync.logic_reset_n_q} = '0;
+      fhtx_tb.dut.u_sequencer.state_q = fhtx_tb.dut.u_sequencer.IDLE;
+      fhtx_tb.dut.u_sequencer.running_q = 1'b0;
+      {fhtx_tb.dut.u_precoder.valid_s1_q, fhtx_tb.dut.u_precoder.valid_s2_q,
+       fhtx_tb.dut.u_precoder.valid_s3_q, fhtx_tb.dut.u_precoder.valid_s4_q} = '1;
+      {fhtx_tb.dut.u_lane0.valid_s1_q, fhtx_tb.dut.u_lane0.valid_s2_q, fhtx_tb.dut.u_lane0.valid_s3_q,
+       fhtx_tb.dut.u_lane0.valid_s4_q, fhtx_tb.dut.u_lane0.valid_s5_q, fhtx_tb.dut.u_lane0.valid_s6_q,
+       fhtx_tb.dut.u_lane0.valid_s7_q, fhtx_tb.dut.u_lane0.valid_s8_q, fhtx_tb.dut.u_lane0.valid_s9_q,
+       fhtx_tb.dut.u_lane0.valid_s10_q, fhtx_tb.dut.u_lane0.valid_s11_q, fhtx_tb.dut.u_lane0.valid_s12_q,
+       fhtx_tb.dut.u_lane0.valid_s13_q} = '1;
+      {fhtx_tb.dut.u_lane1.valid_s1_q, fhtx_tb.dut.u_lane1.valid_s2_q, fhtx_tb.dut.u_lane1.valid_s3_q,
+       fhtx_tb.dut.u_lane1.valid_s4_q, fhtx_tb.dut.u_lane1.valid_s5_q, fhtx_tb.dut.u_lane1.valid_s6_q,
+       fhtx_tb.dut.u_lane1.valid_s7_q, fhtx_tb.dut.u_lane1.valid_s8_q, fhtx_tb.dut.u_lane1.valid_s9_q,
+       fhtx_tb.dut.u_lane1.valid_s10_q, fhtx_tb.dut.u_lane1.valid_s11_q, fhtx_tb.dut.u_lane1.valid_s12_q,
+       fhtx_tb.dut.u_lane1.valid_s13_q} = '1;
+    end
+  end
+
 endmodule
 
 bind fhtx_tb fhtx_tb_probes u_probes();
