@@ -88,6 +88,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FHTX_FLOW_DIR)/scripts/cts_repair.tcl
 export FHTX_CLONE_REGISTERS ?= 1
 
+# Global routing
+# Repair after global routing runs in the hook, with a longer legalizer reach (see the script).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FHTX_FLOW_DIR)/scripts/grt_repair.tcl
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

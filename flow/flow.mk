@@ -32,7 +32,8 @@ FLOW_STALE = \
 	2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
 	3_3_place_gp.odb:$(FLOW_SCRIPTS)/global_place_done.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(FLOW_SCRIPTS)/check_constraints.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
 	3_4_place_resized.odb:$(FLOW_SCRIPTS)/place_repair.tcl \
-	4_1_cts.odb:$(FLOW_SCRIPTS)/cts_prepare.tcl,$(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_SCRIPTS)/macro_clocks.tcl,$(FLOW_SCRIPTS)/clone_registers.tcl
+	4_1_cts.odb:$(FLOW_SCRIPTS)/cts_prepare.tcl,$(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_SCRIPTS)/macro_clocks.tcl,$(FLOW_SCRIPTS)/clone_registers.tcl \
+	5_1_grt.odb:$(FLOW_SCRIPTS)/grt_repair.tcl
 
 .PHONY: flow-macros flow-stale synth floorplan place ci-flow cts route final views flow-image flow-gate-tests flow-clean
 
