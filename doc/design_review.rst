@@ -26,9 +26,9 @@ run that covers it. A cover marked open has not been run yet.
        and squarer trees, the lookup merged with recoding, rounding merged
        with the correction add, and the peak compare in a stage of its own
        off the latency path.
-     - scripts/check_stage_spread on the globally placed database in CI (a
-       miss, listed in signoff/pending with its figure) and on the routed
-       one (open).
+     - scripts/check_stage_spread on the globally placed database in CI and
+       on the routed one (``make own-checks-routed``). Both miss and are
+       listed in signoff/pending with their figures.
    * - R2
      - A two-cycle ``fh_ready`` stall between pairs 100 and 101 made a
        fixed-offset filter take the bubble as the right-hand neighbour of
@@ -140,9 +140,10 @@ run that covers it. A cover marked open has not been run yet.
      - The repair scripts clone these registers from placed timing and split
        their loads by location. The fanout check counts through buffers and
        inverters.
-     - scripts/check_fanout on the globally placed database in CI (the miss
-       is listed in signoff/pending with its figure) and on the routed
-       database (open).
+     - scripts/check_fanout on the routed database (``make
+       own-checks-routed``), and on the globally placed one in CI, where the
+       registers are not cloned yet and the miss is listed in
+       signoff/pending.
    * - R14
      - M5 straps on the turned macros' stripe pitch left two of eight M5
        tracks free, so most pins could not take a via.
@@ -151,7 +152,9 @@ run that covers it. A cover marked open has not been run yet.
        vias, M5 power stays off the pin edges, and macro origins put the pins
        on M5 tracks.
      - The power-grid check of the first placement, and the first global and
-       detailed routing of the macro nets (open).
+       detailed routing of the macro nets. Pin access first failed at each
+       macro's pin 0 (runs/flow-cts-trial.rst), which the run-time LEF copies
+       mend.
    * - R15
      - A 561 x 140 um core with a 2 um margin gave a 3.92:1 die.
      - minor
