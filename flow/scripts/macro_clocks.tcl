@@ -33,11 +33,16 @@ proc clock_leaf_nets {block root} {
 }
 
 # Macro clock pins one buffer ahead of the nearest leaf of their clock's tree
-# The SRAMs need about 50 ps of hold at their inputs, which come from registers on the leaves, so each
-# macro is clocked from the input net of the leaf buffer nearest its pin, a buffer delay earlier.
+# The SRAMs need about 50 ps of hold at their inputs, which come from registers on the leaves. Each
+# macro gets a clock buffer of its own beside its pin, fed from the input net of the nearest leaf
+# buffer, so that it is clocked about with the registers and not late by a long leaf wire (the
+# east correction macros lie over 100 um from the nearest leaf).
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set macro_count 0
 foreach entry $::fhtx_macro_clocks {
     lassign $entry inst_name root
-    set pin [[$block findInst $inst_name] findITerm clk]
+    set macro [$block findInst $inst_name]
+    set pin [$macro findITerm clk]
     lassign [$pin getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
@@ -54,7 +59,26 @@ foreach entry $::fhtx_macro_clocks {
         error "FLW-0970: no leaf of the $root tree for the clock pin of $inst_name"
     }
     set feed [[$best findITerm A] getNet]
-    $pin connect $feed
-    puts [format "%s clk on %s, the input of %s (%.1f um away)" $inst_name [$feed getName] [$best getName] \
-        [expr {$best_distance / 1000.0}]]
+
+    # The buffer stands in the row band outside the pin edge.
+    set box [$macro getBBox]
+    set offset 3000
+    if {abs($pin_y - [$box yMax]) < abs($pin_y - [$box yMin])} {
+        set buffer_y [expr {[$box yMax] + $offset}]
+    } else {
+        set buffer_y [expr {[$box yMin] - $offset - 1000}]
+    }
+    incr macro_count
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$macro_count]
+    set net [odb::dbNet_create $block clknet_macro_$macro_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($buffer_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clk on %s, fed from %s, the input of %s (%.1f um away)" $inst_name [$buffer getName] \
+        [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
+detailed_placement
