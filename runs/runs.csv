@@ -9,4 +9,5 @@ flow-place-3,2026-12-20,d0ea78a+rtl 23:34,setup repair after placement (stopped)
 flow-place-4,2026-12-20,e3bd1ac,detailed place,11.8,0.0,,,,13471,100898,ABC_AREA=1; die 618.84 x 154.71; utilization 51.19%; SLVT 7.6%; 8 chains stitched; floorplan check and ci-flow and check_power_grid pass
 flow-synth-lanes1,2026-12-19,d0ea78a+rtl 23:34,synth,-70.4,-2256.2,,,,7725,60246,LANES=1 count only: that RTL elaborated at one lane but did not work (two grid macros were removed); one lane is refused at elaboration since
 flow-place-5,2026-12-20,40cb797,detailed place,31.2,0.0,,,,14072,100690,rebalanced RTL (L = 17); utilization 51.85%; SLVT 9.1%; 14493 scan flops on 8 chains; stage spread 336 ps (precoder s1 820 ps is the slowest); 123 registers over 24 loads
-flow-place-6,2026-12-20,precoder and lanes of this commit,place,64.3,0.0,,,,14655,102616,stage balance for placed delay; 15653 flops; SLVT 12.8%; stage spread 178.4 ps
+flow-place-6,2026-12-20,precoder and lanes of b78c71e,place,64.3,0.0,,,,14655,102616,stage balance for placed delay; 15653 flops; SLVT 12.8%; stage spread 178.4 ps
+flow-route-1,2026-12-20,b78c71e (scripts 31a6f11),grt,-219.7,-4022.4,10.0,0,28628 after DRT iteration 0,48715 (with macros),,placed +80.2 ps; 233 clones; 9057 hold buffers; DRT stopped in its second iteration
