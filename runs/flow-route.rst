@@ -4,9 +4,9 @@ First pass towards routing
 Run flow-route-1 took the RTL of commit b78c71e from synthesis through detailed placement, the
 clock tree, global routing and into detailed routing, with the scripts of commit 31a6f11, at
 8 threads up to the clock tree and 14 from global routing on. Run flow-route-2 restarted from
-flow-route-1's placed database with the SRAM clock buffers of commit ac5828f, at 4 threads, and
-was stopped in global routing's pin access when the machine ran short of memory beside
-flow-route-1's detailed routing. Timing is the flow's own (functional constraints with the scan controls free,
+flow-route-1's placed database with the SRAM clock buffers of commit ac5828f. Its first global
+route was stopped in pin access when the machine ran short of memory beside flow-route-1's
+detailed routing (41 GB), and it was run again at 10 threads once that had been stopped. Timing is the flow's own (functional constraints with the scan controls free,
 SS for setup and FF for hold, 5% OCV, placement or global-route parasitics), not sign-off's.
 
 .. list-table::
@@ -30,7 +30,8 @@ SS for setup and FF for hold, 5% OCV, placement or global-route parasitics), not
    * - global route
      - no overflow, 11% of the track capacity used (M2 25%); after repair setup -219.7 ps
        (TNS -4,022 ps) on the east correction macros' read data, hold +10.0 ps
-     - stopped in pin access
+     - no overflow; 8 setup endpoints before repair, WNS +3.4 ps after it; hold repair of
+       431 endpoints was still running when this record was written
    * - detailed route
      - 28,628 violations after the first of its iterations (30 min, 41 GB), mostly M2
        end-of-line keep-out (8,694), M2 shorts (2,749) and M3 spacing; the second iteration
@@ -44,8 +45,8 @@ correction macros: their clock pins hung on a tree net whose nearest leaf buffer
 124 um away, and that wire made them late by about 300 ps. This is what failed their read
 paths at global route and held hold repair at -107 ps on their address pins. flow-route-2
 gives each macro a clock buffer beside its pin: the hold miss before repair fell from -204 to
--76 ps, repair needed 7,591 hold buffers instead of 9,057, and setup stayed positive. Its
-global route was not reached, so the read paths' slack there is still to be seen.
+-76 ps, repair needed 7,591 hold buffers instead of 9,057, and setup stayed positive. At
+global route the correction macros' read paths no longer fail, and setup closes after repair.
 
 Open for the next run
 ---------------------
