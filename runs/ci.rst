@@ -33,3 +33,24 @@ ORFS for the globally placed database directly, and ORFS has no rule for the
 floorplan's SDC from a clean tree. The second ran ORFS under the parallel
 make of ``make ci``, where it raced on the same file, so ORFS now runs with
 ``-j1``.
+
+Later dry runs
+--------------
+
+The same check on clean clones of later commits, with an empty HOME and
+``FLOW_THREADS=4`` while flow runs used the rest of the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Time
+     - Result
+   * - b78c71e
+     - 39 min
+     - pass; the bench's local runs, the reset and scan-shift checks, coverage
+       and the placed scan shift (8 chains, 15,641 flops) added; stage spread
+       (196 ps) and fanout before cloning (125 registers) listed misses
+   * - ac5828f
+     - 43 min
+     - pass, the same figures; mutants 897 s at three jobs
