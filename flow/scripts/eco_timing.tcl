@@ -124,16 +124,52 @@ foreach net [$block getNets] {
     }
 }
 set moved 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set place "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
     incr moved
+    set box [$inst getBBox]
+    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} { dict set dirty [$net getName] 1 }
     }
 }
+
+# Nets of the cells beside each changed one too. In flow-route-6 the ECO's router stopped with
+# DRT-1231 (a pin without access point) on a scan enable pin of a flop that the ECO had not touched,
+# after it had ripped up that flop's wires to clear a violation beside a new cell. Cells in the
+# same row or the rows above and below, within 1 um of a changed cell, lose their wires as well.
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set row_height 270
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach box $changed_boxes {
+    lassign $box x0 y0 x1 y1
+    set row [expr {$y0 / $row_height}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $by_row $r]} continue
+        foreach entry [dict get $by_row $r] {
+            lassign $entry ex0 ex1 inst
+            if {$ex1 < $x0 - $reach || $ex0 > $x1 + $reach} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![dict exists $dirty [$net getName]]} {
+                    dict set dirty [$net getName] 1
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
+utl::info FLW 999 "ECO: $neighbours nets of neighbouring cells added to the nets to route again"
 set unwired 0
 foreach name [dict keys $dirty] {
     set net [$block findNet $name]
