@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
-# Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized, and only
-# the nets whose pins changed or moved lose their wires; the router keeps every other wire and routes
-# those nets again. The result is the fill stage of the ECO variant, which the final report and the
-# GDS merge then take as they take the base flow's.
+# Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized, global
+# routing is updated for the nets that changed, and the detailed router then routes every signal net
+# again on those global routes. The result is the fill stage of the ECO variant, which the final
+# report and the GDS merge then take as they take the base flow's.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -124,66 +124,37 @@ foreach net [$block getNets] {
     }
 }
 set moved 0
-set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set place "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
     incr moved
-    set box [$inst getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL"} { dict set dirty [$net getName] 1 }
     }
 }
 
-# Nets of the cells beside each changed one too. In flow-route-6 the ECO's router stopped with
-# DRT-1231 (a pin without access point) on a scan enable pin of a flop that the ECO had not touched,
-# after it had ripped up that flop's wires to clear a violation beside a new cell. Cells in the
-# same row or the rows above and below, within 1 um of a changed cell, lose their wires as well.
-set reach [expr {[$block getDbUnitsPerMicron]}]
-set row_height 270
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
-    set box [$inst getBBox]
-    dict lappend by_row [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach box $changed_boxes {
-    lassign $box x0 y0 x1 y1
-    set row [expr {$y0 / $row_height}]
-    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $by_row $r]} continue
-        foreach entry [dict get $by_row $r] {
-            lassign $entry ex0 ex1 inst
-            if {$ex1 < $x0 - $reach || $ex0 > $x1 + $reach} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![dict exists $dirty [$net getName]]} {
-                    dict set dirty [$net getName] 1
-                    incr neighbours
-                }
-            }
-        }
-    }
-}
-utl::info FLW 999 "ECO: $neighbours nets of neighbouring cells added to the nets to route again"
+utl::info FLW 996 "ECO: $moved instances added, moved or resized; [dict size $dirty] nets touched"
+
+# Every signal net is routed again on the new global routes. The router kept the untouched wires
+# at first, and in flow-route-6 it stopped twice, 11 minutes in, with DRT-1231 (a pin without an
+# access point) on the scan enable pin of a flop that the ECO had not moved and whose nets it had
+# not touched, once the router had ripped that net up to clear a violation nearby. Unwiring the
+# nets of every cell within 1 um of a changed one did not help. Routing every net costs about as
+# long as the first detailed route.
 set unwired 0
-foreach name [dict keys $dirty] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr unwired
     }
 }
-utl::info FLW 996 "ECO: $moved instances added, moved or resized; [dict size $dirty] nets touched, $unwired of them unwired"
+utl::info FLW 999 "ECO: $unwired nets unwired, to be routed again"
 
-# The router keeps every wire and routes the nets without one. It needs about 40 GB here, so the
-# repaired placement is saved first.
+# The router needs about 40 GB here, so the repaired placement is saved first.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
 if {![design_is_routed]} {
