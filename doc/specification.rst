@@ -811,7 +811,9 @@ is built and then hang on the register tree, not on a separate macro tree.
 Each gets a clock buffer of its own beside its pin. The buffer is fed from
 one of the four nets above the leaf buffer nearest the pin and is a BUFx4 or
 a BUFx12, whichever choice clocks the macro nearest the mean arrival of the
-registers of its clock. A macro clock pin hung directly on a leaf net 100 um
+registers of its clock. Once the rest of the tree is balanced, each macro
+buffer is sized again (BUFx4, BUFx8 or BUFx12) towards the median arrival of
+the registers. A macro clock pin hung directly on a leaf net 100 um
 away was clocked about 300 ps late, and the east correction macros, fed from
 the net just above their nearest leaf, still came about 80 ps late. Port
 registers sit beside their pins, and port delays count from the mean clock
@@ -824,9 +826,18 @@ arrival of a gated branch then came out up to 20 ps before or after that of
 the free registers. After the tree, each branch root (a gate, or the first
 buffer of the free registers' tree) is tried on its own net and one level up,
 behind up to three buffers, and keeps the feed that brings its branch nearest
-the latest branch of its clock. Each leaf buffer whose registers lie more than
-5 ps off the mean of their clock is then sized one step up or down between
-BUFx4 and BUFx12, and a leaf that is still late at BUFx12 moves up a level. A
+the latest branch of its clock. The buffers inside each branch are then
+balanced towards the median arrival of the clock's registers, in three
+steps. The inner buffers, a level at a time from the top, step one size up or
+down (BUFx8 to BUFx24) where their subtree's registers are more than 10 ps
+late or early on average. Where a buffer or gate feeds several subtrees, each
+subtree whose registers' mid-range lies more than 10 ps before that of the
+latest one gets delay buffers in front of it (BUFx2, about 18 ps each at SS),
+from the bottom of the tree up. Last, each leaf buffer whose registers lie more
+than 5 ps off the median is sized one step up or down between BUFx4 and
+BUFx12, and one still 15 ps early at BUFx4 gets a delay buffer. No buffer
+moves up the tree: moving late leaves onto the net above loaded one net with
+35 leaf buffers and made its whole subtree 60 ps late. A
 register that the builder leaves on a trunk, a net that also drives clock
 buffers, is moved to the nearest leaf buffer on that net, because it would
 otherwise be clocked early at the end of a long wire with a slow edge. A
@@ -859,7 +870,11 @@ error of the tree's estimate, and the tree's skew may take the rest:
 
 Skew is the spread of the rising-edge arrival over every register and macro
 clock pin of one clock, at SS and at FF, on the extracted routed block without
-derates. At FF the same spread counts fully against hold, because the hold
+derates. The check takes it from the timer's clock latency report, which sets
+the early arrival of the earliest pin against the late arrival of the latest,
+so it includes the difference between a pin's early and late arrival that the
+Liberty's pin capacitance ranges make even without derates (about 14 ps at SS
+on a compressor register in the clock study of runs/flow-clock.rst). At FF the same spread counts fully against hold, because the hold
 uncertainty (8 ps) covers only jitter. A shift path has no logic between QN
 and SI, so the scan chains take the flops of one gated branch in a row, in
 8 um bands by location, and a shift path mostly joins two registers on one

@@ -36,7 +36,7 @@ FLOW_STALE = \
 	4_1_cts.odb:$(FLOW_SCRIPTS)/cts_prepare.tcl,$(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_SCRIPTS)/macro_clocks.tcl,$(FLOW_SCRIPTS)/clock_trunks.tcl,$(FLOW_SCRIPTS)/clock_balance.tcl \
 	5_1_grt.odb:$(FLOW_SCRIPTS)/grt_layers.tcl,$(FLOW_SCRIPTS)/grt_repair.tcl
 
-.PHONY: flow-macros flow-stale synth floorplan place ci-flow cts route final eco eco-only views views-only flow-image flow-gate-tests flow-clean
+.PHONY: flow-macros flow-stale synth floorplan place ci-flow cts route final eco eco-only views views-only flow-image flow-gate-tests flow-clean clock-study
 
 # Run-time copies of the macro LEFs
 FLOW_MACRO_LEFS = $(foreach macro,fakeram7_2048x39 fakeram7_256x256,$(FLOW_ROOT)/build/macros/$(macro).lef)
@@ -111,6 +111,11 @@ eco-only:
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO_RESULTS)/
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS)
 	$(FLOW_ECO) do-6_report do-gds
+
+# The clock tree step's balancing, one step at a time with the skew after each, on the placed
+# database (flow/scripts/clock_study.tcl; about 35 minutes at 4 threads, no database written)
+clock-study: place
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_study.tcl RUN_LOG_NAME_STEM=clock_study
 
 # Hand-off views of the ECO's database: GDS, LEF, netlist, SPEF, the SDC of each mode, and Liberty
 # at SS and FF, one corner or mode a session

@@ -12,7 +12,11 @@ set_propagated_clock [all_clocks]
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
 fhtx_balance_branches
 source $::env(FHTX_FLOW_DIR)/scripts/macro_clocks.tcl
-fhtx_balance_leaves 5 5
+fhtx_macro_clocks
+fhtx_balance_tree 2 8 5
+fhtx_equalize_siblings 5 18
+fhtx_balance_tree 0 3 5
+fhtx_retune_macros
 detailed_placement
 utl::info FLW 978 "registers on clock trunks after balancing: [fhtx_trunk_sinks]"
 
