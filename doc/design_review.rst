@@ -64,8 +64,8 @@ run that covers it. A cover marked open has not been run yet.
      - serious
      - Every clock gate's enable is forced on while its domain is in reset.
      - Clock-gate wrapper, and the gate-level simulation from random starts
-       and all ones (sign-off gatesim, which passes on the routed netlists of
-       run flow-route-3 and its ECO).
+       and all ones (sign-off gatesim, which passes on the synthesized
+       netlist and the routed netlist of run flow-route-6's ECO).
    * - R5
      - ``rst_n`` falling 300 ps after an edge left the registered ``sym_ready``
        and ``fh_valid`` high to the next edge, and a NONSEQ write in the first

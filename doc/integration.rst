@@ -13,7 +13,7 @@ and registers in the fhtx interface. This document gives what the chip needs
 to place, connect, time, power and test the copies.
 
 Twelve copies take 12 x 97,419 um2 = 1.169 mm2 of die and, at the estimate of
-run flow-route-4 (133.4 mW each), about 1.6 W.
+run flow-route-6 (131.8 mW each), about 1.6 W.
 
 Outline and placement
 =====================
@@ -505,43 +505,29 @@ only, and its shift-mode constraints stand in
 Open items
 ==========
 
-The design is not signed off. On run flow-route-4, sign-off found no fault in
-timing (both modes, every corner), routing, LVS, slew, capacitance, IR drop
-or power. The DRC deck found no judged marker, but it ran on only 202 of the
-die's 1,008 windows, which the tool draws, so the rest of the die was not
-checked. Each miss stands in ``signoff/pending`` with its figure, copied here:
+The design is not signed off. On run flow-route-6, every check of sign-off
+passed on the timing ECO's database: timing in both modes at every corner
+(setup +41.2 ps, hold +8.1 ps), routing, LVS, slew, capacitance, port
+buffers, IR drop (1.07% on VDD, 1.20% on VSS), power (131.8 mW) and the
+comparison with the RTL. The DRC deck found no judged marker, but it ran on
+only 202 of the die's 1,008 windows, which the tool draws, so the rest of the
+die was not checked. One miss of the project's own checks stands in
+``signoff/pending``, copied here:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure and state
-   * - equivalence with the RTL
-     - flow-route-4, whose synthesis is that of flow-route-3: all 102 outputs
-       and every register's clock and reset proved equal, but 3,051 of 19,920
-       next states differ and 8 correction-macro enables are unmatched,
-       because synthesis merged and renamed registers. Synthesis keeps every
-       register since (none differs and none is unpaired on the synthesized
-       netlist of flow-synth-5), not yet through layout.
-   * - port buffers
-     - flow-route-4: the 8 ``scan_out`` ports are driven by their
-       ``scan_mode`` gates with no port buffer, which the stitch had dropped
-       with the RTL's tie-off. The gate feeds the port buffer since, not yet
-       through layout.
-   * - stage spread
-     - 209.4 ps on the ECO database of flow-route-4, against 110.1 ps (15% of
-       lane stage 4 at 734.0 ps). The precoder and lane stages are sized
-       towards each other after global placement since (76.1 ps against
-       93.2 ps on the placed database of trial flow-route-5), not yet routed.
    * - clock skew
-     - flow-route-4: 123.6 ps on ``clk`` at SS and 84.7 ps at FF, against
-       63 ps, the latest sink the correction macro ``u_c3`` (``hclk`` 41.7 and
-       20.5 ps, against 175 ps). Gated branches, leaves and macro clock
-       buffers are balanced after the tree since, which still misses
-       (136.0 ps at SS from placement estimates at global route of trial
-       flow-route-5, the late sinks the grid and correction macros).
+     - flow-route-6: 161.25 ps on ``clk`` at SS and 112.22 ps at FF, against
+       63 ps, the latest sink the grid macro ``u_g1`` (``hclk`` 17.47 and
+       9.21 ps, against 175 ps). The balance after the tree is reworked
+       since (71.4 ps at SS and 53.5 ps at FF in a study on placement
+       parasitics), not yet routed.
 
-Of these, the equivalence with the RTL and the port buffers concern the views
-that the chip receives. The stage spread and the clock skew are the block's
-own checks, and the fixes for them will change the timing figures above in
-the next run.
+The clock skew is the block's own check, and its fix will change the clock
+and timing figures of this document in the next run. The other figures of
+this document come from flow-route-4 unless they name flow-route-6; the
+views of flow-route-6 were built (``make views``) but not yet read for this
+document.

@@ -82,7 +82,7 @@ Number formats
 
 Every value is a two's complement integer unless stated otherwise. Q is the
 quadrature part, I the in-phase part. Rounding half away from zero of x / 2^n
-is written rha(x, n) and is
+is written rha(x, n) and is::
 
    rha(x, n) = sign(x) * floor((|x| + 2^(n-1)) / 2^n).
 
@@ -806,19 +806,19 @@ Clocking
 
 ``clk`` enters on the north edge and ``hclk`` on the west edge. The tree is
 built from LVT buffers, and its wires are estimated at M5 resistance, the
-layer they take. The macro clock pins are taken off the net before the tree
-is built and then hang on the register tree, not on a separate macro tree.
-Each gets a clock buffer of its own beside its pin. The buffer is fed from
-one of the four nets above the leaf buffer nearest the pin and is a BUFx4 or
-a BUFx12, whichever choice clocks the macro nearest the mean arrival of the
+layer they take. The macro clock pins are taken off the net before the tree is
+built and then hang on the register tree, not on a separate macro tree. Each
+gets a clock buffer of its own beside its pin. The buffer is fed from one of
+the four nets above the leaf buffer nearest the pin and is a BUFx4 or a
+BUFx12, whichever choice clocks the macro nearest the mean arrival of the
 registers of its clock. Once the rest of the tree is balanced, each macro
 buffer is sized again (BUFx4, BUFx8 or BUFx12) towards the median arrival of
-the registers. A macro clock pin hung directly on a leaf net 100 um
-away was clocked about 300 ps late, and the east correction macros, fed from
-the net just above their nearest leaf, still came about 80 ps late. Port
-registers sit beside their pins, and port delays count from the mean clock
-arrival at the registers, so the constraints are read again once the tree
-exists and before repair.
+the registers. A macro clock pin hung directly on a leaf net 100 um away was
+clocked about 300 ps late, and the east correction macros, fed from the net
+just above their nearest leaf, still came about 80 ps late. Port registers sit
+beside their pins, and port delays count from the mean clock arrival at the
+registers, so the constraints are read again once the tree exists and before
+repair.
 
 The tree builder clocks each clock gate early, by an estimate of the depth of
 the branch behind it, and pads the branches only by whole buffers. The mean
@@ -827,23 +827,22 @@ the free registers. After the tree, each branch root (a gate, or the first
 buffer of the free registers' tree) is tried on its own net and one level up,
 behind up to three buffers, and keeps the feed that brings its branch nearest
 the latest branch of its clock. The buffers inside each branch are then
-balanced towards the median arrival of the clock's registers, in three
-steps. The inner buffers, a level at a time from the top, step one size up or
-down (BUFx8 to BUFx24) where their subtree's registers are more than 10 ps
-late or early on average. Where a buffer or gate feeds several subtrees, each
-subtree whose registers' mid-range lies more than 10 ps before that of the
-latest one gets delay buffers in front of it (BUFx2, about 18 ps each at SS),
-from the bottom of the tree up. Last, each leaf buffer whose registers lie more
-than 5 ps off the median is sized one step up or down between BUFx4 and
-BUFx12, and one still 15 ps early at BUFx4 gets a delay buffer. No buffer
-moves up the tree: moving late leaves onto the net above loaded one net with
-35 leaf buffers and made its whole subtree 60 ps late. A
-register that the builder leaves on a trunk, a net that also drives clock
-buffers, is moved to the nearest leaf buffer on that net, because it would
-otherwise be clocked early at the end of a long wire with a slow edge. A
-gate's enable still loses the depth of its branch from its period, which is
-why the gates take the port reset rather than the domain reset and its large
-tree.
+balanced towards the median arrival of the clock's registers, in three steps.
+The inner buffers, a level at a time from the top, step one size up or down
+(BUFx8 to BUFx24) where their subtree's registers are more than 10 ps late or
+early on average. Where a buffer or gate feeds several subtrees, each subtree
+whose registers' mid-range lies more than 10 ps before that of the latest one
+gets delay buffers in front of it (BUFx2, about 18 ps each at SS), from the
+bottom of the tree up. Last, each leaf buffer whose registers lie more than 5
+ps off the median is sized one step up or down between BUFx4 and BUFx12, and
+one still 15 ps early at BUFx4 gets a delay buffer. No buffer moves up the
+tree: moving late leaves onto the net above loaded one net with 35 leaf
+buffers and made its whole subtree 60 ps late. A register that the builder
+leaves on a trunk, a net that also drives clock buffers, is moved to the
+nearest leaf buffer on that net, because it would otherwise be clocked early
+at the end of a long wire with a slow edge. A gate's enable still loses the
+depth of its branch from its period, which is why the gates take the port
+reset rather than the domain reset and its large tree.
 
 We give each clock a tenth of its period for jitter and skew together. The
 constraints already set the setup uncertainty aside for jitter and for the
@@ -874,8 +873,8 @@ derates. The check takes it from the timer's clock latency report, which sets
 the early arrival of the earliest pin against the late arrival of the latest,
 so it includes the difference between a pin's early and late arrival that the
 Liberty's pin capacitance ranges make even without derates (about 14 ps at SS
-on a compressor register in the clock study of runs/flow-clock.rst). At FF the same spread counts fully against hold, because the hold
-uncertainty (8 ps) covers only jitter. A shift path has no logic between QN
-and SI, so the scan chains take the flops of one gated branch in a row, in
-8 um bands by location, and a shift path mostly joins two registers on one
-leaf buffer.
+on a compressor register in the clock study recorded in runs/). At FF the
+same spread counts fully against hold, because the hold uncertainty (8 ps)
+covers only jitter. A shift path has no logic between QN and SI, so the scan
+chains take the flops of one gated branch in a row, in 8 um bands by location,
+and a shift path mostly joins two registers on one leaf buffer.

@@ -96,6 +96,10 @@ Dry runs of the closure round
      - pass; the placed stage spread (76.1 ps against 93.2 ps) and fanout (largest 24) pass
        and their pending rows are gone; mutants took 416 s, and the flow through global
        placement with its cloning and unit sizing set the time
+   * - 731305e
+     - 25.0 min (the defaults, beside flow-route-6's sign-off at six jobs and the clock study
+       at 4 threads)
+     - pass
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

@@ -336,7 +336,7 @@ falls only with fewer cells: the hold buffers (about 9,600 cells) are the larges
 the flow adds, and the clock-gate-aware stitch below halves them.
 
 Trial flow-route-5: the fixes of this round to global route
-----------------------------------------------------------
+-----------------------------------------------------------
 
 Run flow-route-5 took commit a407f21 from synthesis to global routing at 6 threads, beside
 flow-route-4's sign-off, to judge this round's fixes together before a full run:
@@ -411,3 +411,131 @@ macros, whose clock buffers are fed from above their nearest leaf and still come
 the next fix for the tree. flow-route-5 predates the port buffer that the stitch now gives each
 ``scan_out`` pin, which a placement trial of the same commit's flow shows on all eight pins.
 Detailed routing, the ECO and sign-off on these fixes are left to the next full run.
+
+First routed run of the new synthesis: flow-route-6
+---------------------------------------------------
+
+Run flow-route-6 is ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 11d5eb1
+(RTL b78c71e), from an empty build at 11 threads, up to the routed database; the timing ECO, the
+views and sign-off ran at commit 38f8533, which changes only ``flow/scripts/eco_timing.tcl``. It
+is the first routed run with the synthesis that
+keeps every RTL register, cloning and unit-stage sizing after global placement, the stitch by
+clock-gate branch with a port buffer behind each ``scan_out`` gate, and the branch, macro and
+leaf balance of flow-route-5. Its clock tree step still has the leaf balance that
+runs/flow-clock.rst found at fault; the reworked balance came later and is not in this run.
+
+The timing ECO stopped twice. With the ECO as in flow-route-4, its router ripped up nets next
+to the new cells and then stopped 8 minutes into iteration 0:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_loader.prb_q\[6\]$_DFFE_PP_/SE does not have access point
+   Error: eco_timing.tcl, 152 DRT-1231
+
+The flop had not moved, its nets had not been touched and kept their wires, and the router's
+pin access at the start had found an access point for every pin (``#stdCellPinNoAp = 0``).
+Commit cee38a3 also unwired the nets of every cell within 1 um of a changed one (3,985 more
+nets), and the router stopped at the same pin after 12 minutes. Commit 38f8533 unwires every signal net after
+the repair, so the router routes the whole block again on the ECO's global routes; the run went
+on from the routed database with that script (``make signoff`` again in the same checkout, which
+rebuilt only the ECO and what follows it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - flow-route-6
+   * - synthesis
+     - 106,948 cells, 16,036 flops (2 min)
+   * - global placement and its hook
+     - scan chains of 2,177 or 2,178 flops by branch (451 on ``hclk``); cloning 125, 8 and 1
+       registers over 24 loads in three rounds; unit sizing 1,049 then 361 failing registers
+       (395 and 244 drivers changed), setup -119.2 ps before and +25.1 ps after the hook's
+       repair (9 min)
+   * - clock tree and repair
+     - 2 registers moved off trunks, 0 left; -3.63 / -82.85 ps before repair, +9.10 / +9.79 ps
+       after it with 4,603 hold buffers (16 min)
+   * - global route
+     - no overflow; +5.99 / +2.99 ps after repair with 355 hold buffers (15 min)
+   * - detailed route
+     - 0 violations, 767 mm of wire; 47 min, 42.1 GB peak
+   * - final report
+     - setup +47.12 ps, hold +0.60 ps
+   * - timing ECO
+     - 289 hold buffers, 778 instances added, moved or resized, 1,375 nets touched; every one
+       of 112,481 signal nets routed again: 25,251 violations after iteration 0, 0 at the end,
+       48 min at 44.9 GB peak, 767 mm; setup +48.52 ps, hold +8.10 ps
+
+Sign-off on the ECO's database ran whole in 58 minutes at six jobs, beside the project's own
+checks and the clock study (``build/signoff/full``):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 975 s
+           fail pending/*: nothing fails under the pending row fhtx:electrical: remove the row
+   PASS  slack        42 of 42 items passed, 978 s
+   FAIL  rtl          7 of 8 items passed, 1947 s
+           fail pending/*: nothing fails under the pending row fhtx:rtl: remove the row
+   PASS  routing      6 of 6 items passed, 2390 s
+   PASS  drc          3 of 3 items passed, 3500 s
+   SIGNOFF FAIL fhtx (not signed off): 26 passed; failed: rtl, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every item passed; the two failures are the pending rows of ``rtl`` and ``electrical``, which
+no longer covered a miss, so commit 6381fd6 removes them. In figures: setup +41.2 ps (functional,
+SS) and +91.8 ps (shift, SS), hold +8.1 ps (FF) in both modes; the router's checker 0
+violations, no open or short; the DRC deck 0 judged markers on the 202 of 1,008 windows that it
+drew (68,283 markers in the 17 rules that stock blocks also break are not judged); LVS passes;
+slew worst 287.2 ps against 320 ps and capacitance worst 15.0 fF against 23.0 fF, and every port
+has its buffer; IR drop 1.07% on VDD and 1.20% on VSS; power 131.8 mW; clock slew 41.1 ps and
+port-register skew 24.5 ps; the RTL comparison proves all 102 outputs, 20,167 of 20,171 next
+states (4 rest on 20,000 random cycles) and every clock, reset and macro input; mutants 27 of
+30 caught (90%), coverage 98.1% of lines and 96.8% of branches.
+
+The project's own checks on the ECO's database (``make own-checks-routed``, 15 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - flow-route-4
+     - flow-route-6
+   * - stage spread (bar)
+     - 209.4 ps (110.1 ps), miss
+     - 77.7 ps (93.8 ps, 15% of precoder s2 at 625.6 ps), pass
+   * - fanout of precoder and lane registers
+     - largest 24
+     - largest 24 (6,669 registers)
+   * - SLVT share
+     - 11.5% of 117,273 cells
+     - 11.8% of 114,520 cells
+   * - ``clk`` skew at SS / FF (limit 63 ps)
+     - 123.6 / 84.7 ps
+     - 161.25 / 112.22 ps, miss (insertion 353.3 to 514.6 ps at SS, the latest sink the grid
+       macro ``u_g1``)
+   * - ``hclk`` skew at SS / FF (limit 175 ps)
+     - 41.7 / 20.5 ps
+     - 17.47 / 9.21 ps
+   * - latency
+     - L = 17
+     - 11 register stages from every grid macro; L = 17 cycles for all 9 PRBs read with the
+       FIFO empty in a gate-level run of the routed netlist (2,175 others also 17)
+   * - utilization
+     - 53.05%
+     - 52.84% (15,987 um2 cells and taps, 32,682 um2 macros)
+   * - scan shift
+     - 8 chains, 15,641 flops
+     - 8 chains, 15,694 flops
+   * - four-state reset
+     - pass
+     - pass
+   * - hold buffers: scan / functional / both
+     - 9,606: 5,671 / 3,341 / 594
+     - 5,247: 2,313 / 2,780 / 154 (4.6% of 114,441 cells)
+
+The stage spread now passes on the routed database, so its pending row goes. The ``clk`` skew
+is worse than in flow-route-4, which fits the cause found in runs/flow-clock.rst: this run's leaf
+balance moved late leaves up onto a few upper nets. The routed figures also lie well apart from
+the placement estimate of the same kind of tree: the earliest sink reads 353.3 ps routed against
+about 430 ps estimated at global route in flow-route-5, so a balance judged on placement
+parasitics alone does not carry over to the routed block one to one.

@@ -1,17 +1,17 @@
 name,figure,value
 fhtx,bench_symbol_cycles,32998
-fhtx,cell_area_um2,16023
+fhtx,cell_area_um2,15830.8
 fhtx,core_area_um2,92100.1
 fhtx,die_area_um2,97418.9
 fhtx,die_aspect,4
-fhtx,excepted_endpoints,9100
+fhtx,excepted_endpoints,9084
 fhtx,exceptions,17
-fhtx,hold_slack_ns,0.007304
+fhtx,hold_slack_ns,0.0081
 fhtx,max_delays_ns,0.904
 fhtx,period_ns,0.904
-fhtx,power_mw,133.443
-fhtx,setup_slack_ns,0.021959
+fhtx,power_mw,131.758
+fhtx,setup_slack_ns,0.041235
 fhtx,symbols_per_second,33514.8
-fhtx,synth_cells,104784
-fhtx,timed_endpoints,65497
-fhtx,wire_length_um,768224
+fhtx,synth_cells,106938
+fhtx,timed_endpoints,65725
+fhtx,wire_length_um,766860

@@ -138,7 +138,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 996 "ECO: $moved instances added, moved or resized; [dict size $dirty] nets touched"
 
 # Every signal net is routed again on the new global routes. The router kept the untouched wires
-# at first, and in flow-route-6 it stopped twice, 11 minutes in, with DRT-1231 (a pin without an
+# at first, and in flow-route-6 it stopped twice, 8 and 12 minutes in, with DRT-1231 (a pin without an
 # access point) on the scan enable pin of a flop that the ECO had not moved and whose nets it had
 # not touched, once the router had ripped that net up to clear a violation nearby. Unwiring the
 # nets of every cell within 1 um of a changed one did not help. Routing every net costs about as

@@ -10,70 +10,71 @@ carries twelve copies.
 
 ![Routed fhtx](runs/fhtx_routed.png)
 
-The picture is the ECO's database of run flow-route-4 on the frozen outline:
+The picture is the ECO's database of run flow-route-6 on the frozen outline:
 grid macros north-east, correction macros south-east, weight macros
 north-west, pins in red, flops orange, other cells blue (fill cells are not
-drawn). The logic fills the west and middle of the core, and the band between
-the east macro stacks is nearly empty.
+drawn). The logic fills the west and middle of the core; the correction
+store's register file sits in the band between the east macro stacks.
 
 ## Targets and measured figures
 
-Figures come from run flow-route-4 (runs/flow-route.rst): `make signoff` on a
-clean checkout of commit 0c0f1e3 (RTL b78c71e), whose whole sign-off run on
-the ECO's database ends in SIGNOFF FAIL, and from the project's own checks of
-this round on that database. Release 1.0 is not signed off. Each miss is
-listed in `signoff/pending` and under Status below.
+Figures come from run flow-route-6 (runs/flow-route.rst): `make signoff` on a
+clean checkout of commit 11d5eb1 (RTL b78c71e) up to the routed database, with
+the timing ECO, the views and sign-off at commit 38f8533, which changes only
+the ECO script. Its whole sign-off run on the ECO's database ended in SIGNOFF
+FAIL only because the pending rows of `rtl` and `electrical` no longer covered
+a miss; every check passed, and the rows are gone. The project's own checks
+ran on the same database. Release 1.0 is not signed off: the `clk` skew
+misses, as listed in `signoff/pending` and under Status below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +21.96 ps, shift +65.7 ps; every mode and corner passes | sign-off, flow-route-4 |
-| Hold at FF | WNS >= 0 | +7.3 ps | sign-off, flow-route-4 |
+| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +41.2 ps, shift +91.8 ps; every mode and corner passes | sign-off, flow-route-6 |
+| Hold at FF | WNS >= 0 | +8.1 ps | sign-off, flow-route-6 |
 | Throughput | symbol_cycles <= 39,456 | 32,998 | bench, workload run |
 | Symbols per second | >= 28,000 | 33,515 | from symbol_cycles |
-| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-4 |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 99,163 logic cells synthesized, 117,273 placed with buffers | sign-off, flow-route-4 |
-| SLVT share | <= 35% of cells | 11.5% | check_slvt.py, flow-route-4 |
-| Stage spread (precoder, lanes) | within 15% of the slowest stage | 209.4 ps against 110.1 ps (open); 76.1 ps against 93.2 ps placed in trial flow-route-5 | check_stage_spread.py |
-| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-4 |
-| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 123.6 ps at SS, 84.7 ps at FF (open); hclk 41.7 and 20.5 ps | check_clock_tree.py, flow-route-4 |
-| Utilization | 53% at RTL freeze | 53.05% routed on the frozen 624.24 x 156.06 um die | sign-off, flow-route-4 |
-| Power, static IR drop | drop <= 3% | 133.4 mW (75.4 mW SRAM estimate); 1.31% (9.1 mV) on VSS, 1.18% on VDD | sign-off, flow-route-4 |
-| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew; LVS passes | sign-off, flow-route-4 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 287.8 ps (limit 320), capacitance passes; the 8 `scan_out` pins lack a port buffer (open, fixed since) | sign-off, flow-route-4 |
-| RTL comparison | every register paired | outputs, clocks and resets proved; 3,051 next states differ (open, synthesis fixed since) | sign-off, flow-route-4 |
-| Bench, coverage, mutants | pass | bench passes; lines 98.0%, branches 96.6%; mutants 86.7% and 90.0% | sign-off, flow-route-4 |
-| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off, flow-route-4 |
+| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-6 |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 114,441 placed with buffers | sign-off and hold_buffers.py, flow-route-6 |
+| SLVT share | <= 35% of cells | 11.8% | check_slvt.py, flow-route-6 |
+| Stage spread (precoder, lanes) | within 15% of the slowest stage | 77.7 ps against 93.8 ps | check_stage_spread.py, flow-route-6 |
+| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-6 |
+| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 161.25 ps at SS, 112.22 ps at FF (open; 71.4 and 53.5 ps with the reworked balance in the clock study, placement estimate); hclk 17.47 and 9.21 ps | check_clock_tree.py, flow-route-6; runs/flow-clock.rst |
+| Utilization | 53% at RTL freeze | 52.84% routed on the frozen 624.24 x 156.06 um die | check_floorplan.py, flow-route-6 |
+| Power, static IR drop | drop <= 3% | 131.8 mW (SRAM share an estimate); 1.07% (7.5 mV) on VDD, 1.20% (8.4 mV) on VSS | sign-off, flow-route-6 |
+| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (68,283 markers in rules that stock blocks break are not judged); LVS passes | sign-off, flow-route-6 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 287.2 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off, flow-route-6 |
+| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 20,000 random cycles), every clock, reset and macro input proved | sign-off, flow-route-6 |
+| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off, flow-route-6 |
+| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off, flow-route-6 |
 
 The block is one flat level, so sign-off's timing is already flat timing:
 there is no hierarchy to time across.
 
 ## Status
 
-Closed on flow-route-4: timing in both modes at every corner, routing, DRC,
-LVS, slew and capacitance, IR drop, power, the goals (throughput, die area and
-aspect of the frozen outline), bench, coverage, mutants, gate-level runs and
-equivalence, and the project's latency, fanout, SLVT, utilization, scan-shift
-(8 chains, 15,641 flops) and four-state reset checks.
+Closed on flow-route-6: every check of sign-off (timing in both modes at every
+corner, routing, DRC, LVS, slew, capacitance and port buffers, IR drop, power,
+the RTL comparison, the goals, bench, coverage, mutants, gate-level runs and
+equivalence), and the project's latency, stage spread, fanout, SLVT,
+utilization, scan-shift (8 chains, 15,694 flops) and four-state reset checks.
 
-Open, with the fix that has landed since and is not yet through a routed run:
+Open:
 
-- sign-off `rtl`: synthesis merged and renamed registers. It now keeps every
-  RTL register as its own named flop, and the comparison passes on the
-  synthesized netlist (runs/flow-synth.rst, flow-synth-5).
-- sign-off `electrical`: the `scan_out` pins had no port buffer. The stitch now
-  keeps it.
-- stage spread: the precoder and lane stages are sized towards each other
-  after global placement, and the placed spread passes in trial flow-route-5.
-- clock skew: gated branches, leaves and macro clock buffers are balanced after
-  the tree, and the scan chains are stitched branch by branch, which halved
-  the hold buffers in trial flow-route-5. `clk` still misses its 63 ps limit,
-  because the east correction macros are clocked late.
-
-Trial flow-route-5 (runs/flow-route.rst) took these fixes from synthesis to
-global routing. The next full run takes them to GDS.
+- clock skew: `clk` reads 161.25 ps at SS on flow-route-6 against 63 ps. That
+  run's leaf balance moved late leaves up onto two tree nets of 35 leaves each
+  (runs/flow-clock.rst). The balance is reworked since (no moves, subtrees and
+  leaves sized towards the median, early sibling subtrees delayed, macro
+  buffers sized again), which gives 71.4 ps at SS and 53.5 ps at FF in the
+  clock study on placement parasitics. It has not been routed, and routed
+  arrivals lay about 55 ps from the estimate in flow-route-6, so a balance step
+  on routed or global-route parasitics is still to be written.
+- The sign-off run that shows SIGNOFF PASS with the `rtl` and `electrical`
+  rows removed is recorded in runs/flow-route.rst where it ran; the release
+  run (`signoff run --release`) waits for the skew.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
-clocks and resets, latency, scan, supply and the hand-off views.
+clocks and resets, latency, scan, supply and the hand-off views. Its figures
+are still those of flow-route-4 except where it names flow-route-6.
 
 ## RTL freeze
 
@@ -125,7 +126,10 @@ and the latency measured in a gate-level run of its netlist) and `make
 signoff`, which builds everything from a clean checkout to the views and then
 runs the whole sign-off and the project's own checks. It took four hours at 11
 threads in flow-route-4, and detailed routing needs 41 to 45 GB of memory, so
-nothing else large should run beside it. `make formal-mutants` and `make
+nothing else large should run beside it. The timing ECO now routes every
+signal net again (48 minutes in flow-route-6). `make clock-study` takes the
+clock tree step's balancing one step at a time on the placed database and
+prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
 runs/mutants.rst. `runs/signoff.csv` holds the figures of the last whole sign-off
 run, written by `signoff run --record`.
