@@ -500,13 +500,17 @@ functional mode only. Each SDC view is also written in a session of its own,
 with the mode's constraints alone. Run flow-route-4 predates the SDC views of
 both modes. It wrote one SDC, ``fhtx.sdc``, with the functional constraints
 only, and its shift-mode constraints stand in
-``flow/constraints/fhtx_shift.sdc``.
+``flow/constraints/fhtx_shift.sdc``. Run flow-route-6 (``make signoff`` of
+commit 11d5eb1, views at commit 38f8533) wrote every view of this section,
+``fhtx_func.sdc`` and ``fhtx_shift.sdc`` among them; its Liberty views have not
+yet been read for the figures of this document.
 
 Open items
 ==========
 
-The design is not signed off. On run flow-route-6, every check of sign-off
-passed on the timing ECO's database: timing in both modes at every corner
+The design is not signed off as a whole. On run flow-route-6, sign-off
+passes on the timing ECO's database (SIGNOFF PASS with the configuration of
+commit 6381fd6), with every check: timing in both modes at every corner
 (setup +41.2 ps, hold +8.1 ps), routing, LVS, slew, capacitance, port
 buffers, IR drop (1.07% on VDD, 1.20% on VSS), power (131.8 mW) and the
 comparison with the RTL. The DRC deck found no judged marker, but it ran on

@@ -100,6 +100,9 @@ Dry runs of the closure round
      - 25.0 min (the defaults, beside flow-route-6's sign-off at six jobs and the clock study
        at 4 threads)
      - pass
+   * - e71dceb
+     - 25.9 min (the defaults, beside a second sign-off run at six jobs)
+     - pass
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

@@ -482,7 +482,15 @@ checks and the clock study (``build/signoff/full``):
    antenna, rebuilt, levels, faults, record
 
 Every item passed; the two failures are the pending rows of ``rtl`` and ``electrical``, which
-no longer covered a miss, so commit 6381fd6 removes them. In figures: setup +41.2 ps (functional,
+no longer covered a miss, so commit 6381fd6 removes them. ``signoff run signoff/fhtx.toml
+--record -j 6`` at that commit, on the same database (``build/signoff/full2``, 61 minutes beside
+a CI dry run), then ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fhtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the same figures, which runs/signoff.csv holds. In figures: setup +41.2 ps (functional,
 SS) and +91.8 ps (shift, SS), hold +8.1 ps (FF) in both modes; the router's checker 0
 violations, no open or short; the DRC deck 0 judged markers on the 202 of 1,008 windows that it
 drew (68,283 markers in the 17 rules that stock blocks also break are not judged); LVS passes;

@@ -16,5 +16,5 @@ flow-route-3-eco,2026-12-20,flow-route-3 database (ECO script of e57d2cf),ECO + 
 flow-synth-5,2026-12-20,b78c71e RTL (keep-registers synthesis),synth,131.2,0.0,,,,13376,106938,every RTL register its own named flop: -nofsm + canonicalize hook + name restore; sign-off rtl check 0 of 19941 differ and 0 unpaired on the synthesized netlist; 16036 flops
 flow-route-4,2026-12-20,0c0f1e3 (RTL b78c71e),ECO + whole sign-off (--record),22.0,0.0,7.3,0,0 router; 0 judged DRC markers (202 of 1008 windows),48705 (with macros),117273,frozen outline 624.24x156.06; DRT 53 min 41.2 GB; ECO 355 hold buffers and its DRT 45.3 GB; all 42 slack items pass; shift setup +65.7 ps; LVS pass; IR 1.31%; power 133.4 mW; misses: rtl (old synthesis) and scan_out port buffers; own: spread 209.4/110.1 ps and clk skew 123.6 ps miss; L=17 gate-level
 flow-route-5,2026-12-20,a407f21,grt (trial),3.2,0.0,5.4,0,,,114267,keep-registers synthesis; cloning and unit-stage sizing after global placement (placed spread 76.1/93.2 ps pass; fanout largest 24 pass); stitch by clock-gate branch and balanced branches: 4734+317 hold buffers (flow-route-4 8768+483); clk skew 136.0 ps SS placement estimate (limit 63); 6 threads
-flow-route-6,2026-12-21,11d5eb1 to the routed database; ECO and sign-off 38f8533 (RTL b78c71e),ECO + whole sign-off (--record),48.5,0.0,8.1,0,0 router (base and ECO),48669 (with macros),114441,keep-registers synthesis routed; base DRT 47 min 42.1 GB; ECO stopped twice with DRT-1231 on an untouched flop's pin and now routes every signal net again (48 min 44.9 GB); own: stage spread 77.7/93.8 ps pass; clk skew 161.25 ps SS miss (old leaf balance); L=17 gate-level; SLVT 11.8%; util 52.84%; 5247 hold buffers (2313 scan)
+flow-route-6,2026-12-21,11d5eb1 to the routed database; ECO and sign-off 38f8533 (RTL b78c71e); sign-off again at 6381fd6,ECO + whole sign-off (--record): SIGNOFF PASS at 6381fd6,48.5,0.0,8.1,0,0 router (base and ECO),48669 (with macros),114441,keep-registers synthesis routed; base DRT 47 min 42.1 GB; ECO stopped twice with DRT-1231 on an untouched flop's pin and now routes every signal net again (48 min 44.9 GB); own: stage spread 77.7/93.8 ps pass; clk skew 161.25 ps SS miss (old leaf balance); L=17 gate-level; SLVT 11.8%; util 52.84%; 5247 hold buffers (2313 scan)
 clock-study-1,2026-12-21,731305e on flow-route-5's placed database,clock tree balance only (placement estimate),,,,,,,,clk skew 137.1 ps SS with flow-route-5's balance; 71.4 ps SS / 53.5 ps FF with the reworked balance (limit 63); no repair or routing

@@ -21,11 +21,13 @@ store's register file sits in the band between the east macro stacks.
 Figures come from run flow-route-6 (runs/flow-route.rst): `make signoff` on a
 clean checkout of commit 11d5eb1 (RTL b78c71e) up to the routed database, with
 the timing ECO, the views and sign-off at commit 38f8533, which changes only
-the ECO script. Its whole sign-off run on the ECO's database ended in SIGNOFF
-FAIL only because the pending rows of `rtl` and `electrical` no longer covered
-a miss; every check passed, and the rows are gone. The project's own checks
-ran on the same database. Release 1.0 is not signed off: the `clk` skew
-misses, as listed in `signoff/pending` and under Status below.
+the ECO script. Its sign-off run on the ECO's database ended in SIGNOFF FAIL
+only because the pending rows of `rtl` and `electrical` no longer covered a
+miss. With those rows removed (commit 6381fd6), `signoff run
+signoff/fhtx.toml --record` on the same database gives **SIGNOFF PASS** (28
+passed). The project's own checks ran on the same database. Release 1.0 is
+not signed off: the project's `clk` skew check misses, as listed in
+`signoff/pending` and under Status below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +36,7 @@ misses, as listed in `signoff/pending` and under Status below.
 | Throughput | symbol_cycles <= 39,456 | 32,998 | bench, workload run |
 | Symbols per second | >= 28,000 | 33,515 | from symbol_cycles |
 | Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-6 |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 114,441 placed with buffers | sign-off and hold_buffers.py, flow-route-6 |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 114,520 placed with buffers | sign-off and check_slvt.py, flow-route-6 |
 | SLVT share | <= 35% of cells | 11.8% | check_slvt.py, flow-route-6 |
 | Stage spread (precoder, lanes) | within 15% of the slowest stage | 77.7 ps against 93.8 ps | check_stage_spread.py, flow-route-6 |
 | Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-6 |
@@ -52,7 +54,8 @@ there is no hierarchy to time across.
 
 ## Status
 
-Closed on flow-route-6: every check of sign-off (timing in both modes at every
+Closed on flow-route-6: sign-off passes (SIGNOFF PASS on the ECO's database
+with the configuration of commit 6381fd6), with every check (timing in both modes at every
 corner, routing, DRC, LVS, slew, capacitance and port buffers, IR drop, power,
 the RTL comparison, the goals, bench, coverage, mutants, gate-level runs and
 equivalence), and the project's latency, stage spread, fanout, SLVT,
@@ -68,9 +71,8 @@ Open:
   clock study on placement parasitics. It has not been routed, and routed
   arrivals lay about 55 ps from the estimate in flow-route-6, so a balance step
   on routed or global-route parasitics is still to be written.
-- The sign-off run that shows SIGNOFF PASS with the `rtl` and `electrical`
-  rows removed is recorded in runs/flow-route.rst where it ran; the release
-  run (`signoff run --release`) waits for the skew.
+- The release run (`make signoff` from a clean checkout of the release commit,
+  then `signoff run --release`) waits for the skew.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views. Its figures
