@@ -103,9 +103,16 @@ foreach net [$block getNets] {
     }
 }
 
+# The clock trees balanced on the routed extraction, before any repair reads their arrivals
+# (flow/scripts/clock_balance_routed.tcl): three rounds, 2 ps tolerance, 65 ps slew bound at SS.
+# Global routing follows the resized buffers from here on.
+global_route -start_incremental
+source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
+source $::env(FHTX_FLOW_DIR)/scripts/clock_balance_routed.tcl
+fhtx_balance_routed 3 2 65
+
 # Slew and capacitance, then setup and hold. Sign-off read slews up to 5% above the repair's own
 # figures on the same extraction, so slew and capacitance keep a 10% margin.
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper
 set_placement_padding -global \
