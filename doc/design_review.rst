@@ -65,7 +65,7 @@ run that covers it. A cover marked open has not been run yet.
      - Every clock gate's enable is forced on while its domain is in reset.
      - Clock-gate wrapper, and the gate-level simulation from random starts
        and all ones (sign-off gatesim, which passes on the synthesized
-       netlist and the routed netlist of run flow-route-6's ECO).
+       netlist and the routed netlist of runs flow-route-6's and flow-route-7's ECO).
    * - R5
      - ``rst_n`` falling 300 ps after an edge left the registered ``sym_ready``
        and ``fh_valid`` high to the next edge, and a NONSEQ write in the first

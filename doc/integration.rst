@@ -13,7 +13,7 @@ and registers in the fhtx interface. This document gives what the chip needs
 to place, connect, time, power and test the copies.
 
 Twelve copies take 12 x 97,419 um2 = 1.169 mm2 of die and, at the estimate of
-run flow-route-6 (131.8 mW each), about 1.6 W.
+run flow-route-7 (133.9 mW each), about 1.6 W.
 
 Outline and placement
 =====================
@@ -176,24 +176,29 @@ registers, whose insertion delay the Liberty views carry as clock tree paths:
      - At FF
      - Mean at the port registers, SS / TT / FF
    * - ``clk``
-     - 299.7 to 455.7 ps
-     - 188.5 to 286.2 ps
-     - 389.0 / 288.1 / 231.2 ps (204 port registers)
+     - 354.7 to 401.7 ps
+     - 214.3 to 259.4 ps
+     - 424.0 / 313.7 / 251.2 ps (204 port registers)
    * - ``hclk``
-     - 127.5 to 179.0 ps
-     - 80.3 to 104.8 ps
-     - 180.8 / 130.7 / 102.8 ps (276 port registers)
+     - 127.0 to 143.0 ps
+     - 78.1 to 88.5 ps
+     - 171.3 / 123.5 / 96.9 ps (276 port registers)
 
-The insertion delays are the clock tree paths of the Liberty views of run
-flow-route-4, and the means come from its sign-off run. The project's own
-clock-tree check on the same database, on the rising edge without derates,
-puts the ``clk`` registers and macros at 348.5 to 472.1 ps at SS and 200.7 to
-285.4 ps at FF, and the ``hclk`` registers at 162.9 to 204.6 and 90.7 to
-111.2 ps. That is a skew of 123.6 ps at SS and 84.7 ps at FF on ``clk``, the
-latest sink being the correction macro ``u_corr_store.u_c3``, and 41.7 and
-20.5 ps on ``hclk``. The skew among the port registers stays within 5% of
-each period (27.3 ps on ``clk`` and 17.9 ps on ``hclk`` at SS, sign-off of
-flow-route-4).
+The insertion delays are the rising clock tree paths of the Liberty views of
+run flow-route-7, and the means come from its sign-off run. The project's own
+clock-tree check on the timing ECO's database of the same run, on the rising
+edge without derates, puts the ``clk`` registers and macros at 402.5 to 450.6
+ps at SS and 224.5 to 270.9 ps at FF, and the ``hclk`` registers at 162.9 to
+179.9 and 87.7 to 98.5 ps. That is a skew of 48.1 ps at SS and 46.4 ps at FF
+on ``clk``, against the specification's 63 ps, the latest sink at FF being
+the correction macro ``u_corr_store.u_c3``, and 17.0 and 10.9 ps on
+``hclk``. The skew among the port registers stays within 5% of each period
+(at most 14.0 ps on ``clk``, at FF, and 3.1 ps on ``hclk``, sign-off of
+flow-route-7). The Liberty views are written without an input driver (see Hand-off
+views), while sign-off's means and the project's check time the clock ports
+with the SDC's driver, so the Liberty's figures lie lower; the late Liberty
+value at SS (401.7 ps) lies below the port registers' mean (424.0 ps), and
+this run did not trace the difference further.
 
 ``hclk`` must run whenever ``rst_n`` is pulsed, at more than about a seventh of
 the ``clk`` frequency (160 MHz), or the register port can miss a short main
@@ -500,38 +505,36 @@ functional mode only. Each SDC view is also written in a session of its own,
 with the mode's constraints alone. Run flow-route-4 predates the SDC views of
 both modes. It wrote one SDC, ``fhtx.sdc``, with the functional constraints
 only, and its shift-mode constraints stand in
-``flow/constraints/fhtx_shift.sdc``. Run flow-route-6 (``make signoff`` of
-commit 11d5eb1, views at commit 38f8533) wrote every view of this section,
-``fhtx_func.sdc`` and ``fhtx_shift.sdc`` among them; its Liberty views have not
-yet been read for the figures of this document.
+``flow/constraints/fhtx_shift.sdc``. Runs flow-route-6 and flow-route-7
+wrote every view of this section, ``fhtx_func.sdc`` and ``fhtx_shift.sdc``
+among them. The clock insertion delays under Clocks are read from the Liberty
+views of flow-route-7 (``make signoff`` of commit 9705700 to the routed
+database, the timing ECO, the views and sign-off at commit 2b11baa); its
+other views were not read for this document.
 
 Open items
 ==========
 
-The design is not signed off as a whole. On run flow-route-6, sign-off
-passes on the timing ECO's database (SIGNOFF PASS with the configuration of
-commit 6381fd6), with every check: timing in both modes at every corner
-(setup +41.2 ps, hold +8.1 ps), routing, LVS, slew, capacitance, port
-buffers, IR drop (1.07% on VDD, 1.20% on VSS), power (131.8 mW) and the
-comparison with the RTL. The DRC deck found no judged marker, but it ran on
-only 202 of the die's 1,008 windows, which the tool draws, so the rest of the
-die was not checked. One miss of the project's own checks stands in
-``signoff/pending``, copied here:
+Sign-off passes on the timing ECO's database of run flow-route-7 (SIGNOFF
+PASS, and SIGNOFF PASS with ``--release``), with every check: timing in both
+modes at every corner (setup +36.8 ps, hold +2.6 ps), routing, LVS, slew,
+capacitance, port buffers, IR drop (1.12% on VDD, 1.31% on VSS), power
+(133.9 mW) and the comparison with the RTL. The project's own checks pass on
+the same database, and ``signoff/pending`` is empty. What the chip team should
+still know:
 
-.. list-table::
-   :header-rows: 1
+- Hold at FF is +2.6 ps inside the block (a register clone in lane 0 into the
+  compressor's collection registers). Hold inside a block can read a few ps
+  worse in the parent's flat timing than alone, so the parent should time
+  this block flat with its own netlist and SPEF before it relies on the
+  Liberty views' hold figures.
+- The DRC deck ran on only 202 of the die's 1,008 windows, which the tool
+  draws, so the rest of the die was not checked by it.
+- Release 1.0 is not made: its run, ``make signoff`` once from a clean
+  checkout of the release commit, has not been made. flow-route-7 ran up to
+  the routed database at commit 9705700 and from the timing ECO on at
+  2b11baa.
 
-   * - Item
-     - Figure and state
-   * - clock skew
-     - flow-route-6: 161.25 ps on ``clk`` at SS and 112.22 ps at FF, against
-       63 ps, the latest sink the grid macro ``u_g1`` (``hclk`` 17.47 and
-       9.21 ps, against 175 ps). The balance after the tree is reworked
-       since (71.4 ps at SS and 53.5 ps at FF in a study on placement
-       parasitics), not yet routed.
-
-The clock skew is the block's own check, and its fix will change the clock
-and timing figures of this document in the next run. The other figures of
-this document come from flow-route-4 unless they name flow-route-6; the
-views of flow-route-6 were built (``make views``) but not yet read for this
-document.
+The clock, power and open-item figures of this document are flow-route-7's.
+Its other figures come from flow-route-4 unless they name flow-route-6 or
+flow-route-7.

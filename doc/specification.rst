@@ -272,7 +272,7 @@ For subcarrier k of a PRB with modulation code m:
 for I and Q separately, with mu(0) = 0. Since the taps sum to 16 and one
 correction step is 64, mu = 256 would add the filtered residue at unity gain.
 
-raz is rounding away from zero, raz(x, n) = sign(x) * ceil(|x| / 2^n), so
+raz is rounding away from zero, ``raz(x, n) = sign(x) * ceil(|x| / 2^n)``, so
 any nonzero filtered residue moves the correction by at least one step. We
 use it instead of rounding to nearest because one step is 64 units of y. With
 rounding to nearest, a peak less than about 86 units above its threshold

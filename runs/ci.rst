@@ -103,6 +103,9 @@ Dry runs of the closure round
    * - e71dceb
      - 25.9 min (the defaults, beside a second sign-off run at six jobs)
      - pass
+   * - 2b11baa
+     - 21.3 min (the defaults, beside flow-route-7's timing ECO before its detailed routing)
+     - pass
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

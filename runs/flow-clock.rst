@@ -129,4 +129,102 @@ step reads: the registers' median arrival is 400.2 ps, about 55 ps before the es
 ``u_g1`` is the latest sink at 514.6 ps and the correction macro ``u_c1`` the earliest at
 363.3 ps. Early and late arrivals of one pin differ by 14 to 21 ps there. A balance that meets
 63 ps on the estimate will therefore not meet it routed without a step that reads routed or
-global-route parasitics; that step is not written yet.
+global-route parasitics, which the next section adds.
+
+The balance on the routed extraction
+------------------------------------
+
+Method. On flow-route-6's databases, each register's late clock arrival at SS (no derates), less
+the clock's median, was read three ways: on placement parasitics with the clock wires at M5 (the
+clock tree database), on global-route parasitics (a fresh ``global_route`` on the same database,
+at the flow's settings) and on the routed extraction of the ECO's database. Short OpenROAD
+scripts outside the repository did the reading; they were not kept.
+
+.. list-table:: Estimates against the routed extraction (clk, 15,501 sinks, SS)
+   :header-rows: 1
+
+   * - Parasitics
+     - median
+     - residual against routed, s.d.
+     - residual, 1st / 99th percentile
+     - correlation
+   * - placement, clock wires at M5
+     - 453.1 ps
+     - 7.7 ps
+     - -18.7 / +17.0 ps
+     - 0.919
+   * - global route
+     - 472.7 ps
+     - 9.2 ps
+     - -12.3 / +33.8 ps
+     - 0.907
+   * - routed extraction
+     - 400.2 ps
+     -
+     -
+     -
+
+Global-route parasitics come no closer than the placement estimate, so a balance step at global
+route was not written. The SRAM clock pins had the largest residuals (``u_c1`` -28 ps,
+``u_c3`` -31 ps: earlier when routed than estimated). The registers under one leaf arrived within
+0.4 ps of each other at the median and 1.5 ps at the 99th percentile, and the early and late
+arrivals of one pin differed by 10.4 to 21.4 ps (1st to 99th percentile, median 15.2 ps).
+
+The step. ``flow/scripts/clock_balance_routed.tcl`` runs in the timing ECO on the routed
+extraction, with the SDC's derates, before any repair: early SRAM clock pins get up to three
+BUFx4 delay buffers after their clock buffer; then, in up to three rounds, each inner buffer
+level by level and then each leaf and SRAM clock buffer takes, among BUFx2 to BUFx16f in LVT and
+BUFx8 to BUFx16f in SLVT (inner buffers BUFx4 to BUFx24), the master that brings the mean arrival
+of its sinks nearest the median, with no sink's clock slew above 65 ps at SS; last, leaves still
+more than 6 ps early get up to three BUFx2 delay buffers in front. The extraction has no node for
+a new pin on an extracted net, so a trial in front of a leaf adds back the wire delay that the
+leaf's input lost. The ECO then routes every signal net again, clock nets among them.
+
+Trial on flow-route-6's ECO database (no rerouting; arrivals read on the same extraction, with
+its old tree, whose two loaded nets and the ``u_g1`` clock buffer behind a 315 ps input slew
+sizing cannot repair):
+
+.. list-table:: clk late arrivals at SS, no derates (ps)
+   :header-rows: 1
+
+   * - State
+     - 1st pct
+     - 5th pct
+     - median
+     - 95th pct
+     - 99th pct
+     - earliest / latest
+   * - as routed
+     - 377.2
+     - 380.2
+     - 400.2
+     - 431.6
+     - 475.2
+     - 363.3 (``u_c1``) / 514.6 (``u_g1``)
+   * - SRAM delays and two sizing rounds
+     - 394.4
+     - 401.0
+     - 403.8
+     - 408.8
+     - 477.8
+     - 369.6 / 490.6 (``u_g1``)
+
+Nine SRAM clock pins came within 400.3 to 408.9 ps of the 403.8 ps median; ``u_g1`` stayed at
+490.6 ps. The skew as the tool reports it with the SDC's derates went from 204.6 to 181.4 ps at
+SS, and from 144.7 to 160.8 ps at FF: the latest arrival at FF rose from 343.1 to 358.9 ps. That
+sink was not traced, and the step balances at SS only. Delay buffers in front of 34 early leaves
+then took the SS figure to 173.3 ps (earliest arrival 374.5 ps, read without the wire delay that
+the new pins lost) and left FF at 160.6 ps. The step took 11 minutes at 4 threads for two rounds.
+
+Routed result
+-------------
+
+Run flow-route-7 (runs/flow-route.rst) took both steps through routing. The reworked balance
+gave 106.60 ps at SS and 65.98 ps at FF on the routed database before the ECO (flow-route-6:
+161.25 and 112.22 ps on its ECO database). In the ECO, the routed step put 12 BUFx4 delay
+buffers after six early SRAM clock buffers and 8 BUFx2 in front of early leaves, and made
+200 resizes of inner buffers and 1,116 of leaf and SRAM clock buffers over three rounds (about 19 minutes
+with the ECO's repair, at 11 threads). After the ECO had routed every net again, the check read
+48.12 ps at SS and 46.37 ps at FF on ``clk`` (limit 63 ps) and 16.98 and 10.87 ps on ``hclk``
+(limit 175 ps). The step balances at SS only; FF followed in this run, but the trial on
+flow-route-6's old tree shows that it need not.

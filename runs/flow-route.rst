@@ -547,3 +547,168 @@ balance moved late leaves up onto a few upper nets. The routed figures also lie 
 the placement estimate of the same kind of tree: the earliest sink reads 353.3 ps routed against
 about 430 ps estimated at global route in flow-route-5, so a balance judged on placement
 parasitics alone does not carry over to the routed block one to one.
+
+The reworked and routed clock balance: flow-route-7
+---------------------------------------------------
+
+Run flow-route-7 is ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=11`` on a clean checkout
+of commit 9705700 (RTL b78c71e), from an empty build. Up to the routed database it is the flow
+of flow-route-6 with the reworked clock balance of commit 731305e (runs/flow-clock.rst). While
+it routed, the checkout was moved to commit 2b11baa, which adds the balance on the routed
+extraction to the timing ECO (``flow/scripts/clock_balance_routed.tcl``) and changes no script
+of an earlier stage, and the ECO, the views and sign-off ran with it. Every stage before the ECO
+has the same input files at both commits, so a build of 2b11baa would have run them unchanged
+(the flow's stage check compares file contents). The pending row of the skew was removed (commit
+d778c44) after the project's clock tree check had passed on the ECO's database and before
+sign-off began.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - flow-route-7
+   * - synthesis
+     - 106,948 cells, 16,036 flops (3 min)
+   * - global placement and its hook, resizing, detailed placement
+     - 11, 4.5 and 4.6 min
+   * - clock tree and repair
+     - 2 registers moved off trunks, 0 left; branches fed as in flow-route-6; 88 delay buffers
+       between sibling subtrees; leaves sized in three rounds (921, 401 and 25 resized) with
+       1,141 delay buffers in front of early leaves; +7.06 / +6.39 ps after repair (34 min)
+   * - global route
+     - no overflow; +0.72 / +8.91 ps after repair, no slew or capacitance violation (14 min)
+   * - detailed route
+     - 0 violations; 48 min, 42.5 GB peak
+   * - timing ECO
+     - routed clock balance (below); 543 hold buffers and 2 slew buffers; 2,482 instances
+       added, moved or resized; every one of 110,874 signal nets routed again: 0 violations,
+       55 min at 45.0 GB peak, 767 mm; setup +36.76 ps, hold +2.58 ps (the flow's own timing)
+
+The ECO's clock step, as its log gives it (skew with the SDC's derates, as report_clock_latency
+reads it before the router runs again):
+
+.. code-block:: text
+
+   [INFO FLW-0956] clock skew before the routed balance: clk slow 148.2 ps (344.7 to 492.9),
+                   clk fast 96.9 ps (211.9 to 308.8), hclk slow 35.1 ps, hclk fast 18.4 ps
+   [INFO FLW-0954] u_corr_store.u_c0.u_macro clk: 391.3 ps against a median of 452.0 ps, 2 delay buffers
+   [INFO FLW-0954] u_corr_store.u_c1.u_macro clk: 389.1 ps against a median of 452.0 ps, 3 delay buffers
+   [INFO FLW-0954] u_corr_store.u_c2.u_macro clk: 397.7 ps against a median of 452.0 ps, 2 delay buffers
+   [INFO FLW-0954] u_corr_store.u_c3.u_macro clk: 397.1 ps against a median of 452.0 ps, 2 delay buffers
+   [INFO FLW-0954] u_grid_store.u_g1.u_macro clk: 423.0 ps against a median of 452.0 ps, 1 delay buffers
+   [INFO FLW-0954] u_grid_store.u_g3.u_macro clk: 396.4 ps against a median of 452.0 ps, 2 delay buffers
+   [INFO FLW-0955] routed clock balance round 1, leaves: 800 tried, 664 resized
+   [INFO FLW-0956] clock skew after round 1: clk slow 99.9 ps (377.3 to 477.2), clk fast 75.0 ps
+   [INFO FLW-0955] routed clock balance round 3, leaves: 389 tried, 156 resized
+   [INFO FLW-0953] routed clock balance: 8 delay buffers in front of early leaves
+   [INFO FLW-0956] clock skew after the delay buffers: clk slow 99.4 ps (377.8 to 477.2),
+                   clk fast 78.7 ps (217.0 to 295.7)
+
+Inner buffers: 167, 23 and 10 resized in the three rounds. The project's clock tree check
+(``scripts/check_clock_tree.py``: rising edge, no derates, early arrival of the earliest sink
+against the late arrival of the latest) on the base flow's routed database and on the ECO's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - ``clk`` SS
+     - ``clk`` FF
+     - ``hclk`` SS / FF
+   * - flow-route-6, ECO (old balance)
+     - 161.25 ps
+     - 112.22 ps
+     - 17.47 / 9.21 ps
+   * - flow-route-7, routed before the ECO (reworked balance)
+     - 106.60 ps (362.80 to 469.40)
+     - 65.98 ps
+     - 17.76 / 9.36 ps
+   * - flow-route-7, ECO (routed balance, routed again)
+     - 48.12 ps (402.49 to 450.61), pass
+     - 46.37 ps (224.53 to 270.90), pass
+     - 16.98 / 10.87 ps
+
+The reworked balance after the tree took the routed skew from 161 to 107 ps. Six SRAM clock
+pins were then the earliest sinks, 29 to 63 ps before the median once routed (with the SDC's
+derates), and the balance at placement can only size their buffers. The balance on the routed extraction put delay buffers
+there and sized the tree's buffers on routed figures, and the skew held through the second
+routing: 48.12 ps at SS and 46.37 ps at FF, against 63 ps. At FF the latest sink is the
+correction macro ``u_c3``.
+
+Sign-off on the ECO's database ran whole in 55 minutes at six jobs (``build/signoff/full``),
+beside a second run of the same database with ``--release`` (``build/signoff/release``, six
+jobs), which compared the figures with runs/signoff.csv as flow-route-6 had left it:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 837 s
+   PASS  routing      6 of 6 items passed, 2348 s
+   PASS  mutants      2 of 2 items passed, 2909 s
+   PASS  drc          3 of 3 items passed, 3063 s
+   SIGNOFF PASS fhtx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   (--release)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fhtx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In figures: setup +36.8 ps (functional, SS; ``u_loader.grid_write_bank_q`` to the address of
+grid macro ``u_g1``) and +117.1 ps (shift, SS); hold +2.6 ps at FF in both modes (a clone of
+``u_lane0.valid_s1_q`` into ``u_compressor.collect_q[5][13]``) and +10.7 ps at SS; the router's
+checker 0 violations, no open or short; the DRC deck 0 judged markers on the 202 of 1,008
+windows that it drew (67,979 markers in the 17 rules that stock blocks also break are not
+judged); LVS passes; slew worst 285 ps against 320 ps and capacitance worst 15.0 fF against
+23.0 fF, and every port has its buffer; IR drop 1.12% on VDD and 1.31% on VSS; power 133.9 mW
+(flow-route-6: 131.8 mW; clock network 18.7 mW); clock slew 42.0 ps, sign-off's own clock skew
+figure 33.9 ps and port-register skew 14.0 ps (flow-route-6: 106.9 and 24.5 ps); the RTL
+comparison proves all 102 outputs, 20,167 of 20,171 next states (4 rest on 20,000 random cycles)
+and every clock, reset and macro input; mutants 27 of 30 caught (90%), coverage 98.1% of lines
+and 96.8% of branches. runs/signoff.csv holds the figures.
+
+The project's own checks on the ECO's database (``make own-checks-routed``, 12 minutes): every
+one passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - flow-route-6
+     - flow-route-7
+   * - stage spread (bar)
+     - 77.7 ps (93.8 ps)
+     - 83.6 ps (94.7 ps, 15% of precoder s2 at 631.5 ps), pass
+   * - fanout of precoder and lane registers
+     - largest 24 (6,669 registers)
+     - largest 24 (6,669 registers), pass
+   * - SLVT share
+     - 11.8% of 114,520 cells
+     - 11.8% of 115,828 cells, pass
+   * - ``clk`` skew at SS / FF (limit 63 ps)
+     - 161.25 / 112.22 ps, miss
+     - 48.12 / 46.37 ps, pass
+   * - ``hclk`` skew at SS / FF (limit 175 ps)
+     - 17.47 / 9.21 ps
+     - 16.98 / 10.87 ps, pass
+   * - latency
+     - L = 17
+     - 11 register stages from every grid macro; L = 17 cycles for all 9 PRBs read with the
+       FIFO empty in a gate-level run of the routed netlist, pass
+   * - utilization
+     - 52.84%
+     - 52.96% (16,097 um2 cells and taps, 32,682 um2 macros), pass
+   * - scan shift
+     - 8 chains, 15,694 flops
+     - 8 chains, 15,694 flops, pass
+   * - four-state reset
+     - pass
+     - pass
+
+``make signoff`` took 4 h 47 min of wall time from the empty build to the last own check, with a
+peak of 46.1 GB (the ECO's router). Hold buffers were not counted by class in this run: the tree's
+repair, global route and the ECO reported 543 of them in the ECO alone. FF hold is 2.6 ps, against
+8.1 ps in flow-route-6: the ECO's repair asked for a 10 ps hold margin on the extraction before
+the second routing, and the routed block came out 7 ps short of it. The closing notes of the sign-off command say that hold inside a block read 4 to 6 ps
+worse in a parent's flat timing than alone, so this margin is thin for the chip.
+
+This run is not the release run: its checkout moved from 9705700 to 2b11baa and d778c44 before
+the ECO and sign-off. The release run is ``make signoff`` once from a clean checkout of the
+release commit.

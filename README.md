@@ -10,7 +10,7 @@ carries twelve copies.
 
 ![Routed fhtx](runs/fhtx_routed.png)
 
-The picture is the ECO's database of run flow-route-6 on the frozen outline:
+The picture is the ECO's database of run flow-route-7 on the frozen outline:
 grid macros north-east, correction macros south-east, weight macros
 north-west, pins in red, flops orange, other cells blue (fill cells are not
 drawn). The logic fills the west and middle of the core; the correction
@@ -18,65 +18,67 @@ store's register file sits in the band between the east macro stacks.
 
 ## Targets and measured figures
 
-Figures come from run flow-route-6 (runs/flow-route.rst): `make signoff` on a
-clean checkout of commit 11d5eb1 (RTL b78c71e) up to the routed database, with
-the timing ECO, the views and sign-off at commit 38f8533, which changes only
-the ECO script. Its sign-off run on the ECO's database ended in SIGNOFF FAIL
-only because the pending rows of `rtl` and `electrical` no longer covered a
-miss. With those rows removed (commit 6381fd6), `signoff run
-signoff/fhtx.toml --record` on the same database gives **SIGNOFF PASS** (28
-passed). The project's own checks ran on the same database. Release 1.0 is
-not signed off: the project's `clk` skew check misses, as listed in
-`signoff/pending` and under Status below.
+Figures come from run flow-route-7 (runs/flow-route.rst): `make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=11` on a clean checkout of commit 9705700
+(RTL b78c71e) up to the routed database, with the timing ECO, the views and
+sign-off at commit 2b11baa, which adds the clock balance on the routed
+extraction to the ECO and changes no script of an earlier stage. The skew's
+pending row was removed at commit d778c44 before sign-off began, so nothing
+was pending. Sign-off on the ECO's database gives **SIGNOFF PASS** (28
+passed), and `signoff run signoff/fhtx.toml --release` on the same database
+gives SIGNOFF PASS too (29 passed, the figures within 2% of
+`runs/signoff.csv`). Every one of the project's own checks passes on the same
+database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +41.2 ps, shift +91.8 ps; every mode and corner passes | sign-off, flow-route-6 |
-| Hold at FF | WNS >= 0 | +8.1 ps | sign-off, flow-route-6 |
+| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +36.8 ps, shift +117.1 ps; every mode and corner passes | sign-off, flow-route-7 |
+| Hold at FF | WNS >= 0 | +2.6 ps | sign-off, flow-route-7 |
 | Throughput | symbol_cycles <= 39,456 | 32,998 | bench, workload run |
 | Symbols per second | >= 28,000 | 33,515 | from symbol_cycles |
-| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-6 |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 114,520 placed with buffers | sign-off and check_slvt.py, flow-route-6 |
-| SLVT share | <= 35% of cells | 11.8% | check_slvt.py, flow-route-6 |
-| Stage spread (precoder, lanes) | within 15% of the slowest stage | 77.7 ps against 93.8 ps | check_stage_spread.py, flow-route-6 |
-| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-6 |
-| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 161.25 ps at SS, 112.22 ps at FF (open; 71.4 and 53.5 ps with the reworked balance in the clock study, placement estimate); hclk 17.47 and 9.21 ps | check_clock_tree.py, flow-route-6; runs/flow-clock.rst |
-| Utilization | 53% at RTL freeze | 52.84% routed on the frozen 624.24 x 156.06 um die | check_floorplan.py, flow-route-6 |
-| Power, static IR drop | drop <= 3% | 131.8 mW (SRAM share an estimate); 1.07% (7.5 mV) on VDD, 1.20% (8.4 mV) on VSS | sign-off, flow-route-6 |
-| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (68,283 markers in rules that stock blocks break are not judged); LVS passes | sign-off, flow-route-6 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 287.2 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off, flow-route-6 |
-| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 20,000 random cycles), every clock, reset and macro input proved | sign-off, flow-route-6 |
-| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off, flow-route-6 |
-| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off, flow-route-6 |
+| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-7 |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 115,828 placed with buffers | sign-off and check_slvt.py, flow-route-7 |
+| SLVT share | <= 35% of cells | 11.8% | check_slvt.py, flow-route-7 |
+| Stage spread (precoder, lanes) | within 15% of the slowest stage | 83.6 ps against 94.7 ps | check_stage_spread.py, flow-route-7 |
+| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-7 |
+| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 48.12 ps at SS, 46.37 ps at FF; hclk 16.98 and 10.87 ps | check_clock_tree.py, flow-route-7; runs/flow-clock.rst |
+| Utilization | 53% at RTL freeze | 52.96% routed on the frozen 624.24 x 156.06 um die | check_floorplan.py, flow-route-7 |
+| Power, static IR drop | drop <= 3% | 133.9 mW (SRAM share an estimate); 1.12% (7.8 mV) on VDD, 1.31% (9.2 mV) on VSS | sign-off, flow-route-7 |
+| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (67,979 markers in rules that stock blocks break are not judged); LVS passes | sign-off, flow-route-7 |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 285 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off, flow-route-7 |
+| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 20,000 random cycles), every clock, reset and macro input proved | sign-off, flow-route-7 |
+| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off, flow-route-7 |
+| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off, flow-route-7 |
 
 The block is one flat level, so sign-off's timing is already flat timing:
 there is no hierarchy to time across.
 
 ## Status
 
-Closed on flow-route-6: sign-off passes (SIGNOFF PASS on the ECO's database
-with the configuration of commit 6381fd6), with every check (timing in both modes at every
-corner, routing, DRC, LVS, slew, capacitance and port buffers, IR drop, power,
-the RTL comparison, the goals, bench, coverage, mutants, gate-level runs and
-equivalence), and the project's latency, stage spread, fanout, SLVT,
-utilization, scan-shift (8 chains, 15,694 flops) and four-state reset checks.
+Closed on flow-route-7: sign-off passes (SIGNOFF PASS on the ECO's database,
+and with `--release`), with every check (timing in both modes at every
+corner, routing, DRC, LVS, slew, capacitance and port buffers, IR drop,
+power, the RTL comparison, the goals, bench, coverage, mutants, gate-level
+runs and equivalence), and the project's latency, stage spread, fanout,
+SLVT, clock skew and insertion, utilization, scan-shift (8 chains, 15,694 flops) and
+four-state reset checks. `signoff/pending` is empty.
 
 Open:
 
-- clock skew: `clk` reads 161.25 ps at SS on flow-route-6 against 63 ps. That
-  run's leaf balance moved late leaves up onto two tree nets of 35 leaves each
-  (runs/flow-clock.rst). The balance is reworked since (no moves, subtrees and
-  leaves sized towards the median, early sibling subtrees delayed, macro
-  buffers sized again), which gives 71.4 ps at SS and 53.5 ps at FF in the
-  clock study on placement parasitics. It has not been routed, and routed
-  arrivals lay about 55 ps from the estimate in flow-route-6, so a balance step
-  on routed or global-route parasitics is still to be written.
-- The release run (`make signoff` from a clean checkout of the release commit,
-  then `signoff run --release`) waits for the skew.
+- Release 1.0 is not made. Its run is `make signoff` once from a clean
+  checkout of the release commit. flow-route-7 comes close but is not that
+  run: its checkout moved from 9705700 to 2b11baa before the timing ECO. No
+  file that an earlier stage reads differs between the two commits, but the
+  run was not made from one commit alone.
+- Hold at FF is +2.6 ps, on a path from a register clone in lane 0 into the
+  compressor, with little margin left for the parent's own hold variation.
+- The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws;
+  the rest of the die was not checked by it.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
-clocks and resets, latency, scan, supply and the hand-off views. Its figures
-are still those of flow-route-4 except where it names flow-route-6.
+clocks and resets, latency, scan, supply and the hand-off views. Its clock,
+power and open-item figures are flow-route-7's; other figures are still
+those of flow-route-4 and name it.
 
 ## RTL freeze
 
@@ -126,10 +128,11 @@ own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
 and the latency measured in a gate-level run of its netlist) and `make
 signoff`, which builds everything from a clean checkout to the views and then
-runs the whole sign-off and the project's own checks. It took four hours at 11
-threads in flow-route-4, and detailed routing needs 41 to 45 GB of memory, so
-nothing else large should run beside it. The timing ECO now routes every
-signal net again (48 minutes in flow-route-6). `make clock-study` takes the
+runs the whole sign-off and the project's own checks. It took about five
+hours at 11 threads in flow-route-7, and detailed routing needs 42 to 45 GB of
+memory, so nothing else large should run beside it. The timing ECO balances
+the clock trees on the routed extraction and then routes every signal net
+again (about 19 and 55 minutes in flow-route-7). `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
