@@ -106,6 +106,9 @@ Dry runs of the closure round
    * - 2b11baa
      - 21.3 min (the defaults, beside flow-route-7's timing ECO before its detailed routing)
      - pass
+   * - 8c16e81
+     - 18.4 min (the defaults, on an idle machine)
+     - pass; ``signoff/pending`` empty
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

@@ -703,11 +703,12 @@ one passes.
      - pass
 
 ``make signoff`` took 4 h 47 min of wall time from the empty build to the last own check, with a
-peak of 46.1 GB (the ECO's router). Hold buffers were not counted by class in this run: the tree's
-repair, global route and the ECO reported 543 of them in the ECO alone. FF hold is 2.6 ps, against
-8.1 ps in flow-route-6: the ECO's repair asked for a 10 ps hold margin on the extraction before
-the second routing, and the routed block came out 7 ps short of it. The closing notes of the sign-off command say that hold inside a block read 4 to 6 ps
-worse in a parent's flat timing than alone, so this margin is thin for the chip.
+peak of 46.1 GB (the ECO's router). Hold buffers were not counted by class in this run; the
+ECO's repair added 543. FF hold is 2.6
+ps, against 8.1 ps in flow-route-6: the ECO's repair asked for a 10 ps hold margin on the
+extraction before the second routing, and the routed block came out 7 ps short of it. The
+closing notes of the sign-off command say that hold inside a block read 4 to 6 ps worse in a
+parent's flat timing than alone, so this margin is thin for the chip.
 
 This run is not the release run: its checkout moved from 9705700 to 2b11baa and d778c44 before
 the ECO and sign-off. The release run is ``make signoff`` once from a clean checkout of the

@@ -26,8 +26,8 @@ extraction to the ECO and changes no script of an earlier stage. The skew's
 pending row was removed at commit d778c44 before sign-off began, so nothing
 was pending. Sign-off on the ECO's database gives **SIGNOFF PASS** (28
 passed), and `signoff run signoff/fhtx.toml --release` on the same database
-gives SIGNOFF PASS too (29 passed, the figures within 2% of
-`runs/signoff.csv`). Every one of the project's own checks passes on the same
+gives SIGNOFF PASS too (29 passed; its record check compared the figures
+with flow-route-6's in `runs/signoff.csv`, which this run then replaced). Every one of the project's own checks passes on the same
 database.
 
 | Target | Specification | Measured | Run |
