@@ -109,6 +109,10 @@ Dry runs of the closure round
    * - 8c16e81
      - 18.4 min (the defaults, on an idle machine)
      - pass; ``signoff/pending`` empty
+   * - f036c19
+     - 19.0 min (the defaults, on a newly set-up machine, beside the release run's synthesis
+       and global placement)
+     - pass; ``.ci/run`` found make, rsync and numpy already installed
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

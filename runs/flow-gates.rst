@@ -53,7 +53,7 @@ these is timed in the other mode, so ``make ci-flow`` compares the two lists and
 on an endpoint that appears in both.
 
 The supply gate is a logical check of every instance's supply pins after ``global_connect``.
-``check_power_grid`` was run by hand as well. It found the rows that ran into a macro grid's
+``check_power_grid`` was also run alone, outside the flow. It found the rows that ran into a macro grid's
 halo and lost their rails (endcaps beside the weight macros), which led to the row keep-outs
 in ``flow/config.mk``, and later the missing VSS via stacks (``runs/flow-place.rst``). It
 takes about five minutes a net on one thread, so it is not part of the CI flow.

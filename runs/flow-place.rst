@@ -110,7 +110,7 @@ This is the run of record, on the committed RTL synthesized with ABC's area scri
 die sized from it. The floorplan stage needed no long repair any more (2 minutes against 12),
 and the setup repair after placement found one failing endpoint (-8.3 ps in the flow SDC)
 and fixed it with three buffers. Detailed placement legalized every cell. After the two grid
-fixes below we ran it again from the power grid on. Global placement does not see the grid,
+fixes below the flow ran again from the power grid on. Global placement does not see the grid,
 so cells, slack and the checks came out the same.
 
 .. code-block:: text

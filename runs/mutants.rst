@@ -57,9 +57,9 @@ inverted in its reset branch.
 Survivors of the b78c71e draw
 -----------------------------
 
-We first applied each survivor by hand to a copy of the RTL (a renamed copy of
-the module for the one instance that the mutant hits) and ran all local bench
-runs on it. All runs passed on every copy. ``scripts/formal/mutants.py`` now
+Each survivor was first written as a text edit into a copy of the RTL (a renamed copy of
+the module for the one instance that the mutant hits), and all local bench
+runs were run on it. All runs passed on every copy. ``scripts/formal/mutants.py`` now
 writes these copies, and each survivor has either a proof or a run that fails
 on it.
 
@@ -79,7 +79,7 @@ on it.
        words in slots without a read, which the precoder and lanes carry
        beside a low valid flag. The compressor collects only valid pairs and
        the residue filter zeroes invalid slots, but a proof needs the whole
-       datapath from the grid store to the outputs, which we did not attempt.
+       datapath from the grid store to the outputs, which was not attempted.
    * - 21, the ``hclk`` half keeps its up flag when the ``clk`` half drops
      - Proved equivalent at the specification's clocks (``m21.sby``). The
        ``clk`` half holds its flag down for 24 cycles after a reset and looks

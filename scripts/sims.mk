@@ -128,7 +128,7 @@ formal-mutants:
 	done; exit $$status
 
 # The runs that catch mutants 24 and 108 at the ports must fail on a copy of the RTL with the
-# mutant applied by hand (scripts/formal/mutants.py). make bench runs them on the RTL.
+# mutant applied as a text edit (scripts/formal/mutants.py). make bench runs them on the RTL.
 define bench_mutant
 bench-mutant-$(1):
 	@rm -rf $(BENCH_DIR)/mutant$(1) && mkdir -p $(BENCH_DIR)/mutant$(1)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a copy of the RTL with one of sign-off's surviving mutants, or one edit of the
-register port, applied by hand.
+register port, applied as a text edit of the source.
 
 Each mutant is a text edit of one module, which is renamed, and the instance that
 sign-off's mutant hits is switched to the renamed copy. With --module only the
