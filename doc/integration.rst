@@ -13,15 +13,19 @@ and registers in the fhtx interface. This document gives what the chip needs
 to place, connect, time, power and test the copies.
 
 Twelve copies take 12 x 97,419 um2 = 1.169 mm2 of die and, at the estimate of
-run flow-route-7 (133.9 mW each), about 1.6 W.
+the release run (133.9 mW each), about 1.6 W.
+
+Figures in this document come from run release-1.0, which is ``make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=11`` once from a clean checkout of commit
+f036c19 with an empty build (its record is runs/release-1.0.rst), unless a
+figure names another run.
 
 Outline and placement
 =====================
 
-The outline was frozen at RTL freeze (specification, Floorplan), and run
-flow-route-4 was the first full run on it, so its hand-off views have the
-frozen outline. The die is 624.24 x 156.06 um, and the rows fill a core from
-8.64 to 615.60 um in x and from 2.16 to 153.90 um in y.
+The outline was frozen at RTL freeze (specification, Floorplan), and every run
+since flow-route-4 has used it. The die is 624.24 x 156.06 um, and the rows
+fill a core from 8.64 to 615.60 um in x and from 2.16 to 153.90 um in y.
 
 The block is meant to be placed unrotated (R0), with its long edges north and
 south, the ``sym_*`` pins facing the builder and the ``fh_*`` pins facing the
@@ -33,11 +37,12 @@ both directions therefore keeps its pins on the chip's tracks.
 The block needs no halo outside its die. Its rows, cells, macros and supply
 straps stay inside the core, so apart from the pins and the wires that reach
 them its shapes keep 2.16 um from the north and south edges and 8.64 um from
-the east and west edges. The pins themselves reach the die edge. A neighbour may abut the die, but it must
-keep its own M5 shapes clear of the north and south pin spans and its own M4
-shapes clear of the west pin span, by the layer's spacing, and it must reach
-each pin from outside the die on the pin's layer. The LEF abstract of
-flow-route-4 obstructs M1 to M9 over the whole block except the empty east
+the east and west edges. The pins themselves reach the die edge. A neighbour
+may abut the die, but it must keep its own M5 shapes clear of the north and
+south pin spans and its own M4 shapes clear of the west pin span, by the
+layer's spacing, and it must reach each pin from outside the die on the pin's
+layer. The LEF abstract of the release run obstructs M1 to M9 from x = 0 to
+615.6 um over the full height, that is the whole block except the empty east
 margin, so the chip can route nothing across a copy.
 
 Pins
@@ -45,7 +50,7 @@ Pins
 
 The pins are 0.024 x 0.4 um on M5 (north and south) and 0.4 x 0.024 um on M4
 (west), each touching the die edge. Spans are pin centres, as read from the
-abstract of run flow-route-4 (all 252 pins, placed by
+abstract of the release run (all 252 pins, placed by
 ``flow/scripts/pins.tcl``).
 
 .. list-table::
@@ -87,11 +92,11 @@ Supply pins
 
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid, 28 of each, 1.6 um
 wide, running north and south over the height of the core. They come in pairs
-at a 21.6 um pitch, with centres at x = 14.04 + 21.6k um for ``VSS`` and
-x = 17.24 + 21.6k um for ``VDD`` (k = 0 to 27), as in the abstract of
-flow-route-4. Below them lie an M8 mesh at 21.6 um, M5 and M6 straps at
-5.4 um and the M1 and M2 rails (specification, Power grid). The block has no
-power ring and no other supply pin.
+at a 21.6 um pitch, with centres at x = 14.04 + 21.6k um for ``VSS`` and x =
+17.24 + 21.6k um for ``VDD`` (k = 0 to 27), as in the abstract of the release
+run, each from y = 2.151 to 153.909 um. Below them lie an M8 mesh at 21.6 um,
+M5 and M6 straps at 5.4 um and the M1 and M2 rails (specification, Power
+grid). The block has no power ring and no other supply pin.
 
 Timing budgets
 ==============
@@ -152,12 +157,13 @@ mode, and ``scan_out`` keeps the shift budget in functional mode, where its
 each mode. ``rst_n`` has no port budget. Its paths into the reset
 synchronizer are bounded to 904 ps from the pin, counted from the clock
 source, with hold cut, and in the Liberty views this bound appears as a setup
-arc of ``rst_n`` to ``clk`` (-237.7 ps at SS in flow-route-4).
+arc of ``rst_n`` to ``clk`` (-219.2 ps at SS and -142.1 ps at FF in the
+release run's views).
 
-On the timing ECO's database of flow-route-4, sign-off found +77.7 ps of
-output setup slack at SS (``fh_data[55]``), +71.9 ps of output hold slack at
-FF (``fh_data[5]``, and +62.7 ps on ``scan_out[5]`` in shift mode) and a
-recovery slack of +782 ps on the synchronizer at SS.
+On the timing ECO's database of the release run, sign-off found +46.9 ps of
+output setup slack at SS (``fh_data[35]``), +70.1 ps of output hold slack at
+FF (``fh_data[1]``, in both modes) and a recovery slack of +739.5 ps on the
+synchronizer at SS.
 
 Clocks
 ======
@@ -185,7 +191,7 @@ registers, whose insertion delay the Liberty views carry as clock tree paths:
      - 171.3 / 123.5 / 96.9 ps (276 port registers)
 
 The insertion delays are the rising clock tree paths of the Liberty views of
-run flow-route-7, and the means come from its sign-off run. The project's own
+the release run, and the means come from its sign-off run. The project's own
 clock-tree check on the timing ECO's database of the same run, on the rising
 edge without derates, puts the ``clk`` registers and macros at 402.5 to 450.6
 ps at SS and 224.5 to 270.9 ps at FF, and the ``hclk`` registers at 162.9 to
@@ -194,11 +200,43 @@ on ``clk``, against the specification's 63 ps, the latest sink at FF being
 the correction macro ``u_corr_store.u_c3``, and 17.0 and 10.9 ps on
 ``hclk``. The skew among the port registers stays within 5% of each period
 (at most 14.0 ps on ``clk``, at FF, and 3.1 ps on ``hclk``, sign-off of
-flow-route-7). The Liberty views are written without an input driver (see Hand-off
-views), while sign-off's means and the project's check time the clock ports
-with the SDC's driver, so the Liberty's figures lie lower; the late Liberty
-value at SS (401.7 ps) lies below the port registers' mean (424.0 ps), and
-this run did not trace the difference further.
+the release run).
+
+The three sets of figures differ by the input driver and the derates, as
+``scripts/clock_view_latency.tcl`` shows on the release run's database (one
+corner loaded, the routed SPEF, rising edge, ``clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - SS
+     - FF
+   * - no input driver, no derates (the Liberty views)
+     - 354.7 to 401.7 ps
+     - 214.3 to 259.4 ps
+   * - no input driver, 5% OCV
+     - 337.0 to 421.8 ps
+     - 203.6 to 272.3 ps
+   * - the SDC's BUFx2 driver, no derates (the project's check)
+     - 402.5 to 450.6 ps
+     - 231.6 to 277.0 ps
+   * - the SDC's BUFx2 driver, 5% OCV (sign-off)
+     - 382.4 to 473.1 ps
+     - 220.0 to 290.8 ps
+
+The Liberty views carry neither the driver nor the derates: the driver adds
+about 48 ps at SS and 17 ps at FF to every sink, and the chip's own clock
+driver takes its place. Sign-off times the ports with the driver and the
+derates, and its port-register mean of 424.0 ps at SS lies inside that
+setting's range, above the Liberty's latest sink (401.7 ps); which edge and
+derate sign-off takes for the mean was not read from its scripts. The chip
+applies its own derates to the views' clock tree paths. The project's
+clock-tree check loads SS and FF in one session; at FF it reads 224.5 to 270.9
+ps, 7 ps and 6 ps below the single-corner figures of the table (the same skew
+within 1.1 ps), while at SS the two agree to the hundredth. The difference
+lies in how the driver's delay is taken with two corners loaded, and was not
+traced further.
 
 ``hclk`` must run whenever ``rst_n`` is pulsed, at more than about a seventh of
 the ``clk`` frequency (160 MHz), or the register port can miss a short main
@@ -266,15 +304,16 @@ Reset of one domain alone
 an antenna-symbol without a last beat and must discard it, and the builder
 must send a message that was in progress again after the reset. The grid
 banks, weight pending flag, output FIFO, counters and symbol number clear, and
-the staged and active configuration take their reset values. The register
-port keeps its values and stays usable. Counted from the rise of ``rst_n``,
-the ``clk`` half of the link comes up at the 30th edge (5 for the release,
-24 for the hold and one to rise), and the configuration that AHB reads back is staged in the
-engine about 50 cycles after the rise (then up to four ``hclk`` cycles for
-the register port to see the link, one to send and up to five ``clk`` cycles
-to stage). A symbol cannot start earlier, because a grid message takes 1,912
-beats after ``sym_ready`` rises, so the first symbol after a main reset
-always runs with the configuration that AHB reads back. A counter snapshot in flight is cancelled and BUSY reads 0.
+the staged and active configuration take their reset values. The register port
+keeps its values and stays usable. Counted from the rise of ``rst_n``, the
+``clk`` half of the link comes up at the 30th edge (5 for the release, 24 for
+the hold and one to rise), and the configuration that AHB reads back is staged
+in the engine about 50 cycles after the rise (then up to four ``hclk`` cycles
+for the register port to see the link, one to send and up to five ``clk``
+cycles to stage). A symbol cannot start earlier, because a grid message takes
+1,912 beats after ``sym_ready`` rises, so the first symbol after a main reset
+always runs with the configuration that AHB reads back. A counter snapshot in
+flight is cancelled and BUSY reads 0.
 
 ``hresetn`` alone returns every register to its reset value, and the counter
 copies read zero. A running symbol goes on with its active configuration.
@@ -324,7 +363,7 @@ pair to the edge at which the framer takes the beat that holds the PRB's first
 byte. For a PRB read while the output FIFO is empty and ``fh_ready`` stays
 high, L = 17 cycles at two lanes (specification, Pipeline, pauses and
 latency), and the RTL asserts it. A gate-level run of the routed netlist of
-run flow-route-4 measured L = 17 cycles for every PRB read with the FIFO empty
+the release run measured L = 17 cycles for every PRB read with the FIFO empty
 (``check_latency_netlist.py``), and that netlist has eleven register stages
 from every grid macro to ``fh_data``, as synthesized (``check_latency.py``).
 
@@ -338,25 +377,26 @@ Scan
 
 Full scan uses eight chains, stitched by location after global placement.
 Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so the tester
-drives both clocks at 10 ns while shifting. In run flow-route-4 each ``clk``
-chain covered a band of one seventh of the ``clk`` scan flops, north first,
-running east along the band's upper half and back west along its lower half,
-so that both ends lay near the west-edge scan ports. The stitch now puts the
-flops behind each clock gate in a row, takes the gates' branches from west to
-east and cuts the seven ``clk`` chains from that order, so that neighbours on
-a chain mostly share a leaf buffer and need fewer hold buffers. Run
-flow-route-4 stitched 15,641 flops:
+drives both clocks at 10 ns while shifting. The stitch puts the flops behind
+each clock gate in a row, takes the gates' branches from west to east and
+cuts the seven ``clk`` chains from that order, so that neighbours on a chain
+mostly share a leaf buffer and need fewer hold buffers. The release run
+stitched 15,694 flops:
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops (flow-route-4)
+     - Flops
      - Polarity, ``scan_in`` to ``scan_out``
-   * - 0 to 6
+   * - 0, 2, 4
      - ``clk``
-     - 2,170 each
+     - 2,177 each
+     - inverted
+   * - 1, 3, 5, 6
+     - ``clk``
+     - 2,178 each
      - same
    * - 7
      - ``hclk``
@@ -366,10 +406,11 @@ flow-route-4 stitched 15,641 flops:
 The scan flop (SDFH) has only a QN output, so each flop takes the inverse of
 the one before it, and a chain's polarity depends on its length and on any
 inverters that repair put on it. The polarities above are those that the
-shift check measured on the ECO's database of flow-route-4. The register
+shift check measured on the ECO's database of the release run. The register
 clones made before the clock tree share their original's scan input, so they
 shift in step with it and add no length. The synchronizer flops stay off the
-chains (16 in flow-route-4, two of them with an asynchronous clear).
+chains (16, two of them with an asynchronous clear), and 238 clones shift
+beside their originals.
 
 .. list-table::
    :header-rows: 1
@@ -399,25 +440,25 @@ patterns.
 Power and IR drop
 =================
 
-The block's grid was analysed by sign-off on the timing ECO's database of run
-flow-route-4, static, at 0.7 V, with each M9 strap held at the ideal supply
-over its whole length and the workload's 133.4 mW:
+The block's grid was analysed by sign-off on the timing ECO's database of the
+release run, static, at 0.7 V, with each M9 strap held at the ideal supply
+over its whole length and the workload's 133.9 mW:
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Drop (flow-route-4)
+     - Drop
      - Left for the chip's grid of the 3%
    * - ``VSS``
-     - 1.31% (9.14 mV)
-     - 1.69% (11.9 mV)
+     - 1.31% (9.17 mV, at ``clkbuf_macro_7``)
+     - 1.69% (11.8 mV)
    * - ``VDD``
-     - 1.18% (8.27 mV)
-     - 1.82% (12.7 mV)
+     - 1.12% (7.84 mV, at ``clkbuf_leaf_194_clk_regs``)
+     - 1.88% (13.2 mV)
 
 The drops of the two levels add, so the chip's grid must deliver the supply
-to every M9 strap of every copy within 1.69% of 0.7 V on ``VSS`` and 1.82% on
+to every M9 strap of every copy within 1.69% of 0.7 V on ``VSS`` and 1.88% on
 ``VDD``. The figures include the grid's M5 to M8 via stacks of one column of
 eight cuts, which the kit's M6 width and V6 spacing rules need. Both rest on
 the SRAM estimates below.
@@ -434,12 +475,13 @@ is an estimate:
   delays derated by 10% each way in both modes. Every path to or from a macro
   pin rests on it. No arc of the block's Liberty views passes a macro, since
   every port is registered.
-- Power. Sign-off counts 75.4 mW for the macros on the workload at TT
-  (flow-route-4). The kit's Liberty gives 31.4 mW of it. Sign-off adds the
+- Power. Sign-off counts 75.4 mW for the macros on the workload at TT. The
+  kit's Liberty gives 31.4 mW of it (the macros' rows of sign-off's
+  per-instance power table). Sign-off adds the
   specification's assumption (``power.macro_mw``, 4 mW for each
   fakeram7_2048x39 and 6 mW for each fakeram7_256x256) to each instance on
   top of its Liberty power, as the tool documents it, which gives the other
-  44 mW. The block's 133.4 mW and the IR drop above include them.
+  44 mW. The block's 133.9 mW and the IR drop above include them.
 - Layout. The macros are empty cells in the block's GDS. DRC and LVS take
   them as black boxes by their LEF pins.
 
@@ -489,7 +531,7 @@ not signed off serve floorplanning and trial timing only.
    * - ``fhtx.spef``
      - the parasitics of the flow's final extraction, with the kit's one set
        of RC rules, which serves every corner. Sign-off's own extraction of
-       the ECO's database of flow-route-4 gave the same file apart from its
+       the ECO's database of the release run gave the same file apart from its
        date, and sign-off times SS, TT and FF with it.
    * - ``fhtx_func.sdc``, ``fhtx_shift.sdc``
      - the constraints of each mode as applied to the database, with the port
@@ -502,20 +544,21 @@ input driver, since the timing model would otherwise count the driver into
 every arc and the parent adds its own. The models hold the clock tree's
 insertion delay and no source latency. They are timing models for the
 functional mode only. Each SDC view is also written in a session of its own,
-with the mode's constraints alone. Run flow-route-4 predates the SDC views of
-both modes. It wrote one SDC, ``fhtx.sdc``, with the functional constraints
-only, and its shift-mode constraints stand in
-``flow/constraints/fhtx_shift.sdc``. Runs flow-route-6 and flow-route-7
-wrote every view of this section, ``fhtx_func.sdc`` and ``fhtx_shift.sdc``
-among them. The clock insertion delays under Clocks are read from the Liberty
-views of flow-route-7 (``make signoff`` of commit 9705700 to the routed
-database, the timing ECO, the views and sign-off at commit 2b11baa); its
-other views were not read for this document.
+with the mode's constraints alone.
+
+The release run (commit f036c19) wrote every view of this section from the
+timing ECO's database that its sign-off judged. For this document its LEF
+was read for the outline, pins, supply pins and obstructions, its Liberty
+views for the clock tree paths and the ``rst_n`` arc, and its SPEF was
+compared with sign-off's extraction. Its GDS, netlist and SDC views were
+built but not read for this document; sign-off judges the ECO's own GDS and
+netlist, of which ``fhtx.gds`` and ``fhtx.v`` are a copy and a rewrite
+without physical-only cells.
 
 Open items
 ==========
 
-Sign-off passes on the timing ECO's database of run flow-route-7 (SIGNOFF
+Sign-off passes on the timing ECO's database of the release run (SIGNOFF
 PASS, and SIGNOFF PASS with ``--release``), with every check: timing in both
 modes at every corner (setup +36.8 ps, hold +2.6 ps), routing, LVS, slew,
 capacitance, port buffers, IR drop (1.12% on VDD, 1.31% on VSS), power
@@ -530,11 +573,9 @@ still know:
   Liberty views' hold figures.
 - The DRC deck ran on only 202 of the die's 1,008 windows, which the tool
   draws, so the rest of the die was not checked by it.
-- Release 1.0 is not made: its run, ``make signoff`` once from a clean
-  checkout of the release commit, has not been made. flow-route-7 ran up to
-  the routed database at commit 9705700 and from the timing ECO on at
-  2b11baa.
+- Every SRAM figure (timing, power, IR drop, layout) rests on the kit's
+  typical-only views and LEF abstracts, as described under SRAM macros.
+- The Liberty views model the functional mode only; shift-mode timing at the
+  chip needs the netlist, the SPEF and ``fhtx_shift.sdc``.
 
-The clock, power and open-item figures of this document are flow-route-7's.
-Its other figures come from flow-route-4 unless they name flow-route-6 or
-flow-route-7.
+Figures without a run named are the release run's (runs/release-1.0.rst).
