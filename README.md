@@ -10,75 +10,70 @@ carries twelve copies.
 
 ![Routed fhtx](runs/fhtx_routed.png)
 
-The picture is the ECO's database of run flow-route-7 on the frozen outline:
-grid macros north-east, correction macros south-east, weight macros
-north-west, pins in red, flops orange, other cells blue (fill cells are not
-drawn). The logic fills the west and middle of the core; the correction
-store's register file sits in the band between the east macro stacks.
+The picture is the timing ECO's database of the release run, release-1.0, on
+the frozen outline: grid macros north-east, correction macros south-east,
+weight macros north-west, pins in red, flops orange, other cells blue (fill
+cells are not drawn). The logic fills the west and middle of the core; the
+correction store's register file sits in the band between the east macro
+stacks.
 
 ## Targets and measured figures
 
-Figures come from run flow-route-7 (runs/flow-route.rst): `make signoff
-SIGNOFF_ARGS=--record FLOW_THREADS=11` on a clean checkout of commit 9705700
-(RTL b78c71e) up to the routed database, with the timing ECO, the views and
-sign-off at commit 2b11baa, which adds the clock balance on the routed
-extraction to the ECO and changes no script of an earlier stage. The skew's
-pending row was removed at commit d778c44 before sign-off began, so nothing
-was pending. Sign-off on the ECO's database gives **SIGNOFF PASS** (28
-passed), and `signoff run signoff/fhtx.toml --release` on the same database
-gives SIGNOFF PASS too (29 passed; its record check compared the figures
-with flow-route-6's in `runs/signoff.csv`, which this run then replaced). Every one of the project's own checks passes on the same
-database.
+Release 1.0 is commit f036c19. Its release run, release-1.0
+(runs/release-1.0.rst), is `make signoff SIGNOFF_ARGS=--record
+FLOW_THREADS=11` once from a clean checkout of that commit with an empty
+build: the flow to the routed database, the timing ECO, the hand-off views,
+sign-off on the ECO's database and the project's own checks on it. Sign-off
+gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable), and `signoff run signoff/fhtx.toml
+--release` on the same database gives **SIGNOFF PASS** (29 passed, the
+record compared). Every figure below is that run's.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured in release-1.0 | Check |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +36.8 ps, shift +117.1 ps; every mode and corner passes | sign-off, flow-route-7 |
-| Hold at FF | WNS >= 0 | +2.6 ps | sign-off, flow-route-7 |
-| Throughput | symbol_cycles <= 39,456 | 32,998 | bench, workload run |
-| Symbols per second | >= 28,000 | 33,515 | from symbol_cycles |
-| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py, flow-route-7 |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 115,828 placed with buffers | sign-off and check_slvt.py, flow-route-7 |
-| SLVT share | <= 35% of cells | 11.8% | check_slvt.py, flow-route-7 |
-| Stage spread (precoder, lanes) | within 15% of the slowest stage | 83.6 ps against 94.7 ps | check_stage_spread.py, flow-route-7 |
-| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py, flow-route-7 |
-| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 48.12 ps at SS, 46.37 ps at FF; hclk 16.98 and 10.87 ps | check_clock_tree.py, flow-route-7; runs/flow-clock.rst |
-| Utilization | 53% at RTL freeze | 52.96% routed on the frozen 624.24 x 156.06 um die | check_floorplan.py, flow-route-7 |
-| Power, static IR drop | drop <= 3% | 133.9 mW (SRAM share an estimate); 1.12% (7.8 mV) on VDD, 1.31% (9.2 mV) on VSS | sign-off, flow-route-7 |
-| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (67,979 markers in rules that stock blocks break are not judged); LVS passes | sign-off, flow-route-7 |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 285 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off, flow-route-7 |
-| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 20,000 random cycles), every clock, reset and macro input proved | sign-off, flow-route-7 |
-| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off, flow-route-7 |
-| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off, flow-route-7 |
+| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +36.8 ps, shift +117.1 ps; every mode and corner passes | sign-off |
+| Hold at FF | WNS >= 0 | +2.6 ps | sign-off |
+| Throughput | symbol_cycles <= 39,456 | 32,998 | sign-off, bench workload run |
+| Symbols per second | >= 28,000 | 33,515 | sign-off, from symbol_cycles |
+| Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 115,828 placed with buffers | sign-off and check_slvt.py |
+| SLVT share | <= 35% of cells | 11.8% | check_slvt.py |
+| Stage spread (precoder, lanes) | within 15% of the slowest stage | 83.6 ps against 94.7 ps | check_stage_spread.py |
+| Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py |
+| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 48.12 ps at SS, 46.37 ps at FF; hclk 16.98 and 10.87 ps | check_clock_tree.py |
+| Clock slew, port-register skew | sign-off's limits | 42.0 ps; 14.0 ps on clk (limit 45.2), 3.1 ps on hclk | sign-off |
+| Utilization | 53% at RTL freeze | 52.96% on the frozen 624.24 x 156.06 um die | check_floorplan.py |
+| Power, static IR drop | drop <= 3% | 133.9 mW (SRAM share an estimate); 1.12% (7.8 mV) on VDD, 1.31% (9.2 mV) on VSS | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (67,979 markers in rules that stock blocks break are not judged); LVS passes | sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 285 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off |
+| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 64 random runs of 20,000 cycles, with no difference), every clock, reset and macro input proved | sign-off |
+| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off |
+| Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off |
+| Scan | every flop on a chain | 8 chains, 15,694 flops, each shifts with its polarity | check_scan_shift.py |
+| Four-state reset | control outputs known | known at every checked edge; registers read as reset | check_reset_x.py |
 
 The block is one flat level, so sign-off's timing is already flat timing:
 there is no hierarchy to time across.
 
 ## Status
 
-Closed on flow-route-7: sign-off passes (SIGNOFF PASS on the ECO's database,
-and with `--release`), with every check (timing in both modes at every
-corner, routing, DRC, LVS, slew, capacitance and port buffers, IR drop,
-power, the RTL comparison, the goals, bench, coverage, mutants, gate-level
-runs and equivalence), and the project's latency, stage spread, fanout,
-SLVT, clock skew and insertion, utilization, scan-shift (8 chains, 15,694 flops) and
-four-state reset checks. `signoff/pending` is empty.
+Closed in release-1.0: every target in the table above. Sign-off passes on
+the timing ECO's database, whole and with `--release`; `signoff/pending` is
+empty; the project's own checks pass on the same database; and `make views`
+built the hand-off views from it. Release 1.0 is signed off.
 
-Open:
+Still open or thin, and listed in runs/release-1.0.rst:
 
-- Release 1.0 is not made. Its run is `make signoff` once from a clean
-  checkout of the release commit. flow-route-7 comes close but is not that
-  run: its checkout moved from 9705700 to 2b11baa before the timing ECO. No
-  file that an earlier stage reads differs between the two commits, but the
-  run was not made from one commit alone.
 - Hold at FF is +2.6 ps, on a path from a register clone in lane 0 into the
   compressor, with little margin left for the parent's own hold variation.
 - The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws;
   the rest of the die was not checked by it.
+- Every SRAM figure rests on the kit's typical-only views and LEF abstracts.
+- Mutant 17 survives without a proof or a run that sees it (runs/mutants.rst).
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
-clocks and resets, latency, scan, supply and the hand-off views. Its clock,
-power and open-item figures are flow-route-7's; other figures are still
-those of flow-route-4 and name it.
+clocks and resets, latency, scan, supply and the hand-off views, with the
+release run's figures.
 
 ## RTL freeze
 
@@ -128,11 +123,11 @@ own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
 and the latency measured in a gate-level run of its netlist) and `make
 signoff`, which builds everything from a clean checkout to the views and then
-runs the whole sign-off and the project's own checks. It took about five
-hours at 11 threads in flow-route-7, and detailed routing needs 42 to 45 GB of
+runs the whole sign-off and the project's own checks. It took 4 h 33 min
+at 11 threads in release-1.0, and detailed routing needs 42 to 45 GB of
 memory, so nothing else large should run beside it. The timing ECO balances
 the clock trees on the routed extraction and then routes every signal net
-again (about 19 and 55 minutes in flow-route-7). `make clock-study` takes the
+again (about 20 and 47 minutes in release-1.0). `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
