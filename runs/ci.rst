@@ -113,6 +113,10 @@ Dry runs of the closure round
      - 19.0 min (the defaults, on a newly set-up machine, beside the release run's synthesis
        and global placement)
      - pass; ``.ci/run`` found make, rsync and numpy already installed
+   * - 4a67309
+     - 21.6 min (the defaults, on an idle machine)
+     - pass; the release commit's flow and checks with the release record, README and
+       integration notes
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
