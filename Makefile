@@ -82,7 +82,7 @@ ci-local:
 # Sign-off's early run and the own checks read the placed database side by side.
 ci-physical:
 	$(MAKE) ci-flow
-	$(MAKE) -j 5 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan
+	$(MAKE) -j 6 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan check-spares-bad
 
 ci:
 	$(MAKE) -j 2 ci-sources ci-physical

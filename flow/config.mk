@@ -103,6 +103,16 @@ endif
 # registers that drive more than 24 loads.
 export POST_GLOBAL_PLACE_TCL = $(FHTX_FLOW_DIR)/scripts/global_place_done.tcl
 export FHTX_CLONE_REGISTERS ?= 1
+# Spare cells for metal-only fixes (specification, Floorplan, Spare cells), placed by the same hook
+export FHTX_SPARE_MIX = DFFHQNx1_ASAP7_75t_L:3 DFFASRHQNx1_ASAP7_75t_L:1 \
+    NAND2x1_ASAP7_75t_L:3 NOR2x1_ASAP7_75t_L:3 AOI21x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 \
+    AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 INVx2_ASAP7_75t_L:2 XOR2x2_ASAP7_75t_L:1 \
+    XNOR2x2_ASAP7_75t_L:1 AO22x1_ASAP7_75t_L:2 BUFx2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_SL:1 \
+    NOR2x1_ASAP7_75t_SL:1 INVx1_ASAP7_75t_SL:1 TIEHIx1_ASAP7_75t_L:1 TIELOx1_ASAP7_75t_L:1
+export FHTX_SPARE_PITCH = 38 30
+export FHTX_SPARE_DISTANCE = 40
+export FHTX_SPARE_MIN_GROUPS = 60
+export FHTX_SPARE_MIN_HCLK_FLOPS = 24
 export POST_RESIZE_TCL = $(FHTX_FLOW_DIR)/scripts/place_repair.tcl
 
 # Clock tree
@@ -132,6 +142,13 @@ export CAP_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Timing ECO and hold round
+# The hold round repairs on the ECO's extraction with a margin above the specification's 6 ps at FF
+# (Clocking), since routing its own buffers moves the slack by a few ps. The router gets a few
+# attempts, because it can stop on a pin of a net next to a change (flow/scripts/eco_route.tcl).
+export FHTX_ECO_HOLD_MARGIN = 12
+export FHTX_ECO_ROUTE_ATTEMPTS = 4
 
 # Final report
 # The drop analysis is sign-off's, fed from the bump sites, so the flow's own run from every top strap is left out.

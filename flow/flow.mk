@@ -31,7 +31,7 @@ FLOW_STALE = \
 	2_1_floorplan.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/pins.tcl,$(FLOW_SCRIPTS)/scan_swap.tcl,$(FLOW_SCRIPTS)/macro_lef.awk \
 	2_2_floorplan_macro.odb:$(FLOW_SCRIPTS)/plan.tcl,$(FLOW_SCRIPTS)/macros.tcl,$(FLOW_SCRIPTS)/check_macros.tcl \
 	2_4_floorplan_pdn.odb:$(FLOW_SCRIPTS)/pdn.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
-	3_3_place_gp.odb:$(FLOW_SCRIPTS)/regions.tcl,$(FLOW_SCRIPTS)/global_place_done.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(FLOW_SCRIPTS)/clone_registers.tcl,$(FLOW_SCRIPTS)/unit_repair.tcl,$(FLOW_SCRIPTS)/check_constraints.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
+	3_3_place_gp.odb:$(FLOW_SCRIPTS)/regions.tcl,$(FLOW_SCRIPTS)/global_place_done.tcl,$(FLOW_SCRIPTS)/scan_stitch.tcl,$(FLOW_SCRIPTS)/clone_registers.tcl,$(FLOW_SCRIPTS)/unit_repair.tcl,$(FLOW_SCRIPTS)/spare_cells.tcl,$(FLOW_SCRIPTS)/check_constraints.tcl,$(FLOW_SCRIPTS)/check_supply.tcl \
 	3_4_place_resized.odb:$(FLOW_SCRIPTS)/place_repair.tcl \
 	4_1_cts.odb:$(FLOW_SCRIPTS)/cts_prepare.tcl,$(FLOW_SCRIPTS)/cts_repair.tcl,$(FLOW_SCRIPTS)/macro_clocks.tcl,$(FLOW_SCRIPTS)/clock_trunks.tcl,$(FLOW_SCRIPTS)/clock_balance.tcl \
 	5_1_grt.odb:$(FLOW_SCRIPTS)/grt_layers.tcl,$(FLOW_SCRIPTS)/grt_repair.tcl
@@ -98,18 +98,34 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
-# Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction,
-# incremental routing, then the final report and GDS from it (flow/scripts/eco_timing.tcl)
+# Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction with
+# incremental routing (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction
+# (flow/scripts/eco_hold.tcl), then the final report and GDS from it
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fhtx/eco
 FLOW_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
 eco: final
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk eco-only
 
+# A round is run again only when the content of its scripts, settings or input database changed.
+eco_digest = cat $(1) | sha256sum | cut -c1-64
+eco_round = digest=$$($(call eco_digest,$(2))); \
+	if [ -f $(FLOW_ECO_RESULTS)/$(1) ] && [ "$$(cat $(FLOW_ECO_RESULTS)/$(1).inputs 2>/dev/null)" = "$$digest" ]; then \
+	    echo "$(1): inputs unchanged, kept"; \
+	else \
+	    rm -f $(FLOW_ECO_RESULTS)/$(1) $(FLOW_ECO_RESULTS)/$(1).inputs && $(3) && echo $$digest > $(FLOW_ECO_RESULTS)/$(1).inputs; \
+	fi
+ECO_SETTINGS = $(FLOW_ECO_RESULTS)/eco_settings.txt
+
 eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO_RESULTS)/
-	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS)
+	cat $(FLOW_ROOT)/flow/config.mk > $(ECO_SETTINGS) && echo "threads $(FLOW_THREADS)" >> $(ECO_SETTINGS)
+	$(call eco_round,6_0_eco_routed.odb,$(FLOW_RESULTS)/6_final.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_timing.tcl \
+	    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS))
+	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_hold.tcl \
+	    $(FLOW_SCRIPTS)/eco_route.tcl,$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
 	$(FLOW_ECO) do-6_report do-gds
 
 # The clock tree step's balancing, one step at a time with the skew after each, on the placed

@@ -50,7 +50,8 @@ class Report:
 
 def read_config(path):
     settings = {}
-    for line in Path(path).read_text().splitlines():
+    text = re.sub(r"\\\n\s*", " ", Path(path).read_text())
+    for line in text.splitlines():
         found = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*?)\s*$", line)
         if found:
             settings[found[1]] = found[2]
@@ -65,6 +66,14 @@ def setting(settings, name):
 
 def is_flop(inst):
     return re.match(r"^(DFF|SDF)", inst.getMaster().getName()) is not None
+
+
+SPARE = re.compile(r"^(spare_g\d+)_c\d+$")
+
+
+def spare_group(inst):
+    found = SPARE.match(inst.getName())
+    return found.group(1) if found else None
 
 
 def driver_of(iterm):
@@ -241,6 +250,96 @@ def edge_of(box, die):
     return "inside"
 
 
+def check_spares(block, settings, report):
+    """Spare groups: the mix in every group, inputs tied inside the group, outputs open, gates
+    dont_touch, flops on a clock tree, and a group within reach of every register."""
+    dbu = block.getDbUnitsPerMicron()
+    mix = {}
+    for entry in setting(settings, "FHTX_SPARE_MIX").split():
+        name, count = entry.split(":")
+        mix[name] = int(count)
+    reach = float(setting(settings, "FHTX_SPARE_DISTANCE")) * dbu
+    least_groups = int(setting(settings, "FHTX_SPARE_MIN_GROUPS"))
+    least_hclk = int(setting(settings, "FHTX_SPARE_MIN_HCLK_FLOPS"))
+
+    groups = {}
+    for inst in block.getInsts():
+        group = spare_group(inst)
+        if group:
+            groups.setdefault(group, []).append(inst)
+
+    wrong_mix, faults, clocks = [], [], {}
+    for group, insts in sorted(groups.items()):
+        counted = {}
+        for inst in insts:
+            counted[inst.getMaster().getName()] = counted.get(inst.getMaster().getName(), 0) + 1
+        if counted != mix:
+            off = [f"{name} {counted.get(name, 0)} of {mix.get(name, 0)}" for name in sorted(set(mix) | set(counted))
+                   if counted.get(name, 0) != mix.get(name, 0)]
+            wrong_mix.append(f"{group}: " + ", ".join(off))
+        ties = {f"{group}_low": "TIELO", f"{group}_high": "TIEHI"}
+        for inst in insts:
+            master = inst.getMaster().getName()
+            flop = is_flop(inst)
+            if not flop and not inst.isDoNotTouch():
+                faults.append(f"{inst.getName()} ({master}) is not dont_touch")
+            for iterm in inst.getITerms():
+                mterm = iterm.getMTerm()
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = f"{inst.getName()}/{mterm.getName()}"
+                if flop and mterm.getName() == "CLK":
+                    clock = clock_port(inst)
+                    clocks[clock] = clocks.get(clock, 0) + 1
+                    if clock not in ("clk", "hclk"):
+                        faults.append(f"{pin} is on no clock tree ({clock})")
+                elif iterm.isInputSignal():
+                    if net is None or net.getName() not in ties:
+                        faults.append(f"{pin} is not tied inside its group ({net.getName() if net else 'open'})")
+                elif iterm.isOutputSignal() and not master.startswith("TIE"):
+                    if net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                        faults.append(f"{pin} drives {net.getName()}")
+                elif iterm.isOutputSignal():
+                    expected = [name for name, kind in ties.items() if master.startswith(kind)]
+                    if net is None or net.getName() not in expected:
+                        faults.append(f"{pin} does not drive its group's tie net")
+
+    centers = []
+    for insts in groups.values():
+        boxes = [inst.getBBox() for inst in insts]
+        centers.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                        (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2))
+    farthest, far_name, beyond = 0.0, None, []
+    for inst in block.getInsts():
+        if not is_flop(inst) or spare_group(inst):
+            continue
+        box = inst.getBBox()
+        x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        distance = min((abs(x - cx) + abs(y - cy) for cx, cy in centers), default=float("inf"))
+        if distance > farthest:
+            farthest, far_name = distance, inst.getName()
+        if distance > reach:
+            beyond.append(f"{inst.getName()} is {distance / dbu:.1f} um from the nearest group")
+
+    cells = sum(len(insts) for insts in groups.values())
+    report.item("spare mix", len(groups) >= least_groups and not wrong_mix,
+                f"{len(groups)} groups (at least {least_groups}), {cells} cells, "
+                f"{sum(mix.values())} a group; {len(wrong_mix)} groups off the mix")
+    for text in wrong_mix[:20]:
+        report.detail(text)
+    report.item("spare wiring", not faults and clocks.get("hclk", 0) >= least_hclk,
+                f"inputs tied in the group, outputs open, gates dont_touch; flops on clk {clocks.get('clk', 0)}, "
+                f"on hclk {clocks.get('hclk', 0)} (at least {least_hclk}); {len(faults)} faults")
+    for text in faults[:20]:
+        report.detail(text)
+    report.item("spare reach", bool(centers) and not beyond,
+                f"farthest register {farthest / dbu:.1f} um from a group ({far_name}); limit {reach / dbu:g} um, "
+                f"{len(beyond)} beyond it")
+    for text in beyond[:20]:
+        report.detail(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb")
@@ -389,8 +488,10 @@ def main():
         if source is None or source != shift_source(original, originals):
             faults.append(f"clone {inst.getName()} does not share the scan input of {original.getName()}")
         clones.add(inst.getId())
+    spares = {inst.getId() for inst in flops if spare_group(inst)}
     left_out = [inst.getName() for inst in flops
-                if inst.getId() not in on_chain and inst.getId() not in synchronizers and inst.getId() not in clones]
+                if inst.getId() not in on_chain and inst.getId() not in synchronizers and inst.getId() not in clones
+                and inst.getId() not in spares]
     main = lengths[:7]
     if max(main) - min(main) > 1:
         faults.append(f"chains 0 to 6 are unequal: {main}")
@@ -398,10 +499,12 @@ def main():
         faults.append("a chain is missing")
     report.item("scan chains", not faults and not left_out,
                 f"lengths {lengths}; {len(on_chain)} scan flops on chains, {len(clones)} clones beside them, "
-                f"{len(synchronizers)} synchronizer flops off them, "
+                f"{len(synchronizers)} synchronizer flops and {len(spares)} spare flops off them, "
                 f"{len(left_out)} other flops left out")
     for text in faults[:20] + [f"{name} is on no chain" for name in left_out[:20]]:
         report.detail(text)
+
+    check_spares(block, settings, report)
 
     print(f"{'FAIL' if report.failed else 'PASS'}  floorplan check ({len(report.failed)} items failed)")
     return 1 if report.failed else 0

@@ -35,6 +35,7 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_FLOP = re.compile(r"^SDFHx")
+SPARE_FLOP = re.compile(r"^spare_g\d+_c\d+$")
 SCAN_OUT_GATE = re.compile(r"^AND2x")
 
 # The kit's clock gates are state tables, which read_liberty leaves out
@@ -367,6 +368,12 @@ def main():
     on_chains = sum(info["length"] for info in chains.values())
     print(f"{len(scan_flops)} scan flops, {on_chains} of them on the traced chains, "
           f"{len(scan_flops) - on_chains} elsewhere")
+    plain = [inst for inst in block.getInsts()
+             if re.match(r"^(DFF|SDF)", inst.getMaster().getName()) and not SCAN_FLOP.match(inst.getMaster().getName())]
+    spares = [inst for inst in plain if SPARE_FLOP.match(inst.getName())]
+    print(f"off the chains: {len(spares)} spare flops, kept off because they hold no logic until a "
+          f"metal fix uses them; {len(plain) - len(spares)} other flops without scan (synchronizers, "
+          f"which the floorplan check holds off the chains)")
     if not chains:
         raise CheckError("no chain could be traced")
 

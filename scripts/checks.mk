@@ -7,7 +7,7 @@ ROUTED_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SYNTH_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
 FUNC_SDC ?= flow/constraints/fhtx_func.sdc
 
-.PHONY: check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-latency
+.PHONY: check-spares-bad check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-latency
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -41,3 +41,16 @@ check-clock-tree: | $(CHECKS_DIR)
 # assertion was run on.
 check-latency: | $(CHECKS_DIR)
 	set -o pipefail; scripts/check_latency.py $(ROUTED_ODB) --reference $(SYNTH_ODB) 2>&1 | tee $(CHECKS_DIR)/latency.log
+
+# The floorplan check on spare cells broken three ways must fail each spare item
+SPARES_BAD_ODB = $(CHECKS_DIR)/spare_faults.odb
+check-spares-bad: | $(CHECKS_DIR)
+	@openroad -no_splash -exit -python tests/cases/flow_gates/spare_faults.py $(CHECKS_RESULTS)/3_3_place_gp.odb $(SPARES_BAD_ODB) \
+	  > $(CHECKS_DIR)/spare_faults.log 2>&1 || { tail $(CHECKS_DIR)/spare_faults.log; echo "FAIL: spare_faults.py did not run"; exit 1; }
+	@openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk $(SPARES_BAD_ODB) \
+	  > $(CHECKS_DIR)/spares_bad.log 2>&1; \
+	grep -E '^(PASS|FAIL)  spare|^      ' $(CHECKS_DIR)/spares_bad.log | head -12; \
+	if grep -q '^FAIL  spare mix' $(CHECKS_DIR)/spares_bad.log && grep -q '^FAIL  spare wiring' $(CHECKS_DIR)/spares_bad.log \
+	  && grep -q '^FAIL  spare reach' $(CHECKS_DIR)/spares_bad.log && tail -n 1 $(CHECKS_DIR)/spares_bad.log | grep -q '^FAIL  floorplan check'; then \
+	  echo "PASS: the floorplan check fails the broken spare cells on all three items"; \
+	else echo "FAIL: the floorplan check should fail spare mix, spare wiring and spare reach on $(SPARES_BAD_ODB)"; exit 1; fi

@@ -14,7 +14,7 @@
 # arrival of the sinks below it nearest the clock's median. A trial is kept only if no sink below
 # the buffer is left with a clock slew above the bound. The registers below one leaf arrive within
 # 1.5 ps of each other (99th percentile in flow-route-6), so the leaves are where the tree is tuned.
-# The ECO then legalizes the placement and routes every signal net again, clock nets among them.
+# The ECO then legalizes the changed cells and routes the nets that changed, clock nets among them.
 #
 # Uses fhtx_tree_nodes and fhtx_median from clock_balance.tcl.
 

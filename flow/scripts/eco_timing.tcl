@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
-# Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized, global
-# routing is updated for the nets that changed, and the detailed router then routes every signal net
-# again on those global routes. The result is the fill stage of the ECO variant, which the final
-# report and the GDS merge then take as they take the base flow's.
+# Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized with the
+# rest locked, global routing is updated for the nets that changed, and the detailed router routes
+# those nets on the kept wiring of the others (flow/scripts/eco_route.tcl). The hold round
+# (flow/scripts/eco_hold.tcl) then starts from this database and its extraction.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -35,26 +35,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Pins of every net and the place of every instance, to find what the repair touched
-proc fhtx_net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [fhtx_net_pins $net]
-}
-set places_before [dict create]
-foreach inst [$block getInsts] {
-    dict set places_before [$inst getName] "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-}
+# Global routing follows every change from here on
+source $::env(FHTX_FLOW_DIR)/scripts/eco_route.tcl
+fhtx_eco_snapshot
+global_route -start_incremental
 
 # Flops hung on a trunk net of a tree, one buffer short of their neighbours and with a slow edge
 # at the end of a long wire, move to the output of the nearest leaf buffer on that net. Dummy loads
@@ -104,9 +88,7 @@ foreach net [$block getNets] {
 }
 
 # The clock trees balanced on the routed extraction, before any repair reads their arrivals
-# (flow/scripts/clock_balance_routed.tcl): three rounds, 2 ps tolerance, 65 ps slew bound at SS.
-# Global routing follows the resized buffers from here on.
-global_route -start_incremental
+# (flow/scripts/clock_balance_routed.tcl): three rounds, 2 ps tolerance, 65 ps slew bound at SS
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance_routed.tcl
 fhtx_balance_routed 3 2 65
@@ -115,58 +97,12 @@ fhtx_balance_routed 3 2 65
 # figures on the same extraction, so slew and capacitance keep a 10% margin.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+fhtx_eco_legalize
 global_route -end_incremental
 
-# Nets whose pins changed, and nets of every instance that moved or changed master
-set dirty [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [fhtx_net_pins $net]} {
-        dict set dirty $name 1
-    }
-}
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    if {[dict exists $places_before $name] && [dict get $places_before $name] eq $place} continue
-    incr moved
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} { dict set dirty [$net getName] 1 }
-    }
-}
-
-utl::info FLW 996 "ECO: $moved instances added, moved or resized; [dict size $dirty] nets touched"
-
-# Every signal net is routed again on the new global routes. The router kept the untouched wires
-# at first, and in flow-route-6 it stopped twice, 8 and 12 minutes in, with DRT-1231 (a pin without an
-# access point) on the scan enable pin of a flop that the ECO had not moved and whose nets it had
-# not touched, once the router had ripped that net up to clear a violation nearby. Unwiring the
-# nets of every cell within 1 um of a changed one did not help. Routing every net costs about as
-# long as the first detailed route.
-set unwired 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
-utl::info FLW 999 "ECO: $unwired nets unwired, to be routed again"
-
-# The router needs about 40 GB here, so the repaired placement is saved first.
+# The router needs about 40 GB here, so the repaired placement is saved first
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-if {![design_is_routed]} {
-    utl::error FLW 997 "ECO: nets left unrouted"
-}
+fhtx_eco_route [fhtx_eco_dirty_nets] $::env(REPORTS_DIR)/eco_route_drc.rpt
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -174,8 +110,8 @@ global_connect
 check_placement -verbose
 
 # The database is written ahead of the extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_routed.sdc
 
 # Timing on a fresh extraction
 define_process_corner -ext_model_index 0 X

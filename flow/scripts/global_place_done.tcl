@@ -1,5 +1,5 @@
 # After global placement: scan chains, pin-edge bands and placement regions released, register
-# cloning, repair and the unit stages' sizing, then the gates
+# cloning, repair and the unit stages' sizing, spare cells, then the gates
 
 source $::env(FHTX_FLOW_DIR)/scripts/scan_stitch.tcl
 
@@ -32,6 +32,9 @@ repair_design_helper
 source $::env(FHTX_FLOW_DIR)/scripts/unit_repair.tcl
 global_connect
 estimate_parasitics -placement
+
+# Spare cells, placed after the repairs so that no repair step sees them
+source $::env(FHTX_FLOW_DIR)/scripts/spare_cells.tcl
 
 source $::env(FHTX_FLOW_DIR)/scripts/check_constraints.tcl
 source $::env(FHTX_FLOW_DIR)/scripts/check_supply.tcl
