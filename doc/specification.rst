@@ -765,29 +765,132 @@ failing test, and that reason is recorded in runs/.
 Regions
 -------
 
+The macros take fixed places, and the placer is left free to put the logic
+where its timing pulls it. The table gives where the units of release-1.0's
+routed database lie (the middle 80% of each unit's named cells, x from the
+die's west edge).
+
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Contents
-   * - north band, east
+   * - north band, east (x 280 to 616 um)
      - grid macros in a 2 x 2 stack, bank 0 (G0, G1) next to the logic band
        and bank 1 behind it, so each lane's grid data comes from one column
-   * - north band, west
-     - W0 and W1 side by side, with the loader between them and the grid
-       stack under the ``sym_*`` pins
-   * - middle band
-     - precoder under the grid stack, clip lanes, filter and update beside it
-       over the correction stack
-   * - south band, east
+   * - north band, west (x 59 to 230 um)
+     - W0 and W1 side by side, the loader and the weight store's read
+       registers along their pin edge
+   * - west and middle of the core (x 20 to 330 um)
+     - clip lanes (x 90 to 320 um) across the middle band, the precoder
+       (x 180 to 290 um) at the west end of the grid stack under the
+       ``sym_*`` pins, and the sequencer
+   * - band between the east stacks (x 250 to 450 um)
+     - filter, update and the frozen map, and the correction store's
+       register file; east of x 450 um the band holds little but spare cells
+   * - south band, east (x 280 to 616 um)
      - correction macros in a 2 x 2 stack
-   * - south band, west
-     - compressor and output FIFO under the ``fh_*`` pins
-   * - west end
-     - register port, crossings, reset synchronizers, scan ports
+   * - south band, west (x 30 to 120 um)
+     - compressor and output FIFO, next to the ``fh_*`` pins
+   * - west end (x 20 to 65 um)
+     - register port, crossings, counter snapshot, reset synchronizers and
+       the scan ports
+
+The plan put the precoder under the grid stack and the lanes, filter and
+update over the correction stack. Placement fences for that plan were tried
+and left off (flow-place record). The band between the east stacks could not
+hold those units at the target density, so the fences stretched them over
+488 um, and the placed stage spread rose from 277 to 399 ps with setup at
+-513 ps. Without fences the lanes and the precoder sit next to each other in
+the west half, where their stages meet the spread limit.
 
 Macro origins are chosen so that every signal pin lies on an M5 track. Each
 macro keeps rows clear by 1.08 um east and west and 2.16 um north and south.
+
+Spare cells
+-----------
+
+A functional fix found late in the chip's verification must go in by metal
+only, in all twelve copies, so the block carries spare gates and flops. We
+size them from two kinds of fix. The larger is a new 16-bit status counter
+with its snapshot copy and its read path in the register port. It needs 16
+counter flops with reset and 16 held flops on ``clk``, 16 host flops on
+``hclk``, an incrementer of 16 XOR and 15 AND stages, about 48 two-input
+selects for the count, hold and copy enables, and 16 AND-OR inputs to the
+read multiplexer: 48 flops and about 130 gates. The smaller is a changed
+comparison or enable in the sequencer or the compressor, such as a 16-bit
+equality test (16 XNOR and a tree of 15 NAND and NOR), a few AOI or OAI
+gates for the enable, and one or two flops. The library has no 2:1 mux cell,
+so a select is an AO22 with an inverter on its select line, as synthesis
+builds it here.
+
+Spares come in groups of 26 cells, all of kinds and flavours that the flow
+already uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a group
+     - Used for
+   * - ``DFFHQNx1`` (LVT)
+     - 3
+     - flops without reset (held and host copies, pipeline stages)
+   * - ``DFFASRHQNx1`` (LVT)
+     - 1
+     - flop with asynchronous reset (counter bits, status flags)
+   * - ``NAND2x1``, ``NOR2x1`` (LVT)
+     - 3 each
+     - carry chains, reduction trees, enables
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1`` (SLVT)
+     - 1 each
+     - a fix on a path with little slack
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - enables, clears and read-path terms
+   * - ``XOR2x2``, ``XNOR2x2`` (LVT)
+     - 1 each
+     - incrementer sums, equality tests
+   * - ``AO22x1`` (LVT)
+     - 2
+     - 2:1 selects
+   * - ``INVx2`` (LVT)
+     - 2
+     - select and polarity inverters
+   * - ``BUFx2`` (LVT)
+     - 1
+     - a long connection or a hold delay
+   * - ``TIEHIx1``, ``TIELOx1`` (LVT)
+     - 1 each
+     - tie the group's inputs, and serve a fix as constants
+
+The groups sit on a 38 x 30 um grid over the rows, which already keep clear
+of the macros and their halos. Every register must have a group within 40 um
+(Manhattan distance between the register and the middle of the group). The
+grid leaves at most about 34 um in open rows, and a register that is still
+more than 35 um from every group after the grid gets a group beside it, the
+last 5 um being left for legalization. This covers the band between the east
+macro stacks as well as the west of the core. The register port's area, the
+bounding box of the ``hclk`` registers, gets a grid at half the pitch, and
+its groups hang their flops on ``hclk``. A counter fix needs 16 ``hclk``
+flops there, and the check asks for at least 24.
+
+On the release-1.0 placement the grid gives 69 groups: 57 on the grid, 9 in
+the register port's area and 3 beside registers past the grid's reach. That
+is 1,794 cells, 276 of them flops, and about 233 um2, a quarter of a point of
+utilization. Across the block this is about five counter fixes' worth of
+flops and 550 NAND and NOR gates, and a fix draws on the groups around its
+logic. The floorplan check holds at least 60 groups, the mix in every group,
+the ties, the open outputs and the 40 um reach, on the placed database in CI
+and on the routed one.
+
+Each group ties the inputs of its gates and flops to its own TIELO, and the
+reset and set pins of its reset flop to its own TIEHI. Outputs stay open.
+The gates, the ties and the two tie nets are dont_touch, so the repair and
+sizing steps leave them alone, and a fix clears that flag on what it uses.
+The flops are placed after global placement and the scan stitch, so they are
+on no chain, and the scan-shift check lists them. Their clocks are described
+under Clocking.
 
 Power grid
 ----------
@@ -878,3 +981,22 @@ same spread counts fully against hold, because the hold uncertainty (8 ps)
 covers only jitter. A shift path has no logic between QN and SI, so the scan
 chains take the flops of one gated branch in a row, in 8 um bands by location,
 and a shift path mostly joins two registers on one leaf buffer.
+
+The spare flops (Spare cells) hang on the trees, the register port's groups
+on ``hclk`` and the others on ``clk``. The tree builder balances them with the
+registers, so a metal fix connects only their data, reset and output pins
+and never touches a tree, and its flops start with a balanced clock. This
+costs 276 more sinks, under 2% of the registers, and their share of the
+clock power. The spare flops count in the skew like any register. They are
+not dont_touch, since the tree builder stops on a dont_touch sink, but no
+repair step works on a flop with a constant input and an open output.
+
+Hold at FF must keep at least 6 ps of slack in both modes on the signed-off
+database. The chip times its twelve copies flat, and flat timing at a parent
+has read hold inside a block 4 to 6 ps worse than the block timed alone
+(the sign-off tool's notes on closing). The sign-off configuration holds
+this margin as a goal on the FF hold slack of each mode. The timing ECO
+repairs hold on the first routing's extraction with a 10 ps margin, and
+routing its changes takes some of that back. A hold round therefore repairs
+once more on the ECO's own extraction with a 12 ps margin, and routes only
+its own buffers, so the rest of the block keeps its wiring.

@@ -259,3 +259,17 @@ precoder stage 1 into stage 2 (625 ps), and merge the light clip stages. The
 fanout misses are the valid bit used as an enable on every lane stage (795
 loads) and the operand registers of the precoder, which the plan clones from
 placed timing after the clock tree.
+
+Placement regions
+-----------------
+
+The plan's regions put the precoder under the grid stack and the lanes, filter and update over
+the correction stack. ``flow/scripts/regions.tcl`` turns them into fences for global
+placement, and one trial on flow-route-4's floorplan ran with them on (picture in
+runs/fhtx_placed_regions.png). The band between the east stacks is 67 um high and could not
+hold those units at the target density of 0.50, so the fences stretched them over 488 um. The
+placed stage spread rose from 277 to 399 ps and setup fell from +2.5 to -513 ps. Repair and
+clock buffers also join no fence, so the buffers that timing-driven placement kept strayed with
+three times the wire length. Every run since has left the regions off
+(``FHTX_PLACE_REGIONS = 0``), and the specification's Regions table gives where the free placer
+puts each unit instead.

@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
 
+# Hold margin at FF for the chip's flat timing of its twelve copies (specification, Clocking)
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
 # Port entries that the locked limits leave out. The budgets are the
 # specification's figures for each edge (Ports, and Clocks, resets and modes).
 
