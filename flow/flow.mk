@@ -98,9 +98,9 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
-# Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction with
-# incremental routing (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction
-# (flow/scripts/eco_hold.tcl), then the final report and GDS from it
+# Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction
+# (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction (flow/scripts/eco_hold.tcl),
+# each routed incrementally in a session of its own, then the final report and GDS
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fhtx/eco
 FLOW_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
@@ -116,16 +116,23 @@ eco_round = digest=$$($(call eco_digest,$(2))); \
 	    rm -f $(FLOW_ECO_RESULTS)/$(1) $(FLOW_ECO_RESULTS)/$(1).inputs && $(3) && echo $$digest > $(FLOW_ECO_RESULTS)/$(1).inputs; \
 	fi
 ECO_SETTINGS = $(FLOW_ECO_RESULTS)/eco_settings.txt
+ECO_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/eco_detail_route.tcl $(FLOW_SCRIPTS)/eco_route.tcl
 
 eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO_RESULTS)/
 	cat $(FLOW_ROOT)/flow/config.mk > $(ECO_SETTINGS) && echo "threads $(FLOW_THREADS)" >> $(ECO_SETTINGS)
-	$(call eco_round,6_0_eco_routed.odb,$(FLOW_RESULTS)/6_final.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_timing.tcl \
+	$(call eco_round,6_0_eco_placed.odb,$(FLOW_RESULTS)/6_final.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_timing.tcl \
 	    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS))
-	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_hold.tcl \
+	$(call eco_round,6_0_eco_routed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
+	    FHTX_ROUTE_FROM=6_0_eco_placed FHTX_ROUTE_TO=6_0_eco_routed)
+	$(call eco_round,6_0_hold_placed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_hold.tcl \
 	    $(FLOW_SCRIPTS)/eco_route.tcl,$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
+	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_hold_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_hold_route \
+	    FHTX_ROUTE_FROM=6_0_hold_placed FHTX_ROUTE_TO=6_1_fill)
 	$(FLOW_ECO) do-6_report do-gds
 
 # The clock tree step's balancing, one step at a time with the skew after each, on the placed

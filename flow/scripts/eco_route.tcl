@@ -1,9 +1,10 @@
 # Incremental routing for the ECO rounds: only the nets that a round changed lose their wires
 #
 # An ECO round takes a snapshot of every net's pins and every instance's place before it edits the
-# database. After the edits, the nets whose pins changed and the nets of every instance that was
-# added, moved or resized are unwired, global routing is updated for them and the detailed router
-# routes them on the kept wiring of the rest.
+# database. After the edits, global routing is updated for the nets that changed, and those nets
+# and the nets of every instance that was added, moved or resized are unwired. The detailed router
+# then routes them on the kept wiring of the rest, in a session of its own
+# (flow/scripts/eco_detail_route.tcl), which leaves out the timer's 5 GB.
 
 proc fhtx_net_pins {net} {
     set pins {}
@@ -84,18 +85,27 @@ proc fhtx_unwire {net} {
     return 1
 }
 
-# The router can stop with DRT-1231 on a pin of a net that the round did not touch, once it has
-# ripped that net up beside a change (flow-route-6). That net is unwired too and the router runs
-# again, up to FHTX_ECO_ROUTE_ATTEMPTS times.
-proc fhtx_eco_route {nets drc_report} {
+proc fhtx_eco_unwire {nets} {
     set block [ord::get_db_block]
     set unwired 0
     foreach name $nets {
         set net [$block findNet $name]
         if {$net ne "NULL"} { incr unwired [fhtx_unwire $net] }
     }
-    utl::info FLW 999 "ECO: $unwired nets unwired, to be routed again"
+    set open 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr open
+        }
+    }
+    utl::info FLW 999 "ECO: $unwired nets unwired here, $open signal nets without wires to be routed (global routing unwires the nets it updates)"
+}
 
+# The router can stop with DRT-1231 on a pin of a net that the round did not touch, once it has
+# ripped that net up beside a change (flow-route-6). That net is unwired too and the router runs
+# again, up to FHTX_ECO_ROUTE_ATTEMPTS times.
+proc fhtx_eco_route {drc_report} {
+    set block [ord::get_db_block]
     set attempts $::env(FHTX_ECO_ROUTE_ATTEMPTS)
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
         set route_log ""

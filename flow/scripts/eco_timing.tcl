@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
 #
 # Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized with the
-# rest locked, global routing is updated for the nets that changed, and the detailed router routes
-# those nets on the kept wiring of the others (flow/scripts/eco_route.tcl). The hold round
-# (flow/scripts/eco_hold.tcl) then starts from this database and its extraction.
+# rest locked, global routing is updated for the nets that changed, and those nets lose their
+# wires (flow/scripts/eco_route.tcl). The detailed router then routes them on the kept wiring of the
+# others, and the hold round (flow/scripts/eco_hold.tcl) starts from that database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -99,28 +99,8 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper
 fhtx_eco_legalize
 global_route -end_incremental
+fhtx_eco_unwire [fhtx_eco_dirty_nets]
 
-# The router needs about 40 GB here, so the repaired placement is saved first
+# Routed in a session of its own (flow/scripts/eco_detail_route.tcl)
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
-fhtx_eco_route [fhtx_eco_dirty_nets] $::env(REPORTS_DIR)/eco_route_drc.rpt
-
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database is written ahead of the extraction, which drops the router's patches
-write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_routed.sdc
-
-# Timing on a fresh extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
-}
-puts "FLW-0995 after the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_placed.sdc
