@@ -7,7 +7,7 @@ ROUTED_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SYNTH_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
 FUNC_SDC ?= flow/constraints/fhtx_func.sdc
 
-.PHONY: check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-latency
+.PHONY: check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-clock-tree-bad check-latency
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -35,6 +35,15 @@ check-slvt: | $(CHECKS_DIR)
 # Skew limits: a tenth of each period less its setup uncertainty (specification, Clocking)
 check-clock-tree: | $(CHECKS_DIR)
 	set -o pipefail; scripts/check_clock_tree.py $(ROUTED_ODB) --sdc $(FUNC_SDC) --max-skew clk=63 hclk=175 2>&1 | tee $(CHECKS_DIR)/clock_tree.log
+
+# A clk limit of 40 ps lies below the skew of any routed tree so far, so the check must end in a miss.
+check-clock-tree-bad: | $(CHECKS_DIR)
+	@scripts/check_clock_tree.py $(ROUTED_ODB) --sdc $(FUNC_SDC) --max-skew clk=40 hclk=175 \
+	  > $(CHECKS_DIR)/clock_tree_bad.log 2>&1; status=$$?; \
+	grep -E '^(---|clock |clk |hclk |PASS|FAIL)' $(CHECKS_DIR)/clock_tree_bad.log; \
+	if [ $$status -eq 1 ] && tail -n 1 $(CHECKS_DIR)/clock_tree_bad.log | grep -q '^FAIL: worst skew at SS and FF: clk .* (limit 40)'; then \
+	  echo "PASS: a clk limit of 40 ps fails as expected"; \
+	else echo "FAIL: a clk limit of 40 ps should end in a FAIL line with exit 1 (exit $$status)"; exit 1; fi
 
 # The routed netlist must keep the register depth of the synthesized one from
 # every grid macro to fh_data, which is the depth that the bench's latency
