@@ -231,12 +231,15 @@ driver takes its place. Sign-off times the ports with the driver and the
 derates, and its port-register mean of 424.0 ps at SS lies inside that
 setting's range, above the Liberty's latest sink (401.7 ps); which edge and
 derate sign-off takes for the mean was not read from its scripts. The chip
-applies its own derates to the views' clock tree paths. The project's
-clock-tree check loads SS and FF in one session; at FF it reads 224.5 to 270.9
-ps, 7 ps and 6 ps below the single-corner figures of the table (the same skew
-within 1.1 ps), while at SS the two agree to the hundredth. The difference
-lies in how the driver's delay is taken with two corners loaded, and was not
-traced further.
+applies its own derates to the views' clock tree paths. In the release run
+the project's clock-tree check loaded SS and FF in one session and read 224.5
+to 270.9 ps at FF, 7 ps and 6 ps below the single-corner figures of the table,
+while at SS the two agreed to the hundredth. The second corner took smaller
+net capacitances and wire delays on the clock nets, with or without the
+driver. The check now measures each corner in a session of its own, and on
+the release run's database it reads 231.6 to 277.0 ps at FF, a ``clk`` skew
+of 45.3 ps, with SS unchanged (runs/flow-clock.rst, One corner a session in
+the check).
 
 ``hclk`` must run whenever ``rst_n`` is pulsed, at more than about a seventh of
 the ``clk`` frequency (160 MHz), or the register port can miss a short main

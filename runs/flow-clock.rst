@@ -228,3 +228,83 @@ with the ECO's repair, at 11 threads). After the ECO had routed every net again,
 48.12 ps at SS and 46.37 ps at FF on ``clk`` (limit 63 ps) and 16.98 and 10.87 ps on ``hclk``
 (limit 175 ps). The step balances at SS only; FF followed in this run, but the trial on
 flow-route-6's old tree shows that it need not.
+
+One corner a session in the check
+---------------------------------
+
+``scripts/check_clock_tree.py`` used to load SS and FF as two STA corners of one OpenROAD
+session. On the release-1.0 ECO database (commit f036c19) its FF figures came out 6 to 7 ps
+below those of a session with FF alone, while SS agreed to the hundredth (doc/integration.rst,
+Clocks). The clock path to ``u_precoder.tag_s3_q[11]`` at FF shows where. In the two-corner
+session every net on it carries less capacitance and less wire delay than with FF alone (the
+output net of ``clkbuf_5_26_0_precoder_clk`` 34.91 against 37.53 fF, the slew at the leaf
+input 132.3 against 144.7 ps), with and without the SDC's input driver. So the shift comes from
+the parasitics that the second corner takes, not from the driver. Why the second corner takes
+them so was not traced. With FF alone the range is 231.6 to 277.0 ps, which is also what
+``scripts/clock_view_latency.tcl`` reads with one corner and the SDC's driver.
+
+The check now (commit a75c44b) starts one OpenROAD process for each corner, which runs the same script with
+``--corner`` and loads that corner alone, as the Liberty views are written. The parent reads
+each process's table back and judges the worst corner. A process that exits with anything but
+a pass or a measured miss, is killed, or leaves out a clock's row makes the check fail with
+exit 2 (could not run). The command line of ``make own-checks-routed`` is unchanged. Without
+``--spef`` each process extracts the routed database with OpenRCX again, so the check takes
+3 min 3 s instead of 1 min 47 s, at 1.9 GB peak.
+
+Both versions were run on a copy of the release-1.0 ECO database
+(``eco/6_final.odb`` of the release run's build folder), with the arguments of
+``make own-checks-routed`` and extracted parasitics. The new version's lines:
+
+.. code-block:: text
+
+   --- SS and FF, one session each
+   clock  corner  sinks   min ps   max ps  skew ps  latest sink
+   clk    SS      15501   402.49   450.61    48.12  u_cfg_handoff.staged_q[83]$_SDFFE_PP1P_/CLK
+   hclk   SS        457   162.88   179.87    16.98  u_regs.threshold_q[3][14]$_SDFFCE_PN1P_/CLK
+   clk    FF      15501   231.61   276.95    45.33  u_precoder.tag_s3_q[11]$_DFF_P_/CLK
+   hclk   FF        457    91.32   101.99    10.67  u_regs.threshold_q[3][14]$_SDFFCE_PN1P_/CLK
+   PASS: worst skew at SS and FF: clk 48.12 ps (limit 63), hclk 16.98 ps (limit 175)
+
+.. list-table:: Release-1.0 ECO database, rising edge, no derates (ps)
+   :header-rows: 1
+
+   * - Clock, corner
+     - one session (before)
+     - skew
+     - a session each (after)
+     - skew
+   * - ``clk``, SS
+     - 402.49 to 450.61
+     - 48.12
+     - 402.49 to 450.61
+     - 48.12
+   * - ``clk``, FF
+     - 224.53 to 270.90
+     - 46.37
+     - 231.61 to 276.95
+     - 45.33
+   * - ``hclk``, SS
+     - 162.88 to 179.87
+     - 16.98
+     - 162.88 to 179.87
+     - 16.98
+   * - ``hclk``, FF
+     - 87.67 to 98.54
+     - 10.87
+     - 91.32 to 101.99
+     - 10.67
+
+The verdict does not change, since SS sets the worst skew of both clocks. At FF the latest
+``clk`` sink is now a precoder register instead of the correction macro ``u_corr_store.u_c3``.
+
+``make check-clock-tree-bad`` runs the check with a ``clk`` limit of 40 ps. On the same
+database it ended in ``FAIL: worst skew at SS and FF: clk 48.12 ps (limit 40), hclk 16.98 ps
+(limit 175)`` with exit 1, so the target passed. Two more runs put a stand-in ``openroad`` on
+the path for the corner processes. One dropped the ``hclk`` rows and the check failed with
+``the SS session gave no figures for hclk``. The other killed the process after 30 s and the
+check failed with ``the SS session was killed by signal 9``. Both exited with 2, which
+``scripts/pending_gate.sh`` reports as a check that could not run. The stand-ins were not kept.
+
+Not checked: why two corners in one session change the FF parasitics, and the whole of
+``make own-checks-routed``. Only its clock-tree line was run, through
+``scripts/pending_gate.sh``.
