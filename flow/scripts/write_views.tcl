@@ -4,11 +4,40 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set views $::env(RESULTS_DIR)/views
 file mkdir $views
+set view $::env(FHTX_VIEW_NAME)
 
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Liberty of the view's corner
+if {$view in {shift_ss shift_ff}} {
+    # The kit's clock gates time their falling CLK to GCLK arc only when (ENA) + (!ENA * SE). With scan_en
+    # held at 1 the registers behind the gates then lost their checks (no arc on scan_in[0] to scan_in[6] or on
+    # any scan_out), so the shift views read copies of the flop libraries without that condition, like sign-off's.
+    set corner $::env(CORNERS)
+    define_corners $corner
+    file mkdir $::env(OBJECTS_DIR)/liberty_shift
+    set conditions 0
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        if {[string match *_SEQ_* [file tail $lib]]} {
+            set file [open $lib]
+            set text [read $file]
+            close $file
+            incr conditions [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                $text {\1} text]
+            set lib $::env(OBJECTS_DIR)/liberty_shift/[file tail $lib]
+            set file [open $lib w]
+            puts -nonewline $file $text
+            close $file
+        }
+        read_liberty -corner $corner $lib
+    }
+    if {$conditions == 0} {
+        error "no clock gate arc with the (ENA) + (!ENA * SE) condition in the flop libraries"
+    }
+} else {
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+}
+
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
-set view $::env(FHTX_VIEW_NAME)
 
 # Constraints of each mode as the chip's timing reads them, with the port budgets resolved
 # against this database's tree. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
@@ -19,7 +48,18 @@ if {$view in {func shift}} {
     write_sdc -no_timestamp $views/fhtx_$view.sdc
     report_checks -path_delay min_max -format summary
 } else {
-    read_sdc $::env(FHTX_FLOW_DIR)/constraints/fhtx_views.sdc
+    # Functional models as ss and ff, shift-mode models as shift_ss and shift_ff
+    if {$view in {shift_ss shift_ff}} {
+        # fhtx_shift.sdc sets its input driver unconditionally, so set_driving_cell does nothing while it is
+        # read. The shift models then leave the driver out of the arcs and the mean arrival, as the functional ones do.
+        rename ::set_driving_cell ::fhtx_set_driving_cell
+        proc ::set_driving_cell {args} {}
+        read_sdc $::env(FHTX_FLOW_DIR)/constraints/fhtx_shift.sdc
+        rename ::set_driving_cell {}
+        rename ::fhtx_set_driving_cell ::set_driving_cell
+    } else {
+        read_sdc $::env(FHTX_FLOW_DIR)/constraints/fhtx_views.sdc
+    }
     read_spef $::env(RESULTS_DIR)/6_final.spef
     set_propagated_clock [all_clocks]
 
