@@ -528,6 +528,10 @@ not signed off serve floorplanning and trial timing only.
      - timing model at SS (0.63 V, 100 C), functional mode
    * - ``fhtx_ff.lib``
      - timing model at FF (0.77 V, 0 C), functional mode
+   * - ``fhtx_shift_ss.lib``
+     - timing model at SS (0.63 V, 100 C), scan shift mode
+   * - ``fhtx_shift_ff.lib``
+     - timing model at FF (0.77 V, 0 C), scan shift mode
    * - ``fhtx.v``
      - the routed netlist, with scan chains, clock trees, clones and hold
        buffers, without fill, tap and other physical-only cells
@@ -542,21 +546,44 @@ not signed off serve floorplanning and trial timing only.
 
 Each Liberty view is written in a session with its own corner alone loaded,
 because with both corners loaded the FF view took the SS clock-to-output
-times. The views are written from the functional constraints without an
-input driver, since the timing model would otherwise count the driver into
-every arc and the parent adds its own. The models hold the clock tree's
-insertion delay and no source latency. They are timing models for the
-functional mode only. Each SDC view is also written in a session of its own,
-with the mode's constraints alone.
+times. Every Liberty view is written without an input driver, since the
+timing model would otherwise count the driver into every arc and the parent
+adds its own. The models hold the clock tree's insertion delay and no source
+latency. Each SDC view is also written in a session of its own, with the
+mode's constraints alone.
 
-The release run (commit f036c19) wrote every view of this section from the
-timing ECO's database that its sign-off judged. For this document its LEF
-was read for the outline, pins, supply pins and obstructions, its Liberty
-views for the clock tree paths and the ``rst_n`` arc, and its SPEF was
-compared with sign-off's extraction. Its GDS, netlist and SDC views were
-built but not read for this document; sign-off judges the ECO's own GDS and
-netlist, of which ``fhtx.gds`` and ``fhtx.v`` are a copy and a rewrite
-without physical-only cells.
+The functional views are written from ``fhtx_func.sdc``, and the shift views
+from ``fhtx_shift.sdc``, which holds ``scan_en`` and ``scan_mode`` at 1 and
+runs both clocks at 10 ns. A shift view has setup and hold arcs from
+``scan_in[0]`` to ``scan_in[6]`` to ``clk`` and from ``scan_in[7]`` to
+``hclk``, and clock-to-output arcs from the chain's clock to each
+``scan_out``. It also has the arcs of the functional ports as the shift mode
+times them, and the same clock tree paths as the functional views. All four
+Liberty views name their library and cell ``fhtx``, so the chip reads the
+file of the mode that it times.
+
+The shift views are written with copies of the kit's flop libraries in which
+the clock gates' falling arc from ``CLK`` to ``GCLK`` has no condition. With
+the kit's own libraries, that arc's condition, (ENA) + (!ENA * SE), left the
+registers behind the gates without checks in OpenROAD's timer once
+``scan_en`` was held at 1, and most scan ports had no arc. Sign-off reads the
+same copies. A chip that times the block flat in shift mode with OpenROAD
+and the kit's own libraries should expect the same loss.
+
+The views of a release come from that release's ECO database. The release
+run (commit f036c19) wrote every view of this section from the timing ECO's
+database that its sign-off judged, except the shift-mode Liberty views, which
+came later. For this document its LEF was read for the outline, pins, supply
+pins and obstructions, its Liberty views for the clock tree paths and the
+``rst_n`` arc, and its SPEF was compared with sign-off's extraction. Its GDS,
+netlist and SDC views were built but not read for this document; sign-off
+judges the ECO's own GDS and netlist, of which ``fhtx.gds`` and ``fhtx.v``
+are a copy and a rewrite without physical-only cells.
+
+The shift-mode views were first written in trial views-shift-1, from the same
+ECO database of the release-1.0 run at commit f036c19 (runs/views-shift.rst).
+They are trial views, not part of a release. Release 1.1's run will write the
+shift-mode views whose figures these notes will quote.
 
 Open items
 ==========
@@ -578,7 +605,8 @@ still know:
   draws, so the rest of the die was not checked by it.
 - Every SRAM figure (timing, power, IR drop, layout) rests on the kit's
   typical-only views and LEF abstracts, as described under SRAM macros.
-- The Liberty views model the functional mode only; shift-mode timing at the
-  chip needs the netlist, the SPEF and ``fhtx_shift.sdc``.
+- The Liberty views of release 1.0 model the functional mode only. Until
+  release 1.1 delivers the shift-mode views, shift-mode timing at the chip
+  needs the netlist, the SPEF and ``fhtx_shift.sdc``.
 
 Figures without a run named are the release run's (runs/release-1.0.rst).

@@ -117,7 +117,7 @@ only while `signoff/pending` lists them.
 Other targets: `make bench`, `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco` (the timing
 ECO on the routed database, as the flow variant `eco`), `make views` (GDS,
-LEF, netlist, SPEF, the SDC of both modes and Liberty at SS and FF of the
+LEF, netlist, SPEF, and the SDC and the Liberty at SS and FF of both modes, of the
 ECO's database, each Liberty view and each SDC written in a session of its
 own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
