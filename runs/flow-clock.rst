@@ -238,9 +238,9 @@ below those of a session with FF alone, while SS agreed to the hundredth (doc/in
 Clocks). The clock path to ``u_precoder.tag_s3_q[11]`` at FF shows where. In the two-corner
 session every net on it carries less capacitance and less wire delay than with FF alone (the
 output net of ``clkbuf_5_26_0_precoder_clk`` 34.91 against 37.53 fF, the slew at the leaf
-input 132.3 against 144.7 ps), with and without the SDC's input driver. So the shift comes from
-the parasitics that the second corner takes, not from the driver. Why the second corner takes
-them so was not traced. With FF alone the range is 231.6 to 277.0 ps, which is also what
+input 132.3 against 144.7 ps), with and without the SDC's input driver. So the shift lies in
+the net loads that the second corner sees, not in the driver. Whether its pin capacitances or
+its wires differ, and why, was not traced. With FF alone the range is 231.6 to 277.0 ps, which is also what
 ``scripts/clock_view_latency.tcl`` reads with one corner and the SDC's driver.
 
 The check now (commit a75c44b) starts one OpenROAD process for each corner, which runs the same script with
@@ -305,6 +305,6 @@ the path for the corner processes. One dropped the ``hclk`` rows and the check f
 check failed with ``the SS session was killed by signal 9``. Both exited with 2, which
 ``scripts/pending_gate.sh`` reports as a check that could not run. The stand-ins were not kept.
 
-Not checked: why two corners in one session change the FF parasitics, and the whole of
+Not checked: why two corners in one session change the FF net loads, and the whole of
 ``make own-checks-routed``. Only its clock-tree line was run, through
 ``scripts/pending_gate.sh``.
