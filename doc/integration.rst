@@ -235,8 +235,8 @@ applies its own derates to the views' clock tree paths. In the release run
 the project's clock-tree check loaded SS and FF in one session and read 224.5
 to 270.9 ps at FF, 7 ps and 6 ps below the single-corner figures of the table,
 while at SS the two agreed to the hundredth. The second corner took smaller
-net capacitances and wire delays on the clock nets, with or without the
-driver. The check now measures each corner in a session of its own, and on
+net capacitances and wire delays on the clock nets, and the shift stayed
+without the driver. The check now measures each corner in a session of its own, and on
 the release run's database it reads 231.6 to 277.0 ps at FF, a ``clk`` skew
 of 45.3 ps, with SS unchanged (runs/flow-clock.rst, One corner a session in
 the check).

@@ -238,16 +238,17 @@ below those of a session with FF alone, while SS agreed to the hundredth (doc/in
 Clocks). The clock path to ``u_precoder.tag_s3_q[11]`` at FF shows where. In the two-corner
 session every net on it carries less capacitance and less wire delay than with FF alone (the
 output net of ``clkbuf_5_26_0_precoder_clk`` 34.91 against 37.53 fF, the slew at the leaf
-input 132.3 against 144.7 ps), with and without the SDC's input driver. So the shift lies in
+input 132.3 against 144.7 ps). Without the SDC's input driver the shift stays (``clk`` at FF
+213.25 to 269.44 ps with both corners loaded, 220.41 to 276.22 ps with FF alone). So it lies in
 the net loads that the second corner sees, not in the driver. Whether its pin capacitances or
-its wires differ, and why, was not traced. With FF alone the range is 231.6 to 277.0 ps, which is also what
-``scripts/clock_view_latency.tcl`` reads with one corner and the SDC's driver.
+its wires differ, and why, was not traced. With FF alone and the driver the range is 231.6 to
+277.0 ps, which is also what ``scripts/clock_view_latency.tcl`` reads in that setting.
 
-The check now (commit a75c44b) starts one OpenROAD process for each corner, which runs the same script with
-``--corner`` and loads that corner alone, as the Liberty views are written. The parent reads
-each process's table back and judges the worst corner. A process that exits with anything but
-a pass or a measured miss, is killed, or leaves out a clock's row makes the check fail with
-exit 2 (could not run). The command line of ``make own-checks-routed`` is unchanged. Without
+The check now (commit a75c44b) starts one OpenROAD process for each corner, which runs the
+same script with ``--corner`` and loads that corner alone, as the Liberty views are written.
+The parent reads each process's table back and judges the worst corner. A process that exits
+with anything but a pass or a measured miss, is killed, or leaves out a clock's row makes the
+check fail with exit 2 (could not run). The command line of ``make own-checks-routed`` is unchanged. Without
 ``--spef`` each process extracts the routed database with OpenRCX again, so the check takes
 3 min 3 s instead of 1 min 47 s, at 1.9 GB peak.
 
