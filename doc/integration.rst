@@ -440,6 +440,23 @@ is needed before functional use. The project runs a shift simulation through
 every chain on the placed and the routed databases, and it delivers no test
 patterns.
 
+Spare cells
+===========
+
+From release 1.1 the block carries spare cells for a functional fix in metal
+only (specification, Floorplan, Spare cells). They come in groups of 26 named
+``spare_gNN_cMM``, spread over the standard-cell rows so that every register
+has a group within 40 um, with a denser set over the register port. Each
+group has four flops, twenty gates and a TIEHI and a TIELO. The gates' and
+flops' inputs sit on the group's tie nets ``spare_gNN_low`` and
+``spare_gNN_high``, and every output is open. The flops are already on the
+clock trees, on ``hclk`` in the register port's groups and on ``clk``
+elsewhere, so a fix connects only their data, reset and output pins. The
+gates, ties and tie nets are marked dont_touch, and a fix clears that mark on
+what it uses. The spare flops are on no scan chain. The netlist view carries
+the spare cells, so a chip-level comparison of the block's netlist with its
+RTL sees them as unloaded cells.
+
 Power and IR drop
 =================
 

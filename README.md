@@ -110,9 +110,11 @@ committed bench cases are what the model writes, `signoff run
 signoff/fhtx.toml --only lock,design,bench,mutants,coverage`, the flow through
 global placement with its failure gates (unconstrained endpoint, unmatched
 constraint, illegal macro, unconnected supply), `signoff run --early` on the
-placed database, the floorplan and scan check, and the project's own SLVT,
-stage-spread, fanout and scan-shift checks on that database, whose misses pass
-only while `signoff/pending` lists them.
+placed database, the floorplan and scan check (with the spare cells' mix,
+wiring and reach), a copy of the placed database with its spare cells broken
+that the floorplan check must fail, and the project's own SLVT, stage-spread,
+fanout and scan-shift checks on that database, whose misses pass only while
+`signoff/pending` lists them.
 
 Other targets: `make bench`, `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco` (the timing
@@ -126,8 +128,11 @@ signoff`, which builds everything from a clean checkout to the views and then
 runs the whole sign-off and the project's own checks. It took 4 h 33 min
 at 11 threads in release-1.0, and detailed routing needs 42 to 45 GB of
 memory, so nothing else large should run beside it. The timing ECO balances
-the clock trees on the routed extraction and then routes every signal net
-again (about 20 and 47 minutes in release-1.0). `make clock-study` takes the
+the clock trees and repairs timing on the routed extraction, and a hold round
+then repairs hold once more on the ECO's own extraction. Each round unwires
+only the nets it changed, and the router runs in a session of its own on the
+kept wiring of the rest (release-1.0's ECO still routed every signal net
+again, about 20 and 47 minutes). `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
@@ -138,6 +143,17 @@ The macros are placed from run-time copies of their LEFs in `build/macros`,
 with the M4 supply stripes and obstruction pulled back from the pin edge
 (`flow/scripts/macro_lef.awk`), because pin access stops at each turned
 macro's pin 0 otherwise. Sign-off reads the same copies.
+
+## Releases
+
+| Release | Built from | Run | Contents |
+|---|---|---|---|
+| 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
+| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a bench check for mutant 17; a Regions table of the placement the flow makes |
+
+Main carries the changes of 1.1, so a build of main no longer gives release-1.0's
+figures. Release 1.0 is rebuilt from its own commit (`git checkout f036c19`,
+then `make signoff`).
 
 ## Layout of the repository
 
