@@ -117,6 +117,10 @@ Dry runs of the closure round
      - 21.6 min (the defaults, on an idle machine)
      - pass; the release commit's flow and checks with the release record, README and
        integration notes
+   * - 9b068aa
+     - 16.5 min (989 s; the defaults, beside flow-route-8's timing ECO)
+     - pass; first dry run with the spare cells in the placement hook and the broken-spares
+       case of the floorplan check
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
