@@ -49,6 +49,11 @@ Draws
      - 44
      - 4
      - 6
+   * - build/signoff/m17, with the proof of mutant 17 (12 runs)
+     - all pass
+     - 45
+     - 4
+     - 5
 
 Every draw meets the bars (26 of 30 over all modules, 14 of 20 in control).
 The reset-pulse case of the second draw caught the snapshot's link flag
@@ -75,11 +80,15 @@ on it.
        when the reset ends. Its only reader, ``valid_s13_q``, is in reset
        meanwhile.
    * - 17, grid macro G3's wrapper captures in every cycle
-     - Not proved, still a survivor. The extra captures change only grid
-       words in slots without a read, which the precoder and lanes carry
-       beside a low valid flag. The compressor collects only valid pairs and
-       the residue filter zeroes invalid slots, but a proof needs the whole
-       datapath from the grid store to the outputs, which was not attempted.
+     - Proved equivalent (``m17.sby``). An extra capture changes G3's word
+       only after a cycle without a read. The precoder takes a grid word
+       three cycles after its read, and that read came without a write, since
+       the loader never writes a bank that is complete or running. Both
+       stores therefore hold the same capture then. A word that the precoder
+       takes as invalid reaches no unit beyond the lanes, which carry it
+       beside a low valid flag. The compressor collects only valid pairs, the
+       residue filter zeroes empty slots and the sequencer looks at a peak
+       only with its valid flag.
    * - 21, the ``hclk`` half keeps its up flag when the ``clk`` half drops
      - Proved equivalent at the specification's clocks (``m21.sby``). The
        ``clk`` half holds its flag down for 24 cycles after a reset and looks
@@ -106,9 +115,9 @@ Proofs
 ------
 
 ``make formal-mutants`` runs SymbiYosys on the files in ``scripts/formal``.
-Each check reads the RTL with ``read_slang``. The checks of 7 and 21 build the
-mutant from it with ``mutants.py``, the check of 105 proves the property that
-makes it equivalent, and each has a bad input, a task that is expected to
+Each check reads the RTL with ``read_slang``. The checks of 7, 17 and 21 build
+the mutant from it with ``mutants.py``, the check of 105 proves the property
+that makes it equivalent, and each has a bad input, a task that is expected to
 fail and shows that the proof can fail.
 
 .. list-table::
@@ -128,6 +137,39 @@ fail and shows that the proof can fail.
      - The same with ``scan_mode`` high, where the domain reset comes straight
        from the pin and a one-period pulse gives one gated edge
      - FAIL as expected, step 29
+   * - ``m17.sby``, equivalent
+     - The loader and the sequencer driving the grid store as written and
+       the mutant's copy, with every other input free. Each macro's read data
+       is free in every cycle and the same for both copies. The loader runs
+       on ``clk``, and a check shows that an edge while its clock gate is
+       closed would change none of its registers. Outside reset, the grid
+       store's output word must be the same in both copies whenever the read
+       three cycles earlier makes it valid for the precoder, and the
+       wrappers' assertion that no macro is read and written in one cycle is
+       kept.
+     - PASS, k-induction at depth 4 (3 is enough), 22 s. The invariants tie
+       a read to the running symbol's bank and a loader message to a bank
+       that is neither complete nor running.
+   * - ``m17.sby``, datapath
+     - The precoder with both lanes, the residue filter, the compressor with
+       the output FIFO and the sequencer, from a start of zeros. Each unit
+       gets free inputs, and its data is unknown (X) whenever its valid flag
+       is low. Yosys's ``xprop`` pass encodes the unknowns in two-valued
+       logic. No unknown may reach the lanes' outputs while lane 0's valid
+       flags are set, or any output of the filter, the compressor and the
+       sequencer.
+     - PASS, k-induction at depth 2, 6 min 52 s. The invariants allow an
+       unknown in a stage register only while its valid flag is low, and in
+       no other register.
+   * - ``m17.sby``, every_cycle
+     - The equivalent task with both copies starting alike and the grid
+       words compared in every cycle (bounded check, 8 cycles)
+     - FAIL as expected, step 2, 22 s
+   * - ``m17.sby``, left_kept
+     - The datapath task with a residue filter that keeps an empty slot's
+       residue as it moves left of the center, judged on the outputs alone
+       (bounded check, 8 cycles)
+     - FAIL as expected, step 6, on the filter's outputs, 1 min 15 s
    * - ``m21.sby``, equivalent
      - Both halves of the link as written beside the mutant, with free resets
        and toggle flags. The clocks are free except that every ``hclk``
@@ -161,15 +203,95 @@ one edge late. The margin task covers a slower ``hclk`` instead. The model of
 pulse that clears one of them alone is not covered, as the reset rules
 exclude it.
 
+In the run below, the bad input of ``m21.sby`` failed on the ``clk`` half's
+flag at step 112, where the first run had stopped on the ``hclk`` half's at
+step 125 (and a run before this one at step 117). PDR returns whichever
+counterexample it meets first.
+
 ::
 
-    m7_equivalent   DONE (PASS, rc=0)
-    m7_scan_mode    failed assertion m7_lane._witness_.check_assert_m7_lane_sv_87_157 at m7_lane.sv:87.7-87.44 step 29
-    m21_equivalent  DONE (PASS, rc=0)
-    m21_margin      DONE (PASS, rc=0)
-    m21_slow_hclk   failed assertion m21_link._witness_.check_assert_m21_link_sv_83_332 at m21_link.sv:83.7-83.48 step 125
-    m105_equivalent DONE (PASS, rc=0)
-    m105_bad_pair   failed assertion m105_store._witness_.assert_675 at fhtx_sram_2048x39.sv:44.7-44.87 step 59
+    m7_equivalent    DONE (PASS, rc=0)
+    m7_scan_mode     failed assertion m7_lane._witness_.check_assert_m7_lane_sv_87_157 at m7_lane.sv:87.7-87.44 step 29
+    m17_equivalent   DONE (PASS, rc=0)
+    m17_every_cycle  failed assertion m17_grid._witness_.assert_918 at m17_grid.sv:142.7-142.36 step 2
+    m17_left_kept    failed assertion m17_datapath._witness_.assert_14474 at m17_datapath.sv:232.7-232.39 step 6
+    m17_datapath     DONE (PASS, rc=0)
+    m21_equivalent   DONE (PASS, rc=0)
+    m21_margin       DONE (PASS, rc=0)
+    m21_slow_hclk    failed assertion m21_link._witness_.check_assert_m21_link_sv_84_334 at m21_link.sv:84.7-84.52 step 112
+    m105_equivalent  DONE (PASS, rc=0)
+    m105_bad_pair    failed assertion m105_store._witness_.assert_675 at fhtx_sram_2048x39.sv:44.7-44.87 step 59
+
+Mutant 17
+---------
+
+Mutant 17 gets a proof, not a bench check, because no port and no register
+read can show it. The wrapper captures only after a read because the macro
+drives X otherwise (specification, Memories), and the extra captures land
+only in words that the precoder takes as invalid, which reach no output. A
+bench assertion bound into the grid store, that a captured word changes only
+after a read, would fail on the mutant, but it would check the wrapper's text
+rather than anything the specification states. Sign-off's bench could not
+carry it either, since that bench does not reach inside the design.
+
+The two tasks of ``m17.sby`` together make the mutant equivalent. The
+equivalent task shows that the mutant and the RTL differ only in grid words
+that the precoder takes as invalid, and the datapath task shows that such a
+word reaches no output of the units after the precoder, so every other unit
+sees the same inputs in both. The datapath task checks each unit against the
+inputs that the unit before it guarantees, at the unit's own clock edges, so
+the clock gates of the precoder, the lanes and the compressor do not enter
+it. Both harnesses restate two small pieces of ``fhtx.sv``, the valid delay
+beside the grid words and the precoder tag that carries the grid's
+modulation code, and must follow the top if those change. The correction
+update, the EVM checker and the correction store are not in the model, since
+all their inputs are known.
+
+The four places where the datapath task makes data unknown were also turned
+around once in a copy of the harness outside the repository, so that the data
+was unknown while valid. Each copy failed, the grid word at step 6 on the
+lanes' outputs, the filter's residue at step 4, the compressor's pairs at step
+9 (with only its outputs asserted, 16 cycles) and the sequencer's peak at step
+2. So the unknowns do reach the asserted outputs and are not lost in the
+encoding. In the listing above, line 142 of ``m17_grid.sv`` is the comparison
+in every cycle and line 232 of ``m17_datapath.sv`` the filter's outputs.
+
+Neither the RTL nor the bench changed. ``make bench`` passes its 23 runs,
+and ``make bench-mutants`` still fails the runs on all six copies as
+expected. ``mutants.py`` has two additions, a renamed copy of the parent for
+the grid task and the filter's bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Before
+     - After
+   * - ``make bench``, with the Verilator build
+     - 31.3 s, 23 runs pass (10.8 s of runs)
+     - 29.0 s, 23 runs pass (11.2 s of runs)
+   * - ``make formal-mutants``
+     - three checks
+     - four checks pass, 16 min 7 s
+   * - ``make bench-mutants``
+     - not run
+     - six copies fail as expected, 1 min 44 s
+
+``signoff run signoff/fhtx.toml --only bench,mutants,coverage -j 4 --out
+build/signoff/m17`` took 9 min 26 s. Its draw is the last row of the Draws
+table, and sign-off's own proof still gives up on mutant 17, so it stays on
+the list of survivors there::
+
+    PASS  bench        16 of 16 items passed, 41 s
+    PASS  coverage     3 of 3 items passed, 44 s
+    PASS  mutants      2 of 2 items passed, 525 s
+            note: survivor 17 (all): rtl/fhtx_sram_2048x39.sv:36: u_grid_store.u_g3.read_q stuck at 1 as the condition of 'read_data_q <= macro_read_data;', in the logic of u_grid_store.u_g3.read_data_q
+    figures: bench_symbol_cycles=32998
+    SIGNOFF PARTIAL fhtx (not signed off): 3 passed; not run: lock, design, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The mutant rates are 27 of 30 (90.0 %) over all modules with 3 equivalent,
+and 18 of 20 (90 %) in control logic with 1 equivalent, with survivors 7, 17,
+21, 105 and 108. Not run here: gatesim and the rest of sign-off.
 
 Runs at the ports
 -----------------
@@ -310,4 +432,5 @@ those above::
 
 Sign-off still counts 7, 21 and 105 as survivors, since its own proof gives up
 on them, and 108, which its start of all ones cannot reach. Not run here:
-gatesim and coverage.
+gatesim and coverage. Mutant 17 was proved equivalent later (Mutant 17 above),
+and sign-off counts it as a survivor for the same reason as 7, 21 and 105.

@@ -114,10 +114,10 @@ check-latency-netlist-bad:
 
 .PHONY: formal-mutants bench-mutants
 
-# Proofs that sign-off's surviving mutants 7, 21 and 105 change no output in functional use.
+# Proofs that sign-off's surviving mutants 7, 17, 21 and 105 change no output in functional use.
 # Each .sby file also holds a bad input, a task that is expected to fail.
 FORMAL_DIR ?= build/formal
-FORMAL_CHECKS := m7 m21 m105
+FORMAL_CHECKS := m7 m17 m21 m105
 
 formal-mutants:
 	@mkdir -p $(FORMAL_DIR)

@@ -1,2 +1,2 @@
-# Writes the mutated copy of one module beside the sources
-exec python3 mutants.py [lindex $argv 0] . --rtl . --module
+# Writes the mutated copy of one module beside the sources, and any more options of mutants.py
+exec python3 mutants.py [lindex $argv 0] . --rtl . --module {*}[lrange $argv 1 end]

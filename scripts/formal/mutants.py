@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Writes a copy of the RTL with one of sign-off's surviving mutants, or one edit of the
-register port, applied as a text edit of the source.
+register port or the residue filter for a bad input, applied as a text edit of the source.
 
 Each mutant is a text edit of one module, which is renamed, and the instance that
 sign-off's mutant hits is switched to the renamed copy. With --module only the
-renamed module is written, for the formal checks.
+renamed module is written, for the formal checks, and --parent adds a renamed copy of
+the parent that instantiates it.
 """
 
 import argparse
@@ -42,6 +43,12 @@ MUTANTS = {
           "assign gate_enable = enable | reset;",
           "assign gate_enable = enable | 1'b0;"),
 
+    # A residue filter that keeps an empty slot's residue as it moves left of the center,
+    # the bad input of m17.sby's datapath proof
+    "filter_left_kept": ("fhtx_residue_filter.sv", "fhtx_residue_filter", "fhtx.sv", "u_filter",
+                         "keep_left[p] = slot_valid[p+1];",
+                         "keep_left[p] = 1'b1;"),
+
     # Register ports that decode AHB-Lite otherwise, for the run ahb_edges
     "seq_ignored": ("fhtx_regs.sv", "fhtx_regs", "fhtx.sv", "u_regs",
                     "access_q <= hsel && hready && htrans[1];",
@@ -73,14 +80,21 @@ def mutated_module(number, rtl):
     return f"{module}_m{number}.sv", text
 
 
-def mutated_parent(number, rtl):
+def mutated_parent(number, rtl, rename=False):
     _, module, parent, instance, _, _ = MUTANTS[number]
     text = (rtl / parent).read_text()
+    parent_module = pathlib.Path(parent).stem
     # The module name of the instance, with or without a parameter list before its name
     pattern = re.compile(rf"^(\s*){module}(\s+(?:#\s*\([^;]*?\)\s*)?{instance}\s*\()", re.M | re.S)
     text, count = pattern.subn(rf"\g<1>{module}_m{number}\g<2>", text)
     if count != 1:
         sys.exit(f"mutants.py: expected one instance {instance} of {module} in {parent}, found {count}")
+    if rename:
+        text, count = re.subn(rf"^module {parent_module}\b", f"module {parent_module}_m{number}",
+                              text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"mutants.py: module {parent_module} not found in {parent}")
+        return f"{parent_module}_m{number}.sv", text
     return parent, text
 
 
@@ -90,6 +104,8 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
     parser.add_argument("--module", action="store_true", help="write only the mutated module")
+    parser.add_argument("--parent", action="store_true",
+                        help="with --module, also write the parent renamed, with the mutated instance")
     args = parser.parse_args()
     args.number = int(args.number) if args.number.isdigit() else args.number
 
@@ -97,6 +113,9 @@ def main():
     name, text = mutated_module(args.number, args.rtl)
     (args.out / name).write_text(text)
     if args.module:
+        if args.parent:
+            parent, parent_text = mutated_parent(args.number, args.rtl, rename=True)
+            (args.out / parent).write_text(parent_text)
         return
     parent, parent_text = mutated_parent(args.number, args.rtl)
     for source in sorted(args.rtl.glob("*.sv")):
