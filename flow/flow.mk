@@ -99,8 +99,9 @@ final: route
 	$(FLOW_MAKE) finish
 
 # Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction
-# (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction (flow/scripts/eco_hold.tcl),
-# each routed incrementally in a session of its own, then the final report and GDS
+# (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction (flow/scripts/eco_extract.tcl,
+# flow/scripts/eco_hold.tcl), each routed incrementally in a session of its own, then the final
+# report and GDS
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/fhtx/eco
 FLOW_ECO = $(FLOW_MAKE) FLOW_VARIANT=eco
 
@@ -128,8 +129,12 @@ eco-only:
 	$(call eco_round,6_0_eco_routed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
 	    FHTX_ROUTE_FROM=6_0_eco_placed FHTX_ROUTE_TO=6_0_eco_routed)
-	$(call eco_round,6_0_hold_placed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_hold.tcl \
-	    $(FLOW_SCRIPTS)/eco_route.tcl,$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
+	$(call eco_round,6_0_eco.spef,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_extract.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
+	    FHTX_EXTRACT_FROM=6_0_eco_routed FHTX_EXTRACT_TO=6_0_eco)
+	$(call eco_round,6_0_hold_placed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(FLOW_ECO_RESULTS)/6_0_eco.spef $(ECO_SETTINGS) \
+	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
 	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_hold_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_hold_route \
 	    FHTX_ROUTE_FROM=6_0_hold_placed FHTX_ROUTE_TO=6_1_fill)

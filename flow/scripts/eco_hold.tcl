@@ -1,8 +1,8 @@
 # Hold round on the timing ECO's routed database
 #
 # The timing ECO repairs hold on the first routing's extraction, and routing its changes takes
-# some of that margin away. This round extracts the ECO's routed database, repairs hold once more
-# with FHTX_ECO_HOLD_MARGIN ps and unwires only its own changes for the router.
+# some of that margin away. This round reads the extraction of the ECO's routed database, repairs
+# hold once more with FHTX_ECO_HOLD_MARGIN ps and unwires only its own changes for the router.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,10 +17,7 @@ source $::env(FHTX_FLOW_DIR)/scripts/final_rc.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The ECO's routed extraction
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
+# The ECO's routed extraction (flow/scripts/eco_extract.tcl)
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco.spef
 }

@@ -151,7 +151,7 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 | Release | Built from | Run | Contents |
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
-| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a bench check for mutant 17; a Regions table of the placement the flow makes |
+| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
 
 Main carries the changes of 1.1, so a build of main no longer gives release-1.0's
 figures. Release 1.0 is rebuilt from its own commit (`git checkout f036c19`,
