@@ -102,8 +102,9 @@ proc fhtx_eco_unwire {nets} {
 }
 
 # The router can stop with DRT-1231 on a pin of a net that the round did not touch, once it has
-# ripped that net up beside a change (flow-route-6). That net is unwired too and the router runs
-# again, up to FHTX_ECO_ROUTE_ATTEMPTS times.
+# ripped that net up beside a change (flow-route-6, and 22 minutes into flow-route-8's hold round).
+# That net is unwired too and the router runs again. Each stop costs about 20 minutes, so the last
+# of FHTX_ECO_ROUTE_ATTEMPTS attempts unwires every signal net, as release 1.0's ECO did.
 proc fhtx_eco_route {drc_report} {
     set block [ord::get_db_block]
     set attempts $::env(FHTX_ECO_ROUTE_ATTEMPTS)
@@ -126,8 +127,16 @@ proc fhtx_eco_route {drc_report} {
             utl::error FLW 992 "ECO: no instance for pin $pin"
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        utl::warn FLW 994 "ECO: routing attempt $attempt stopped at pin $pin; net [$net getName] unwired as well"
-        fhtx_unwire $net
+        if {$attempt + 1 < $attempts} {
+            utl::warn FLW 994 "ECO: routing attempt $attempt stopped at pin $pin; net [$net getName] unwired as well"
+            fhtx_unwire $net
+        } else {
+            set unwired 0
+            foreach other [$block getNets] {
+                if {![$other isSpecial]} { incr unwired [fhtx_unwire $other] }
+            }
+            utl::warn FLW 989 "ECO: routing attempt $attempt stopped at pin $pin; all $unwired wired signal nets unwired for the last attempt"
+        }
     }
     if {$attempt > $attempts} {
         utl::error FLW 991 "ECO: detailed routing stopped $attempts times"

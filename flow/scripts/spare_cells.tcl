@@ -20,10 +20,10 @@ foreach entry $::env(FHTX_SPARE_MIX) {
     lassign [split $entry :] name count
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
-        utl::error FLW 970 "spare cells: no master $name"
+        utl::error FLW 902 "spare cells: no master $name"
     }
     if {[string match TIE* $name] && $count != 1} {
-        utl::error FLW 974 "spare cells: a group has one tie cell of each kind, which every input of the group shares"
+        utl::error FLW 906 "spare cells: a group has one tie cell of each kind, which every input of the group shares"
     }
     lappend mix $master $count
     incr footprint [expr {$count * ([$master getWidth] + 2 * [[$master getSite] getWidth])}]
@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$port_box eq ""} {
-    utl::error FLW 971 "spare cells: no register on hclk"
+    utl::error FLW 903 "spare cells: no register on hclk"
 }
 lassign $port_box port_x0 port_y0 port_x1 port_y1
 
@@ -159,7 +159,7 @@ foreach register $registers {
     if {$covered} continue
     set place [fhtx_group_place $x $y $reach]
     if {$place eq ""} {
-        utl::error FLW 972 "spare cells: no legal group place within reach of register $name"
+        utl::error FLW 904 "spare cells: no legal group place within reach of register $name"
     }
     lappend ::fhtx_centers $place
     incr added
@@ -228,4 +228,4 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     if {[string match spare_g* [$net getName]]} { $net setDoNotTouch 1 }
 }
-utl::info FLW 973 "spare cells: $cells cells in $group groups ($grid_groups on the grid, $port_groups in the register port's area on hclk, $added beside registers out of reach)"
+utl::info FLW 905 "spare cells: $cells cells in $group groups ($grid_groups on the grid, $port_groups in the register port's area on hclk, $added beside registers out of reach)"
