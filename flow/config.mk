@@ -145,11 +145,9 @@ export MAX_ROUTING_LAYER = M7
 
 # Timing ECO and hold round
 # The hold round repairs on the ECO's extraction with a margin above the specification's 6 ps at FF
-# (Clocking), since routing its own buffers moves the slack by a few ps. The router gets three
-# attempts, because it can stop on a pin of a net next to a change, and the last one routes every
-# signal net (flow/scripts/eco_route.tcl).
+# (Clocking), since routing its own buffers moves the slack by a few ps. The router's attempts are
+# set in flow/flow.mk.
 export FHTX_ECO_HOLD_MARGIN = 12
-export FHTX_ECO_ROUTE_ATTEMPTS = 3
 
 # Final report
 # The drop analysis is sign-off's, fed from the bump sites, so the flow's own run from every top strap is left out.

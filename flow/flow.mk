@@ -114,21 +114,30 @@ eco_round = digest=$$($(call eco_digest,$(2))); \
 	if [ -f $(FLOW_ECO_RESULTS)/$(1) ] && [ "$$(cat $(FLOW_ECO_RESULTS)/$(1).inputs 2>/dev/null)" = "$$digest" ]; then \
 	    echo "$(1): inputs unchanged, kept"; \
 	else \
-	    rm -f $(FLOW_ECO_RESULTS)/$(1) $(FLOW_ECO_RESULTS)/$(1).inputs && $(3) && echo $$digest > $(FLOW_ECO_RESULTS)/$(1).inputs; \
+	    rm -f $(FLOW_ECO_RESULTS)/$(1) $(FLOW_ECO_RESULTS)/$(1).inputs && { $(3); } && echo $$digest > $(FLOW_ECO_RESULTS)/$(1).inputs; \
 	fi
 ECO_SETTINGS = $(FLOW_ECO_RESULTS)/eco_settings.txt
 ECO_ROUTE_SCRIPTS = $(FLOW_SCRIPTS)/eco_detail_route.tcl $(FLOW_SCRIPTS)/eco_route.tcl
+export FHTX_ECO_ROUTE_ATTEMPTS = 3
+# Routing of a round's placed database ($(1)) into $(2): a new session for each attempt, as long as
+# the last one listed a net to unwire (flow/scripts/eco_route.tcl)
+eco_route = rm -f $(FLOW_ECO_RESULTS)/$(1).unwire; \
+	for attempt in $$(seq 1 $(FHTX_ECO_ROUTE_ATTEMPTS)); do \
+	    listed=$$(cat $(FLOW_ECO_RESULTS)/$(1).unwire 2>/dev/null | wc -l); \
+	    if $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=$(1)_route_$$attempt \
+	        FHTX_ROUTE_FROM=$(1) FHTX_ROUTE_TO=$(2) FHTX_ROUTE_ATTEMPT=$$attempt; then break; fi; \
+	    if [ $$(cat $(FLOW_ECO_RESULTS)/$(1).unwire 2>/dev/null | wc -l) -le $$listed ] || [ $$attempt -eq $(FHTX_ECO_ROUTE_ATTEMPTS) ]; then exit 1; fi; \
+	done
 
 eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO_RESULTS)/
-	cat $(FLOW_ROOT)/flow/config.mk > $(ECO_SETTINGS) && echo "threads $(FLOW_THREADS)" >> $(ECO_SETTINGS)
+	cat $(FLOW_ROOT)/flow/config.mk > $(ECO_SETTINGS) && echo "threads $(FLOW_THREADS) attempts $(FHTX_ECO_ROUTE_ATTEMPTS)" >> $(ECO_SETTINGS)
 	$(call eco_round,6_0_eco_placed.odb,$(FLOW_RESULTS)/6_final.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_timing.tcl \
 	    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS))
 	$(call eco_round,6_0_eco_routed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
-	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route \
-	    FHTX_ROUTE_FROM=6_0_eco_placed FHTX_ROUTE_TO=6_0_eco_routed)
+	    $(call eco_route,6_0_eco_placed,6_0_eco_routed))
 	$(call eco_round,6_0_eco.spef,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_extract.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	    FHTX_EXTRACT_FROM=6_0_eco_routed FHTX_EXTRACT_TO=6_0_eco)
@@ -136,8 +145,7 @@ eco-only:
 	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
 	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_hold_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
-	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_detail_route.tcl RUN_LOG_NAME_STEM=6_0_hold_route \
-	    FHTX_ROUTE_FROM=6_0_hold_placed FHTX_ROUTE_TO=6_1_fill)
+	    $(call eco_route,6_0_hold_placed,6_1_fill))
 	$(FLOW_ECO) do-6_report do-gds
 
 # The clock tree step's balancing, one step at a time with the skew after each, on the placed

@@ -713,3 +713,60 @@ parent's flat timing than alone, so this margin is thin for the chip.
 This run is not the release run: its checkout moved from 9705700 to 2b11baa and d778c44 before
 the ECO and sign-off. The release run is ``make signoff`` once from a clean checkout of the
 release commit.
+
+Spare cells and the hold round: flow-route-8
+--------------------------------------------
+
+Run flow-route-8 is ``make signoff FLOW_THREADS=11`` in the working checkout, started at commit
+b5ea982 (RTL b78c71e). Synthesis and the floorplan were taken from release-1.0's build, whose
+inputs are the same apart from the new spare-cell and ECO settings in ``flow/config.mk``, which
+those stages do not read. Everything from global placement on was built in this run. The ECO
+scripts changed while the base flow ran: the router of each ECO round runs in a session of its
+own from 8beab94 on, the hold round reads a SPEF written by ``flow/scripts/eco_extract.tcl``
+from eaed460 on, and ``make signoff`` was started again at eaed460 for the hold round.
+
+Spare cells. The placement hook put 69 groups of 26 cells on the global placement: 57 on the
+grid, 9 in the register port's area with their flops on ``hclk``, and 3 beside registers that
+the grid left more than 35 um away.
+
+.. code-block:: text
+
+   [INFO FLW-0973] spare cells: 1794 cells in 69 groups (57 on the grid, 9 in the register port's area on hclk, 3 beside registers out of reach)
+   PASS  spare mix          69 groups (at least 60), 1794 cells, 26 a group; 0 groups off the mix
+   PASS  spare wiring       inputs tied in the group, outputs open, gates dont_touch; flops on clk 240, on hclk 36 (at least 24); 0 faults
+   PASS  spare reach        farthest register 34.2 um from a group (u_filter.out_filtered\[50\]$_DFFE_PP_); limit 40 um, 0 beyond it
+
+The placed utilization rose from 51.85% to 52.11%, by 233 um2, which is the spares' own area.
+Sign-off's early run on the globally placed database passes, and on the base routed database
+``signoff run --only equiv,rtl,structure,gatesim,crossings`` passes every item, so the
+comparison with the RTL, the gate-level runs and the crossing check take the spare cells without
+an entry.
+
+ECO router memory. A trial of the first ECO script on release-1.0's routed database kept the
+wiring of untouched nets and routed 2,485 changed nets in the ECO's own session. Its router
+reached 43.7 GB in iteration 0 with the timer and the global router loaded, and the kernel
+stopped it beside the base run's placement (``Out of memory: Killed process ... anon-rss:43693404kB``).
+A router session on the saved database alone held 2.6 GB after pin access against 7.6 GB in the
+ECO's session. Keeping the untouched wires does not lower the router's peak, which lies in the
+routed design (0.34 GB per thousand instances, as flow-route-4 found). It shortens iteration 0
+and leaves far fewer violations to clear. Each round therefore writes its database with the
+changed nets unwired, and ``flow/scripts/eco_detail_route.tcl`` routes it in a session of its own.
+
+Extraction and the router's patches. The first hold round extracted the ECO's routed database in
+its own session, repaired and then wrote its database. The router met 2,512,051 violations at
+80% of iteration 0 and 46 GB, and was stopped. The markers were 18 x 23 nm shapes on M2 and M3
+all over the block: the extractor had dropped the router's patches from the database that it
+read, which the old ECO script already worked round by writing its database before extracting.
+The extraction now runs in a session that writes no database.
+
+Access points. The hold round's router stopped 22 minutes in, in iteration 2:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_lane1.threshold_s1_q\[1\]$_DFF_P_/SI does not have access point
+   [WARNING FLW-0994] ECO: routing attempt 1 stopped at pin u_lane1.threshold_s1_q\[1\]$_DFF_P_/SI; net _012748_ unwired as well
+
+The flop had not moved and its nets had kept their wires, and the router's pin access at the
+start had found an access point for every pin (``#stdCellPinNoAp = 0``). The second attempt in
+the same session started over from iteration 0. Since each stop costs about 20 minutes, the
+last of three attempts now routes every signal net (f9d1c76).

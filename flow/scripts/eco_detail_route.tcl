@@ -6,7 +6,7 @@
 
 read_db $::env(RESULTS_DIR)/$::env(FHTX_ROUTE_FROM).odb
 source $::env(FHTX_FLOW_DIR)/scripts/eco_route.tcl
-fhtx_eco_route $::env(REPORTS_DIR)/$::env(FHTX_ROUTE_FROM)_drc.rpt
+fhtx_eco_route $::env(REPORTS_DIR)/$::env(FHTX_ROUTE_FROM)_drc.rpt $::env(RESULTS_DIR)/$::env(FHTX_ROUTE_FROM).unwire
 
 filler_placement $::env(FILL_CELLS)
 global_connect

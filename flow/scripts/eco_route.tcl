@@ -103,43 +103,51 @@ proc fhtx_eco_unwire {nets} {
 
 # The router can stop with DRT-1231 on a pin of a net that the round did not touch, once it has
 # ripped that net up beside a change (flow-route-6, and 22 minutes into flow-route-8's hold round).
-# That net is unwired too and the router runs again. Each stop costs about 20 minutes, so the last
-# of FHTX_ECO_ROUTE_ATTEMPTS attempts unwires every signal net, as release 1.0's ECO did.
-proc fhtx_eco_route {drc_report} {
+# That net is then listed in the round's unwire file and the make target starts a new session,
+# which unwires the listed nets as well. A second attempt in the same session started from the
+# first one's state and kept 196 violations through 64 iterations (flow-route-8). Each stop costs
+# about 20 minutes, so the last attempt unwires every signal net, as release 1.0's ECO did.
+proc fhtx_eco_route {drc_report unwire_file} {
     set block [ord::get_db_block]
+    set attempt $::env(FHTX_ROUTE_ATTEMPT)
     set attempts $::env(FHTX_ECO_ROUTE_ATTEMPTS)
-    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        set route_log ""
-        set command [list detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
-        if {![catch {tee -variable route_log $command} message]} {
-            break
+    if {$attempt >= $attempts} {
+        set unwired 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} { incr unwired [fhtx_unwire $net] }
         }
+        utl::warn FLW 989 "ECO: routing attempt $attempt of $attempts, all $unwired wired signal nets unwired"
+    } elseif {[file exists $unwire_file]} {
+        set file [open $unwire_file]
+        set names [split [string trim [read $file]] \n]
+        close $file
+        set unwired 0
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                utl::error FLW 988 "ECO: listed net $name is not in the database"
+            }
+            incr unwired [fhtx_unwire $net]
+        }
+        utl::info FLW 987 "ECO: routing attempt $attempt of $attempts, $unwired listed nets unwired as well"
+    }
+
+    set route_log ""
+    set command [list detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1]
+    if {[catch {tee -variable route_log $command} message]} {
         if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
             utl::error FLW 993 "ECO: detailed routing failed: $message"
         }
         set slash [string last / $pin]
-        set inst_name [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        }
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {
             utl::error FLW 992 "ECO: no instance for pin $pin"
         }
         set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$attempt + 1 < $attempts} {
-            utl::warn FLW 994 "ECO: routing attempt $attempt stopped at pin $pin; net [$net getName] unwired as well"
-            fhtx_unwire $net
-        } else {
-            set unwired 0
-            foreach other [$block getNets] {
-                if {![$other isSpecial]} { incr unwired [fhtx_unwire $other] }
-            }
-            utl::warn FLW 989 "ECO: routing attempt $attempt stopped at pin $pin; all $unwired wired signal nets unwired for the last attempt"
-        }
-    }
-    if {$attempt > $attempts} {
-        utl::error FLW 991 "ECO: detailed routing stopped $attempts times"
+        set file [open $unwire_file a]
+        puts $file [$net getName]
+        close $file
+        utl::error FLW 994 "ECO: routing attempt $attempt stopped at pin $pin; net [$net getName] listed for the next attempt"
     }
     if {![design_is_routed]} {
         utl::error FLW 997 "ECO: nets left unrouted"
