@@ -767,6 +767,12 @@ Access points. The hold round's router stopped 22 minutes in, in iteration 2:
    [WARNING FLW-0994] ECO: routing attempt 1 stopped at pin u_lane1.threshold_s1_q\[1\]$_DFF_P_/SI; net _012748_ unwired as well
 
 The flop had not moved and its nets had kept their wires, and the router's pin access at the
-start had found an access point for every pin (``#stdCellPinNoAp = 0``). The second attempt in
-the same session started over from iteration 0. Since each stop costs about 20 minutes, the
-last of three attempts now routes every signal net (f9d1c76).
+start had found an access point for every pin (``#stdCellPinNoAp = 0``). The second attempt, in
+the same session with that net unwired, went through 64 iterations and ended with 196
+violations (121 metal spacing, 50 shorts, 17 end-of-line keep-outs), mostly clock nets that the
+round had not touched against the rails, the same count as the first attempt had at its stop.
+It had started from the first attempt's state. Each attempt now runs in a new session from the
+round's saved database, with the nets of earlier stops unwired, and since each stop costs about
+20 minutes the third attempt routes every signal net (c8aae00). That path was tried on the
+platform's gcd only. This run's ECO database therefore carries the 196 violations, and its
+sign-off routing and layout checks cannot pass.

@@ -49,7 +49,7 @@ set block_leakage [lindex [sta::design_power $scene] 2]
 set cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isFiller] && ![string match TAPCELL* [$master getName]]} { incr cells }
+    if {![$master isBlock] && ![$master isFiller] && ![regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} { incr cells }
 }
 puts "spare cells of $::env(FHTX_ODB), leakage at $corner"
 dict for {name count} $counts {
