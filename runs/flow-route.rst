@@ -776,3 +776,83 @@ round's saved database, with the nets of earlier stops unwired, and since each s
 20 minutes the third attempt routes every signal net (c8aae00). That path was tried on the
 platform's gcd only. This run's ECO database therefore carries the 196 violations, and its
 sign-off routing and layout checks cannot pass.
+
+Hold margin after each step, from the flow's own timing (both corners loaded, worst slack over
+both modes' paths of the flow SDC; sign-off's figures follow below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - release-1.0 setup / hold
+     - flow-route-8 setup / hold
+   * - clock tree, after repair (placement estimate)
+     - +7.06 / +6.39 ps
+     - +14.19 / +9.28 ps
+   * - global route, after repair
+     - +0.72 / +8.91 ps
+     - +1.52 / +10.00 ps
+   * - routed base database, extracted
+     - +13.39 / -5.17 ps
+     - +32.22 / -7.36 ps
+   * - timing ECO, estimated after repair with a 10 ps hold margin
+     - 527 endpoints, 543 buffers reported
+     - 565 endpoints, 582 buffers reported
+   * - timing ECO, routed and extracted
+     - +36.76 / +2.58 ps (every signal net routed again)
+     - +32.27 / -2.98 ps (3,336 nets routed on the kept wiring)
+   * - hold round, estimated after repair with a 12 ps margin
+     - (none)
+     - +32.27 / +12.00 ps; 1,323 endpoints, 553 buffers reported
+   * - hold round, routed and extracted (final report)
+     - (none)
+     - +32.04 / +7.40 ps (u_corr_store.write_data_q[15] into macro C2)
+
+Hold buffers by the paths they delay (``scripts/hold_buffers.py``; a buffer counts as scan when
+every end load behind it is a scan input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - release-1.0: all / scan / functional / both
+     - flow-route-8: all / scan / functional / both
+   * - clock tree
+     - 4,424 / 1,822 / 2,407 / 195
+     - 4,837 / 2,083 / 2,571 / 183
+   * - global route and routed base
+     - 4,769 / 2,015 / 2,545 / 209
+     - 5,158 / 2,254 / 2,701 / 203
+   * - timing ECO, routed
+     - 5,312 / 2,419 / 2,676 / 217
+     - 5,740 / 2,726 / 2,801 / 213
+   * - hold round, routed
+     - (none)
+     - 7,067 / 3,864 / 2,962 / 241
+
+The ECO's routing of its changes cost 13 ps of hold against its own estimate, since it resizes
+clock buffers and their nets are routed again. The hold round changes no clock net, and its
+routing cost 4.6 ps. The round's repair counted 553 buffers in its summary, but 1,327 new
+``hold`` cells are in the database, 1,138 of them on scan shift paths, which have no logic
+between QN and SI and so need the most delay to reach 12 ps at FF. The spare cells took 1,794
+of the 119,738 cells (1.50%), 233.4 um2 and 3.05 uW of the block's 1.524 mW of leakage at TT
+(``scripts/spare_report.tcl``).
+
+Router time and memory (each in a session of its own, 11 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routing
+     - release-1.0
+     - flow-route-8
+   * - base detailed route
+     - 48 min, 42.4 GB; 24,938 violations after iteration 0
+     - 38 min, 41.5 GB; 24,468 after iteration 0, 0 at the end
+   * - timing ECO
+     - 47.4 min, 44.9 GB in the ECO's session; every signal net
+     - 23.4 min, 41.4 GB; 3,336 nets, 5,174 violations after iteration 0, 0 at the end
+   * - hold round
+     - (none)
+     - stopped after 22 min (DRT-1231); second attempt in the same session 23 min, 64 iterations,
+       196 violations left
