@@ -121,6 +121,10 @@ Dry runs of the closure round
      - 16.5 min (989 s; the defaults, beside flow-route-8's timing ECO)
      - pass; first dry run with the spare cells in the placement hook and the broken-spares
        case of the floorplan check
+   * - 1087249
+     - 15.6 min (935 s; the defaults, beside flow-route-8's sign-off)
+     - pass; with the ECO's routing in sessions of its own, the proof of mutant 17 and the
+       shift-mode views in main
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
