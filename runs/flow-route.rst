@@ -856,3 +856,41 @@ Router time and memory (each in a session of its own, 11 threads):
      - (none)
      - stopped after 22 min (DRT-1231); second attempt in the same session 23 min, 64 iterations,
        196 violations left
+
+Sign-off on flow-route-8's ECO database (``signoff run signoff/fhtx.toml -j 6``, about 40
+minutes) gives SIGNOFF FAIL with 28 checks passed and one failed, ``record``: the cell area of
+16,362 um2 lies 2.6% above release-1.0's 15,942 um2 in runs/signoff.csv, by the spare cells and
+the hold round's buffers. Every other check passes, the routing and the DRC deck among them,
+so the 196 markers that the router left are not breaks of the technology LEF's rules or of the
+deck's judged rules. The new goals pass:
+
+.. code-block:: text
+
+   hold_slack_func_FF_ns 0.00884      hold_slack_shift_FF_ns 0.00884
+   setup_slack_func_SS_ns 0.031478    setup_slack_shift_SS_ns 0.095638
+   power_mw 136.27 (leakage 1.563, clock 20.58)    ir_drop_pct 1.42    drc_violations 0
+   clock_skew_ns 0.056936    port_skew_ns 0.038106    placed_cells 119738
+
+FF hold is +8.8 ps in both modes, against +2.6 ps in release-1.0, so the hold round meets the
+6 ps margin here by 2.8 ps. Setup lost 5 ps (+31.5 against +36.8 ps), power rose by 2.4 mW, most
+of it in the clock network (20.6 against 18.7 mW, the 276 spare flops among its sinks).
+
+The project's clock-tree check fails: ``clk`` skew is 55.72 ps at SS and 69.53 ps at FF against
+63 ps, each corner in a session of its own, with the latest sink
+``u_weight_store.weight_q[26]`` at 331.3 ps at FF against an earliest of 261.8 ps. The same
+check gave release-1.0's database 48.12 and 45.33 ps. Sign-off's own clock skew figure rose
+from 33.9 to 56.9 ps, and the port-register skew from 14.0 to 38.1 ps (limit 45.2 ps).
+
+The ECO's routed database before the hold round already reads 55.78 ps at SS with the same
+latest sink, so the skew comes from the tree and the ECO's balance, not from the hold round. Its
+cause was not traced in this run. The leaf net of that register (``clknet_leaf_58_clk_regs``,
+nine pins) is not among the nets of the router's 196 markers. Until a run shows otherwise, the
+clock-tree check is a miss for the release 1.1 flow.
+
+The project's other checks on the same database pass (``make own-checks-routed``): SLVT 11.6%
+of 119,738 cells, stage spread 93.8 ps against 95.2 ps, largest fanout 24, 11 register stages
+and L = 17 in the gate-level run, utilization 53.42% (release-1.0: 52.96%), the floorplan check
+with the spare cells' mix, wiring and reach, 8 chains shifting 15,694 flops with the 276 spare
+flops listed off them, and the four-state reset check. The two parts of ``make signoff`` took
+2 h 36 min (to the stopped hold route, 46.2 GB peak when that router was stopped) and 1 h 55 min
+(41.8 GB peak).

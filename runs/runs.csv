@@ -22,3 +22,4 @@ flow-route-7,2026-12-21,9705700 to the routed database; ECO and sign-off 2b11baa
 release-1.0,2026-12-21,f036c19 (RTL b78c71e) from a clean checkout,make signoff --record and --release beside it: SIGNOFF PASS both,36.8,0.0,2.6,0,0 router (base and ECO),48624 (with macros),115828,release run; every figure equal to flow-route-7 (same flow inputs); clk skew 48.12 ps SS / 46.37 ps FF; every own check passes (stage spread 83.6/94.7 ps; L=17 gate-level; SLVT 11.8%; util 52.96%; 8 chains 15694 flops); base DRT 48 min 42.4 GB; ECO DRT 47 min 44.9 GB; make signoff 4 h 33 min at 11 threads; views built
 clock-check-1,2026-12-21,check of a75c44b on release-1.0's ECO database (f036c19),own clock-tree check only,,,,,,,,one corner a session: clk skew 48.12 ps SS / 45.33 ps FF (one session for both corners: 48.12 / 46.37); hclk 16.98 / 10.67; runs/flow-clock.rst
 views-shift-1,2026-12-21,views of 667b974 on release-1.0's ECO database (f036c19),hand-off views only (make views-only),,,,,,,,Liberty of the shift mode at SS and FF added: 175510 and 175122 bytes; every scan port has arcs (first write without the clock-gate arc fix: scan_in[7] only); functional views equal to release-1.0's; runs/views-shift.rst
+flow-route-8,2026-12-22,b5ea982 to the routed database (synthesis and floorplan from release-1.0); ECO eaed460 (RTL b78c71e),ECO with hold round + whole sign-off: SIGNOFF FAIL on record only (cell area 2.6% over release-1.0),31.5,0.0,8.8,0,0 base and ECO router; 196 router markers after the hold round (sign-off routing and DRC pass),49044 (with macros),119738,spare cells (69 groups 1794 cells 233 um2); FF hold +8.8 ps both modes (goal 6); hold buffers 7067 (scan 3864); clk skew 55.72 SS / 69.53 FF miss (limit 63); power 136.3 mW; base DRT 38 min 41.5 GB; ECO route 23 min 41.4 GB; hold route stopped by DRT-1231 and retried in-session

@@ -73,6 +73,15 @@ Still open or thin, and listed in runs/release-1.0.rst:
 Mutant 17, which that record lists as a survivor without a proof, has since
 been proved equivalent (runs/mutants.rst).
 
+Main now carries release 1.1's changes (see Releases), and release 1.1 has
+not been run yet. The trial run flow-route-8 (runs/flow-route.rst) took them
+to sign-off: every check passes except the record, which still holds
+release-1.0's cell area, and FF hold is +8.8 ps in both modes against the
+6 ps goal. The project's clock-tree check misses there, with `clk` skew of
+69.53 ps at FF against 63 ps, and the ECO router of that run left 196
+markers, which sign-off's routing and DRC checks do not count as breaks.
+Both are open for release 1.1.
+
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
 release run's figures.
