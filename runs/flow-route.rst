@@ -894,3 +894,15 @@ with the spare cells' mix, wiring and reach, 8 chains shifting 15,694 flops with
 flops listed off them, and the four-state reset check. The two parts of ``make signoff`` took
 2 h 36 min (to the stopped hold route, 46.2 GB peak when that router was stopped) and 1 h 55 min
 (41.8 GB peak).
+
+A look at every ``clk`` register's rising arrival at FF on the ECO database (extracted, no
+derates, FF alone) gives a median of 282.9 ps, 272.2 ps at the 1st percentile and 313.3 ps at
+the 99th. The earliest are the frozen map's registers behind its gate (271.0 ps). The 25 latest
+(328 to 331 ps) all hang on five leaf buffers of the free registers' tree,
+``clkbuf_leaf_58/59/63/68/69_clk_regs``, under the weight macros (x 150 to 175 um, y 92 to 113
+um), and every one of them is a ``BUFx16f_ASAP7_75t_SL``, the largest size that the routed
+balance may pick. The balance judges arrivals at SS only, where those leaves end up near the
+median. At FF the same subtree comes out 45 ps after the median, so that branch scales from SS
+to FF differently from the rest, perhaps through its SLVT leaves or a longer wire above them;
+which of these was not measured. The next step is a balance that weighs FF beside SS, or keeps
+SLVT out of the leaves, judged on the routed database before the release run.
