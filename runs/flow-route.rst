@@ -902,7 +902,9 @@ the 99th. The earliest are the frozen map's registers behind its gate (271.0 ps)
 ``clkbuf_leaf_58/59/63/68/69_clk_regs``, under the weight macros (x 150 to 175 um, y 92 to 113
 um), and every one of them is a ``BUFx16f_ASAP7_75t_SL``, the largest size that the routed
 balance may pick. The balance judges arrivals at SS only, where those leaves end up near the
-median. At FF the same subtree comes out 45 ps after the median, so that branch scales from SS
-to FF differently from the rest, perhaps through its SLVT leaves or a longer wire above them;
-which of these was not measured. The next step is a balance that weighs FF beside SS, or keeps
-SLVT out of the leaves, judged on the routed database before the release run.
+median. At FF the same subtree comes out 45 ps after the median. The SLVT leaves are not the
+cause: swapping all 31 ``BUFx16f_ASAP7_75t_SL`` leaves of the block to the LVT cell of the same
+size, in a timer session on the same database and extraction, made ``clk`` skew 71.96 ps at FF
+(from 69.53) and 58.56 ps at SS (from 55.72). The late part is therefore the branch above those
+leaves, which the leaves can no longer make up at their largest size. The next step is to
+balance that branch with FF weighed beside SS, on the routed database, before the release run.
