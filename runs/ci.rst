@@ -125,6 +125,9 @@ Dry runs of the closure round
      - 15.6 min (935 s; the defaults, beside flow-route-8's sign-off)
      - pass; with the ECO's routing in sessions of its own, the proof of mutant 17 and the
        shift-mode views in main
+   * - f5bd8ff
+     - 15.5 min (929 s; the defaults, on an idle machine)
+     - pass; the flow-route-8 record and README status, no change to code since 1087249
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
