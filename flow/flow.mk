@@ -142,7 +142,7 @@ eco-only:
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	    FHTX_EXTRACT_FROM=6_0_eco_routed FHTX_EXTRACT_TO=6_0_eco)
 	$(call eco_round,6_0_hold_placed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(FLOW_ECO_RESULTS)/6_0_eco.spef $(ECO_SETTINGS) \
-	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl, \
+	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
 	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_hold_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
 	    $(call eco_route,6_0_hold_placed,6_1_fill))

@@ -88,10 +88,13 @@ foreach net [$block getNets] {
 }
 
 # The clock trees balanced on the routed extraction, before any repair reads their arrivals
-# (flow/scripts/clock_balance_routed.tcl): three rounds, 2 ps tolerance, 65 ps slew bound at SS
+# (flow/scripts/clock_balance_routed.tcl): tree buffers whose output wire takes 15 ps or more at
+# SS and that stand 20 um or more from the middle of their cells are moved there, then three
+# rounds of sizing, 2 ps tolerance, 65 ps slew bound at SS
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance_routed.tcl
-fhtx_balance_routed 3 2 65
+set moved [fhtx_relocate_far_buffers 15 20]
+fhtx_balance_routed 3 2 65 $moved
 
 # Slew and capacitance, then setup and hold. Sign-off read slews up to 5% above the repair's own
 # figures on the same extraction, so slew and capacitance keep a 10% margin.
