@@ -947,6 +947,30 @@ at the end of a long wire with a slow edge. A gate's enable still loses the
 depth of its branch from its period, which is why the gates take the port
 reset rather than the domain reset and its large tree.
 
+After routing, the timing ECO balances the trees once more on the routed
+extraction. In run flow-route-6, each register's estimated arrival less the
+clock's median differed from the same figure on the extraction by 7.7 ps
+(standard deviation), and by up to 34 ps at the macro clock pins. The tree
+builder places each buffer at a branch point of its geometric tree, which can
+lie outside the box of the cells that the buffer came to drive, and the wire
+from the buffer to that box then carries every input pin of the net. A wire's
+delay hardly changes from SS to FF while a buffer's falls by about 40%, so a
+branch behind such a wire comes later at FF than at SS, and sizing judged at
+SS cannot mend both corners. The ECO therefore starts with a move round: a
+tree buffer whose output wire takes 15 ps or more at SS and that stands 10 um
+or more outside its loads' box moves onto the nearest point of the box, and
+the round routes and extracts the moved buffers' nets. A buffer inside its
+box stays: the balance after the tree has already evened out its loads'
+distances with delay buffers in front of the nearer ones, and in trial
+flow-route-9 moving such a buffer to the middle of its box left those nearer
+loads 60 ps late at SS. Then, on the new
+extraction, early macro clock pins get delay buffers after their clock
+buffer, the inner buffers from the top and then the leaf buffers take, among
+a few sizes and threshold voltages, the one that brings the mean arrival of
+their registers nearest the clock's median at SS, with the clock slew at 65
+ps at most, and leaves still early get delay buffers in front. The hold round
+changes no clock net.
+
 We give each clock a tenth of its period for jitter and skew together. The
 constraints already set the setup uncertainty aside for jitter and for the
 error of the tree's estimate, and the tree's skew may take the rest:

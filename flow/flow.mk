@@ -98,7 +98,8 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
-# Timing ECO on the routed database, as the flow variant eco: repair on the routed extraction
+# Timing ECO on the routed database, as the flow variant eco: a move round that brings far clock
+# buffers onto their loads (flow/scripts/eco_clock_move.tcl), repair on the routed extraction
 # (flow/scripts/eco_timing.tcl), a hold round on the ECO's own extraction (flow/scripts/eco_extract.tcl,
 # flow/scripts/eco_hold.tcl), each routed incrementally in a session of its own, then the final
 # report and GDS
@@ -133,16 +134,24 @@ eco-only:
 	mkdir -p $(FLOW_ECO_RESULTS)
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.odb $(FLOW_ECO_RESULTS)/
 	cat $(FLOW_ROOT)/flow/config.mk > $(ECO_SETTINGS) && echo "threads $(FLOW_THREADS) attempts $(FHTX_ECO_ROUTE_ATTEMPTS)" >> $(ECO_SETTINGS)
-	$(call eco_round,6_0_eco_placed.odb,$(FLOW_RESULTS)/6_final.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_timing.tcl \
-	    $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
-	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco FHTX_ECO_FROM=$(FLOW_RESULTS))
+	$(call eco_round,6_0_move_placed.odb,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef $(ECO_SETTINGS) \
+	    $(FLOW_SCRIPTS)/eco_clock_move.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_clock_move.tcl RUN_LOG_NAME_STEM=6_0_move FHTX_ECO_FROM=$(FLOW_RESULTS))
+	$(call eco_round,6_0_move_routed.odb,$(FLOW_ECO_RESULTS)/6_0_move_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
+	    $(call eco_route,6_0_move_placed,6_0_move_routed))
+	$(call eco_round,6_0_move.spef,$(FLOW_ECO_RESULTS)/6_0_move_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_extract.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_move_extract \
+	    FHTX_EXTRACT_FROM=6_0_move_routed FHTX_EXTRACT_TO=6_0_move)
+	$(call eco_round,6_0_eco_placed.odb,$(FLOW_ECO_RESULTS)/6_0_move_routed.odb $(FLOW_ECO_RESULTS)/6_0_move.spef $(ECO_SETTINGS) \
+	    $(FLOW_SCRIPTS)/eco_timing.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
+	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco)
 	$(call eco_round,6_0_eco_routed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
 	    $(call eco_route,6_0_eco_placed,6_0_eco_routed))
 	$(call eco_round,6_0_eco.spef,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(ECO_SETTINGS) $(FLOW_SCRIPTS)/eco_extract.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_0_eco_extract \
 	    FHTX_EXTRACT_FROM=6_0_eco_routed FHTX_EXTRACT_TO=6_0_eco)
 	$(call eco_round,6_0_hold_placed.odb,$(FLOW_ECO_RESULTS)/6_0_eco_routed.odb $(FLOW_ECO_RESULTS)/6_0_eco.spef $(ECO_SETTINGS) \
-	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_balance_routed.tcl, \
+	    $(FLOW_SCRIPTS)/eco_hold.tcl $(FLOW_SCRIPTS)/eco_route.tcl, \
 	    $(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_hold)
 	$(call eco_round,6_1_fill.odb,$(FLOW_ECO_RESULTS)/6_0_hold_placed.odb $(ECO_SETTINGS) $(ECO_ROUTE_SCRIPTS), \
 	    $(call eco_route,6_0_hold_placed,6_1_fill))

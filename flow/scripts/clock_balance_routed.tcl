@@ -253,7 +253,7 @@ proc fhtx_pad_macros {tolerance max_slew} {
 # pin on the feeding net, so it drops that net's wire delay to the leaf; each trial adds the drop
 # (the leaf input's arrival before, less the delay buffer input's after) back to its registers'
 # mean. The routed wire to the delay buffer then takes the place of the wire to the leaf.
-proc fhtx_pad_leaves {tolerance max_slew {skip {}}} {
+proc fhtx_pad_leaves {tolerance max_slew} {
     set block [ord::get_db_block]
     set nodes [fhtx_tree_nodes]
     lassign [fhtx_routed_sinks $nodes] direct sinks
@@ -261,7 +261,7 @@ proc fhtx_pad_leaves {tolerance max_slew {skip {}}} {
     set padded 0
     dict for {name pins} $direct {
         set leaf [$block findInst $name]
-        if {![string match BUF* [[$leaf getMaster] getName]] || [lsearch -exact $skip $name] >= 0} continue
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
         if {![string match */CLK [get_full_name [lindex $pins 0]]]} continue
         set target [dict get $targets [lindex [dict get $nodes $name] 2]]
         set mean [fhtx_routed_mean $pins]
@@ -315,27 +315,27 @@ proc fhtx_remove_delays {leaf count} {
     }
 }
 
-# Tree buffers that stand far from the cells they drive, moved to the middle of them
+# Tree buffers that stand away from the cells they drive, moved to the edge of those cells' box
 #
-# The tree builder places each buffer at a branch point of its geometric tree, not among the cells
-# that the buffer came to drive. On flow-route-8's routed extraction, clknet_6_30_0_clk_regs ran
-# 84 um from its buffer to twelve leaves 30 um away, and its wire delay (last input's arrival less
-# the buffer's output) was 36 ps at SS and 39 ps at FF; clknet_5_26_0_precoder_clk's was 64 ps,
-# its buffer 52 um from its 18 leaves. A wire's delay hardly changes from SS to FF while a
-# buffer's falls by about 40%, so such a branch was 19 ps after the median at SS and 48 ps after
-# it at FF, and the sizing below, scored at SS, cannot mend both corners: clk skew at FF was 69.5
-# ps. A buffer whose output wire delay is at least min_wire ps at the slow corner, whose cells are
-# all standard cells and whose place is at least min_distance um from the centre of their bounding
-# box is moved to that centre, so that the long wire carries one input pin instead of a dozen;
-# the ECO legalizes it with the other cells locked and routes both of its nets again. The
-# extraction still describes the old wires of the moved buffers' nets, so those buffers and the
-# ones they drive are left out of this round's sizing (fhtx_balance_routed's skip list), and the
-# hold round sizes the tree again on the extraction of the new routing.
+# The tree builder places each buffer at a branch point of its geometric tree, which can lie
+# outside the box of the cells that the buffer came to drive. The wire from the buffer to that box
+# is then a trunk that carries every input pin of the net. On flow-route-8's routed extraction,
+# clknet_6_30_0_clk_regs ran 84 um from its buffer, 16 um west of the box of its twelve leaf
+# buffers, and its wire delay (last input's arrival less the buffer's output) was 36 ps at SS and
+# 39 ps at FF. A wire's delay hardly changes from SS to FF while a buffer's falls by about 40%, so
+# that branch was 19 ps after the median at SS and 48 ps after it at FF, and sizing scored at SS
+# cannot mend both corners: clk skew at FF was 69.5 ps. A buffer whose output wire delay is at
+# least min_wire ps at the slow corner, whose loads are all standard cells and which stands at
+# least min_distance um outside their box is moved onto the nearest point of the box, so that the
+# trunk carries one input pin instead. A buffer inside its box stays: there the balance after the
+# tree (flow/scripts/clock_balance.tcl) has already evened out the distances with delay buffers in
+# front of the nearer loads, and moving clknet_5_26_0_precoder_clk's buffer to the middle of its
+# box in trial flow-route-9 left those nearer loads 60 ps late at SS. The ECO's move round (flow/scripts/eco_clock_move.tcl)
+# routes the moved buffers' nets and extracts them before the balance below reads any arrival.
 proc fhtx_relocate_far_buffers {min_wire min_distance} {
     set block [ord::get_db_block]
     set nodes [fhtx_tree_nodes]
-    set moved {}
-    set skip {}
+    set moved 0
     dict for {name entry} $nodes {
         set inst [$block findInst $name]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -345,7 +345,6 @@ proc fhtx_relocate_far_buffers {min_wire min_distance} {
         set wire 0.0
         set boxes {}
         set standard 1
-        set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set sink [$iterm getInst]
@@ -353,7 +352,6 @@ proc fhtx_relocate_far_buffers {min_wire min_distance} {
             set arrival [fhtx_routed_arrival [get_pins "[$sink getName]/[[$iterm getMTerm] getName]"]]
             if {$arrival ne ""} { set wire [expr {max($wire, $arrival - $output)}] }
             lappend boxes [$sink getBBox]
-            lappend sinks $sink
         }
         if {!$standard || ![llength $boxes] || $wire < $min_wire} continue
         set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
@@ -361,24 +359,24 @@ proc fhtx_relocate_far_buffers {min_wire min_distance} {
         set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
         set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
         set box [$inst getBBox]
-        set cx [expr {($x0 + $x1) / 2}]
-        set cy [expr {($y0 + $y1) / 2}]
-        set distance [expr {(abs($cx - ([$box xMin] + [$box xMax]) / 2) + abs($cy - ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set cx [expr {min(max($px, $x0), $x1)}]
+        set cy [expr {min(max($py, $y0), $y1)}]
+        set distance [expr {(abs($cx - $px) + abs($cy - $py)) / 1000.0}]
         if {$distance < $min_distance} continue
         $inst setLocation [expr {$cx - [$box getDX] / 2}] [expr {$cy - [$box getDY] / 2}]
-        lappend moved $name
-        lappend skip $name {*}[lmap sink $sinks {$sink getName}]
-        utl::info FLW 952 [format "routed clock balance: %s moved %.1f um to the middle of its %d cells (output wire %.1f ps at SS)" \
-            $name $distance [llength $sinks] $wire]
+        incr moved
+        utl::info FLW 952 [format "clock move: %s moved %.1f um onto the box of its %d loads (output wire %.1f ps at SS)" \
+            $name $distance [llength $boxes] $wire]
     }
-    utl::info FLW 959 "routed clock balance: [llength $moved] tree buffers moved to their cells"
-    return $skip
+    utl::info FLW 959 "clock move: $moved tree buffers moved onto the box of their loads"
+    return $moved
 }
 
 # tolerance: a node whose sinks' mean lies within it of the median is left alone (ps)
 # max_slew: bound on the clock slew at any sink below a changed node (ps, slow corner)
-# skip: tree buffers that are left at their size (fhtx_relocate_far_buffers)
-proc fhtx_balance_routed {rounds tolerance max_slew {skip {}}} {
+proc fhtx_balance_routed {rounds tolerance max_slew} {
     set block [ord::get_db_block]
     fhtx_routed_skew "before the routed balance"
     fhtx_pad_macros $tolerance $max_slew
@@ -397,7 +395,6 @@ proc fhtx_balance_routed {rounds tolerance max_slew {skip {}}} {
                 set inst [$block findInst $name]
                 set master [[$inst getMaster] getName]
                 if {![string match BUF* $master] || ![dict exists $sinks $name]} continue
-                if {[lsearch -exact $skip $name] >= 0} continue
                 set leaf [dict exists $direct $name]
                 # Leaves take their turn after every inner level
                 if {$leaf && $depth <= $max_depth} continue
@@ -420,7 +417,7 @@ proc fhtx_balance_routed {rounds tolerance max_slew {skip {}}} {
         fhtx_routed_skew "after round $round"
         if {!$changed} break
     }
-    if {[fhtx_pad_leaves $tolerance $max_slew $skip]} {
+    if {[fhtx_pad_leaves $tolerance $max_slew]} {
         fhtx_routed_skew "after the delay buffers"
     }
 }

@@ -1,9 +1,8 @@
 # Hold round on the timing ECO's routed database
 #
 # The timing ECO repairs hold on the first routing's extraction, and routing its changes takes
-# some of that margin away. This round reads the extraction of the ECO's routed database, sizes the
-# clock trees again, repairs hold once more with FHTX_ECO_HOLD_MARGIN ps and unwires only its own
-# changes for the router.
+# some of that margin away. This round reads the extraction of the ECO's routed database, repairs
+# hold once more with FHTX_ECO_HOLD_MARGIN ps and unwires only its own changes for the router.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -34,14 +33,10 @@ source $::env(FHTX_FLOW_DIR)/scripts/grt_layers.tcl
 pin_access
 global_route -congestion_iterations 30 -verbose
 
-# The clock trees sized once more on this extraction, which describes the routing of the buffers
-# that the ECO moved (flow/scripts/clock_balance_routed.tcl), then hold repair
+# Hold repair
 source $::env(FHTX_FLOW_DIR)/scripts/eco_route.tcl
 fhtx_eco_snapshot
 global_route -start_incremental
-source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
-source $::env(FHTX_FLOW_DIR)/scripts/clock_balance_routed.tcl
-fhtx_balance_routed 3 2 65
 repair_timing -hold -setup_margin 0 -hold_margin $::env(FHTX_ECO_HOLD_MARGIN) -verbose
 fhtx_eco_legalize
 global_route -end_incremental

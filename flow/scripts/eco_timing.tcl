@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 #
-# Repair runs on the routed extraction. Cells that it adds, resizes or moves are legalized with the
+# Repair runs on the routed extraction of the move round's database
+# (flow/scripts/eco_clock_move.tcl). Cells that it adds, resizes or moves are legalized with the
 # rest locked, global routing is updated for the nets that changed, and those nets lose their
 # wires (flow/scripts/eco_route.tcl). The detailed router then routes them on the kept wiring of the
 # others, and the hold round (flow/scripts/eco_hold.tcl) starts from that database.
@@ -8,9 +9,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-set from $::env(FHTX_ECO_FROM)
-read_db $from/6_final.odb
-read_sdc $from/6_final.sdc
+# The move round's routed database and its extraction (flow/scripts/eco_clock_move.tcl)
+read_db $::env(RESULTS_DIR)/6_0_move_routed.odb
+read_sdc $::env(RESULTS_DIR)/6_0_move_placed.sdc
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
     source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -28,7 +29,7 @@ source $::env(FHTX_FLOW_DIR)/scripts/grt_layers.tcl
 pin_access
 global_route -congestion_iterations 30 -verbose
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $from/6_final.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_move.spef
 }
 puts "FLW-0995 before the ECO"
 report_worst_slack -max
@@ -88,13 +89,10 @@ foreach net [$block getNets] {
 }
 
 # The clock trees balanced on the routed extraction, before any repair reads their arrivals
-# (flow/scripts/clock_balance_routed.tcl): tree buffers whose output wire takes 15 ps or more at
-# SS and that stand 20 um or more from the middle of their cells are moved there, then three
-# rounds of sizing, 2 ps tolerance, 65 ps slew bound at SS
+# (flow/scripts/clock_balance_routed.tcl): three rounds, 2 ps tolerance, 65 ps slew bound at SS
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance.tcl
 source $::env(FHTX_FLOW_DIR)/scripts/clock_balance_routed.tcl
-set moved [fhtx_relocate_far_buffers 15 20]
-fhtx_balance_routed 3 2 65 $moved
+fhtx_balance_routed 3 2 65
 
 # Slew and capacitance, then setup and hold. Sign-off read slews up to 5% above the repair's own
 # figures on the same extraction, so slew and capacitance keep a 10% margin.
