@@ -253,12 +253,19 @@ proc fhtx_pad_macros {tolerance max_slew} {
 # pin on the feeding net, so it drops that net's wire delay to the leaf; each trial adds the drop
 # (the leaf input's arrival before, less the delay buffer input's after) back to its registers'
 # mean. The routed wire to the delay buffer then takes the place of the wire to the leaf.
+# Once a trial has changed the pins of a net, the other leaves on that net read earlier than
+# before (in trial flow-route-9b the earliest register arrival fell by 20 ps at SS in this step).
+# There, leaves at the far end of clknet_5_26_0_precoder_clk, whose wire took 64 ps, were padded
+# and came out up to 35 ps after the median at SS on the routed ECO. The early leaves are
+# therefore chosen from the arrivals before any trial, and only the earliest leaf on each net is
+# padded.
 proc fhtx_pad_leaves {tolerance max_slew} {
     set block [ord::get_db_block]
     set nodes [fhtx_tree_nodes]
     lassign [fhtx_routed_sinks $nodes] direct sinks
     set targets [fhtx_routed_targets $nodes $direct]
     set padded 0
+    set earliest [dict create]
     dict for {name pins} $direct {
         set leaf [$block findInst $name]
         if {![string match BUF* [[$leaf getMaster] getName]]} continue
@@ -266,6 +273,15 @@ proc fhtx_pad_leaves {tolerance max_slew} {
         set target [dict get $targets [lindex [dict get $nodes $name] 2]]
         set mean [fhtx_routed_mean $pins]
         if {$mean eq "" || $mean > $target - 3 * $tolerance} continue
+        set net [[[$leaf findITerm A] getNet] getName]
+        if {![dict exists $earliest $net] || $mean < [lindex [dict get $earliest $net] 1]} {
+            dict set earliest $net [list $name $mean $target]
+        }
+    }
+    dict for {net entry} $earliest {
+        lassign $entry name mean target
+        set leaf [$block findInst $name]
+        set pins [dict get $direct $name]
         set before [fhtx_routed_arrival [get_pins $name/A]]
         set best 0
         set best_gap [expr {$target - $mean}]
