@@ -128,6 +128,10 @@ Dry runs of the closure round
    * - f5bd8ff
      - 15.5 min (929 s; the defaults, on an idle machine)
      - pass; the flow-route-8 record and README status, no change to code since 1087249
+   * - 2fb42c3
+     - 14.3 min (05:42:17 to 05:56:37; the defaults, beside the timing ECO session of trial
+       flow-route-9b)
+     - pass; the ECO's move round and the routed balance, which CI does not run
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side

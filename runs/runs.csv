@@ -23,3 +23,6 @@ release-1.0,2026-12-21,f036c19 (RTL b78c71e) from a clean checkout,make signoff 
 clock-check-1,2026-12-21,check of a75c44b on release-1.0's ECO database (f036c19),own clock-tree check only,,,,,,,,one corner a session: clk skew 48.12 ps SS / 45.33 ps FF (one session for both corners: 48.12 / 46.37); hclk 16.98 / 10.67; runs/flow-clock.rst
 views-shift-1,2026-12-21,views of 667b974 on release-1.0's ECO database (f036c19),hand-off views only (make views-only),,,,,,,,Liberty of the shift mode at SS and FF added: 175510 and 175122 bytes; every scan port has arcs (first write without the clock-gate arc fix: scan_in[7] only); functional views equal to release-1.0's; runs/views-shift.rst
 flow-route-8,2026-12-22,b5ea982 to the routed database (synthesis and floorplan from release-1.0); ECO eaed460 (RTL b78c71e),ECO with hold round + whole sign-off: SIGNOFF FAIL on record only (cell area 2.6% over release-1.0),31.5,0.0,8.8,0,0 base and ECO router; 196 router markers after the hold round (sign-off routing and DRC pass),49044 (with macros),119738,spare cells (69 groups 1794 cells 233 um2); FF hold +8.8 ps both modes (goal 6); hold buffers 7067 (scan 3864); clk skew 55.72 SS / 69.53 FF miss (limit 63); power 136.3 mW; base DRT 38 min 41.5 GB; ECO route 23 min 41.4 GB; hold route stopped by DRT-1231 and retried in-session
+flow-route-9a,2026-12-22,b53e46a ECO rounds on flow-route-8's routed base database (RTL b78c71e),ECO with far clock buffers moved to the middle of their loads and the hold round sizing the trees again; flow's own final report only,30.9,0.0,-3.7,0,0 router (ECO and hold rounds),49055 (with macros),119864,clk skew 56.36 SS / 57.13 FF pass but 51 hold violations (u_loader.weight_word_q[147] into W1; the hold round put 2 delay buffers at W1's clock pin); ECO-routed skew 112.02 SS / 73.78 FF (precoder leaves behind the tree balance's delay buffers 60 ps late after their driver moved); release attempt of b53e46a stopped
+flow-route-9b,2026-12-22,2fb42c3 ECO rounds on flow-route-8's routed base database (RTL b78c71e),move round (4 far clock buffers onto their loads' box) + ECO + hold round; flow's own final report and clock-tree check,21.3,0.0,7.7,0,0 router (move; ECO; hold round second attempt),49037 (with macros),119681,clk skew 69.76 SS miss / 53.97 FF pass (flow-route-8: 55.72 / 69.53); every leaf behind the routed balance's delay buffers late (+4.4 to +34.0 ps; flow-route-8 +2.2 to +13.5); hold round DRT-1231 retried in a new session: 0 violations; move route 21 min 43.4 GB
+flow-route-9c,2026-12-22,68fcc9b ECO round by hand on flow-route-9b's move-round database (RTL b78c71e),timing ECO round + its routing and extraction only; project's clock-tree check,,,,0,0 router (ECO),,,clk skew 49.28 SS / 45.73 FF pass after the ECO's routing (5 delay buffers; at most one delayed leaf a net); hold round / final report / sign-off not run

@@ -74,13 +74,18 @@ Mutant 17, which that record lists as a survivor without a proof, has since
 been proved equivalent (runs/mutants.rst).
 
 Main now carries release 1.1's changes (see Releases), and release 1.1 has
-not been run yet. The trial run flow-route-8 (runs/flow-route.rst) took them
-to sign-off: every check passes except the record, which still holds
-release-1.0's cell area, and FF hold is +8.8 ps in both modes against the
-6 ps goal. The project's clock-tree check misses there, with `clk` skew of
-69.53 ps at FF against 63 ps, and the ECO router of that run left 196
-markers, which sign-off's routing and DRC checks do not count as breaks.
-Both are open for release 1.1.
+not been run yet. Trial flow-route-8 (runs/flow-route.rst) took them to
+sign-off: every check passed except the record, which still holds
+release-1.0's cell area, and FF hold was +8.8 ps in both modes against the
+6 ps goal, but the project's clock-tree check missed at FF (69.53 ps against
+63). The cause was clock buffers standing outside the box of their loads
+behind long wires, and delay buffers that the routed balance put in front of
+leaves that were not early. Trials flow-route-9a to 9c changed the timing
+ECO: a move round now brings such buffers onto their loads' box, and the
+balance delays at most one leaf a net. On flow-route-9c's routed ECO database
+the check reads 49.28 ps at SS and 45.73 ps at FF; that trial stopped before
+the hold round, sign-off and the other own checks. The hold round's retry of
+a stopped router in a new session routed clean at full size in flow-route-9b.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
@@ -138,9 +143,11 @@ and the latency measured in a gate-level run of its netlist) and `make
 signoff`, which builds everything from a clean checkout to the views and then
 runs the whole sign-off and the project's own checks. It took 4 h 33 min
 at 11 threads in release-1.0, and detailed routing needs 42 to 45 GB of
-memory, so nothing else large should run beside it. The timing ECO balances
-the clock trees and repairs timing on the routed extraction, and a hold round
-then repairs hold once more on the ECO's own extraction. Each round unwires
+memory, so nothing else large should run beside it. The timing ECO starts
+with a move round, which brings clock buffers that stand outside the box of
+their loads onto it and routes their nets; it then balances the clock trees
+and repairs timing on the routed extraction, and a hold round repairs hold
+once more on the ECO's own extraction. Each round unwires
 only the nets it changed, and the router runs in a session of its own on the
 kept wiring of the rest (release-1.0's ECO still routed every signal net
 again, about 20 and 47 minutes). `make clock-study` takes the
@@ -160,7 +167,7 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 | Release | Built from | Run | Contents |
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
-| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
+| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
 
 Main carries the changes of 1.1, so a build of main no longer gives release-1.0's
 figures. Release 1.0 is rebuilt from its own commit (`git checkout f036c19`,
