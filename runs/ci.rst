@@ -132,6 +132,9 @@ Dry runs of the closure round
      - 14.3 min (05:42:17 to 05:56:37; the defaults, beside the timing ECO session of trial
        flow-route-9b)
      - pass; the ECO's move round and the routed balance, which CI does not run
+   * - 03bd789
+     - 14.6 min (09:12:21 to 09:26:55; the defaults, on an idle machine)
+     - pass; one delayed leaf a net in the routed balance, and the flow-route-9 records
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
