@@ -13,12 +13,15 @@ and registers in the fhtx interface. This document gives what the chip needs
 to place, connect, time, power and test the copies.
 
 Twelve copies take 12 x 97,419 um2 = 1.169 mm2 of die and, at the estimate of
-the release run (133.9 mW each), about 1.6 W.
+run release-1.1 (136.0 mW each), about 1.6 W.
 
-Figures in this document come from run release-1.0, which is ``make signoff
-SIGNOFF_ARGS=--record FLOW_THREADS=11`` once from a clean checkout of commit
-f036c19 with an empty build (its record is runs/release-1.0.rst), unless a
-figure names another run.
+Release 1.1 is built from commit b9925eb by run release-1.1, which is ``make
+signoff SIGNOFF_ARGS=--record FLOW_THREADS=11`` once from a clean checkout of
+that commit with an empty build (its record is runs/release-1.1.rst). Figures
+in this document come from run release-1.0, the same command from commit
+f036c19 (runs/release-1.0.rst), unless a figure names another run: release
+1.1's views were built but not read for this document yet, and its figures
+are in its record.
 
 Outline and placement
 =====================
@@ -599,31 +602,35 @@ are a copy and a rewrite without physical-only cells.
 
 The shift-mode views were first written in trial views-shift-1, from the same
 ECO database of the release-1.0 run at commit f036c19 (runs/views-shift.rst).
-They are trial views, not part of a release. Release 1.1's run will write the
-shift-mode views whose figures these notes will quote.
+Release 1.1's run wrote ``fhtx_shift_ss.lib`` and ``fhtx_shift_ff.lib``
+(176 and 175 kB), each in a session of its own and without an input driver,
+from the timing ECO's database that its sign-off judged (commit b9925eb,
+runs/release-1.1.rst). Their contents were not read for this document; the
+figures of runs/views-shift.rst are those of the trial views.
 
 Open items
 ==========
 
-Sign-off passes on the timing ECO's database of the release run (SIGNOFF
+Sign-off passes on the timing ECO's database of run release-1.1 (SIGNOFF
 PASS, and SIGNOFF PASS with ``--release``), with every check: timing in both
-modes at every corner (setup +36.8 ps, hold +2.6 ps), routing, LVS, slew,
-capacitance, port buffers, IR drop (1.12% on VDD, 1.31% on VSS), power
-(133.9 mW) and the comparison with the RTL. The project's own checks pass on
+modes at every corner (setup +30.0 ps, hold +9.2 ps at FF in both modes
+against the specification's 6 ps margin), routing, LVS, slew, capacitance,
+port buffers, IR drop (1.26% on VDD, 1.41% on VSS), power (136.0 mW) and the
+comparison with the RTL. The project's own checks pass on
 the same database, and ``signoff/pending`` is empty. What the chip team should
 still know:
 
-- Hold at FF is +2.6 ps inside the block (a register clone in lane 0 into the
-  compressor's collection registers). Hold inside a block can read a few ps
-  worse in the parent's flat timing than alone, so the parent should time
-  this block flat with its own netlist and SPEF before it relies on the
+- Hold at FF is +9.2 ps inside the block in release 1.1 (+2.6 ps in release
+  1.0). Hold inside a block can read 4 to 6 ps worse in the parent's flat
+  timing than alone, which that margin allows for; the parent should still
+  time this block flat with its own netlist and SPEF before it relies on the
   Liberty views' hold figures.
 - The DRC deck ran on only 202 of the die's 1,008 windows, which the tool
   draws, so the rest of the die was not checked by it.
 - Every SRAM figure (timing, power, IR drop, layout) rests on the kit's
   typical-only views and LEF abstracts, as described under SRAM macros.
-- The Liberty views of release 1.0 model the functional mode only. Until
-  release 1.1 delivers the shift-mode views, shift-mode timing at the chip
-  needs the netlist, the SPEF and ``fhtx_shift.sdc``.
+- The Liberty views of release 1.0 model the functional mode only; release
+  1.1 adds the shift-mode views at SS and FF. Their contents were not read for
+  these notes.
 
-Figures without a run named are the release run's (runs/release-1.0.rst).
+Figures without a run named are release-1.0's (runs/release-1.0.rst).

@@ -26,3 +26,4 @@ flow-route-8,2026-12-22,b5ea982 to the routed database (synthesis and floorplan 
 flow-route-9a,2026-12-22,b53e46a ECO rounds on flow-route-8's routed base database (RTL b78c71e),ECO with far clock buffers moved to the middle of their loads and the hold round sizing the trees again; flow's own final report only,30.9,0.0,-3.7,0,0 router (ECO and hold rounds),49055 (with macros),119864,clk skew 56.36 SS / 57.13 FF pass but 51 hold violations (u_loader.weight_word_q[147] into W1; the hold round put 2 delay buffers at W1's clock pin); ECO-routed skew 112.02 SS / 73.78 FF (precoder leaves behind the tree balance's delay buffers 60 ps late after their driver moved); release attempt of b53e46a stopped
 flow-route-9b,2026-12-22,2fb42c3 ECO rounds on flow-route-8's routed base database (RTL b78c71e),move round (4 far clock buffers onto their loads' box) + ECO + hold round; flow's own final report and clock-tree check,21.3,0.0,7.7,0,0 router (move; ECO; hold round second attempt),49037 (with macros),119681,clk skew 69.76 SS miss / 53.97 FF pass (flow-route-8: 55.72 / 69.53); every leaf behind the routed balance's delay buffers late (+4.4 to +34.0 ps; flow-route-8 +2.2 to +13.5); hold round DRT-1231 retried in a new session: 0 violations; move route 21 min 43.4 GB
 flow-route-9c,2026-12-22,68fcc9b ECO round by hand on flow-route-9b's move-round database (RTL b78c71e),timing ECO round + its routing and extraction only; project's clock-tree check,,,,0,0 router (ECO),,,clk skew 49.28 SS / 45.73 FF pass after the ECO's routing (5 delay buffers; at most one delayed leaf a net); hold round / final report / sign-off not run
+release-1.1,2026-12-22,b9925eb (RTL b78c71e) from a clean checkout,make signoff --record and --release beside it: SIGNOFF PASS both,30.0,0.0,9.2,0,0 router (base; move; ECO; hold round first attempt),49034 (with macros),119629,release run; hold FF +9.2 ps both modes (goal 6); clk skew 49.37 ps SS / 45.29 ps FF (one corner a session); 1794 spare cells in 69 groups (233.4 um2; reach 34.2/40 um); hold buffers 6983 (scan 3854 / func 2883 / both 246); every own check passes (stage spread 92.4/95.0 ps; L=17 gate-level; SLVT 11.7%; util 53.41%; 8 chains 15694 flops); base DRT 31 min 42.2 GB; ECO rounds routed 21/22/21 min; make signoff 3 h 52 min at 11 threads 44.3 GB peak; views built incl. shift SS/FF

@@ -10,8 +10,8 @@ carries twelve copies.
 
 ![Routed fhtx](runs/fhtx_routed.png)
 
-The picture is the timing ECO's database of the release run, release-1.0, on
-the frozen outline: grid macros north-east, correction macros south-east,
+The picture is the timing ECO's database of the release run, release-1.1
+(commit b9925eb), on the frozen outline: grid macros north-east, correction macros south-east,
 weight macros north-west, pins in red, flops orange, other cells blue (fill
 cells are not drawn). The logic fills the west and middle of the core; the
 correction store's register file sits in the band between the east macro
@@ -19,33 +19,34 @@ stacks.
 
 ## Targets and measured figures
 
-Release 1.0 is commit f036c19. Its release run, release-1.0
-(runs/release-1.0.rst), is `make signoff SIGNOFF_ARGS=--record
+Release 1.1 is commit b9925eb. Its release run, release-1.1
+(runs/release-1.1.rst), is `make signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=11` once from a clean checkout of that commit with an empty
 build: the flow to the routed database, the timing ECO, the hand-off views,
 sign-off on the ECO's database and the project's own checks on it. Sign-off
 gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable), and `signoff run signoff/fhtx.toml
 --release` on the same database gives **SIGNOFF PASS** (29 passed, the
-record compared). Every figure below is that run's.
+record compared). Every figure below is that run's; runs/release-1.1.rst
+sets them beside release-1.0's.
 
-| Target | Specification | Measured in release-1.0 | Check |
+| Target | Specification | Measured in release-1.1 | Check |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +36.8 ps, shift +117.1 ps; every mode and corner passes | sign-off |
-| Hold at FF | WNS >= 0 | +2.6 ps | sign-off |
+| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +30.0 ps, shift +95.2 ps; every mode and corner passes | sign-off |
+| Hold at FF | WNS >= 0; a 6 ps margin in both modes (specification, Clocking) | +9.2 ps in both modes | sign-off (goals) |
 | Throughput | symbol_cycles <= 39,456 | 32,998 | sign-off, bench workload run |
 | Symbols per second | >= 28,000 | 33,515 | sign-off, from symbol_cycles |
 | Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 115,828 placed with buffers | sign-off and check_slvt.py |
-| SLVT share | <= 35% of cells | 11.8% | check_slvt.py |
-| Stage spread (precoder, lanes) | within 15% of the slowest stage | 83.6 ps against 94.7 ps | check_stage_spread.py |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 119,629 placed with buffers and 1,794 spare cells | sign-off and check_slvt.py |
+| SLVT share | <= 35% of cells | 11.7% | check_slvt.py |
+| Stage spread (precoder, lanes) | within 15% of the slowest stage | 92.4 ps against 95.0 ps | check_stage_spread.py |
 | Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py |
-| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 48.12 ps at SS, 46.37 ps at FF; hclk 16.98 and 10.87 ps | check_clock_tree.py |
-| Clock slew, port-register skew | sign-off's limits | 42.0 ps; 14.0 ps on clk (limit 45.2), 3.1 ps on hclk | sign-off |
-| Utilization | 53% at RTL freeze | 52.96% on the frozen 624.24 x 156.06 um die | check_floorplan.py |
-| Power, static IR drop | drop <= 3% | 133.9 mW (SRAM share an estimate); 1.12% (7.8 mV) on VDD, 1.31% (9.2 mV) on VSS | sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (67,979 markers in rules that stock blocks break are not judged); LVS passes | sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 285 ps (limit 320), capacitance worst 15.0 fF (limit 23.0), every port buffered | sign-off |
+| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 49.37 ps at SS, 45.29 ps at FF; hclk 22.55 and 15.13 ps (each corner in a session of its own) | check_clock_tree.py |
+| Clock slew, port-register skew | sign-off's limits | 47.5 ps; 18.3 ps on clk (limit 45.2), 6.9 ps on hclk | sign-off |
+| Utilization | 53% at RTL freeze | 53.41% on the frozen 624.24 x 156.06 um die (spare cells 233.4 um2 of it) | check_floorplan.py |
+| Power, static IR drop | drop <= 3% | 136.0 mW (SRAM share an estimate); 1.26% (8.85 mV) on VDD, 1.41% (9.87 mV) on VSS | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (68,489 markers in rules that stock blocks break are not judged); LVS passes | sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 280 ps (limit 320), capacitance worst 15.5 fF (limit 23.0), every port buffered | sign-off |
 | RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 64 random runs of 20,000 cycles, with no difference), every clock, reset and macro input proved | sign-off |
 | Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off |
 | Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off |
@@ -57,35 +58,25 @@ there is no hierarchy to time across.
 
 ## Status
 
-Closed in release-1.0: every target in the table above. Sign-off passes on
-the timing ECO's database, whole and with `--release`; `signoff/pending` is
-empty; the project's own checks pass on the same database; and `make views`
-built the hand-off views from it. Release 1.0 is signed off.
+Closed in release-1.1: every target in the table above. Sign-off passes on
+the timing ECO's database, whole and with `--release`, with the 6 ps hold
+goal at FF in both modes (+9.2 ps); `signoff/pending` is empty; the project's
+own checks pass on the same database, the spare cells' count, mix and reach
+among them; and `make views` built the hand-off views from it, the shift-mode
+Liberty at SS and FF included. Release 1.1 is signed off.
 
-Still open or thin, and listed in runs/release-1.0.rst:
+Still open or thin, and listed in runs/release-1.1.rst:
 
-- Hold at FF is +2.6 ps, on a path from a register clone in lane 0 into the
-  compressor, with little margin left for the parent's own hold variation.
 - The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws;
   the rest of the die was not checked by it.
 - Every SRAM figure rests on the kit's typical-only views and LEF abstracts.
-
-Mutant 17, which that record lists as a survivor without a proof, has since
-been proved equivalent (runs/mutants.rst).
-
-Main now carries release 1.1's changes (see Releases), and release 1.1 has
-not been run yet. Trial flow-route-8 (runs/flow-route.rst) took them to
-sign-off: every check passed except the record, which still holds
-release-1.0's cell area, and FF hold was +8.8 ps in both modes against the
-6 ps goal, but the project's clock-tree check missed at FF (69.53 ps against
-63). The cause was clock buffers standing outside the box of their loads
-behind long wires, and delay buffers that the routed balance put in front of
-leaves that were not early. Trials flow-route-9a to 9c changed the timing
-ECO: a move round now brings such buffers onto their loads' box, and the
-balance delays at most one leaf a net. On flow-route-9c's routed ECO database
-the check reads 49.28 ps at SS and 45.73 ps at FF; that trial stopped before
-the hold round, sign-off and the other own checks. The hold round's retry of
-a stopped router in a new session routed clean at full size in flow-route-9b.
+- The `--release` run ended before the `--record` run wrote the new
+  runs/signoff.csv, so it compared the record with release-1.0's figures.
+- Setup at SS fell from +36.8 to +30.0 ps, and the stage spread is within
+  2.6 ps of its limit.
+- The integration notes' figures of the views (clock latencies, pin lists)
+  are still release-1.0's where they name that run; release-1.1's views were
+  built but not read for them.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
@@ -141,8 +132,8 @@ own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
 and the latency measured in a gate-level run of its netlist) and `make
 signoff`, which builds everything from a clean checkout to the views and then
-runs the whole sign-off and the project's own checks. It took 4 h 33 min
-at 11 threads in release-1.0, and detailed routing needs 42 to 45 GB of
+runs the whole sign-off and the project's own checks. It took 3 h 52 min
+at 11 threads in release-1.1 (peak 44.3 GB), and detailed routing needs 40 to 45 GB of
 memory, so nothing else large should run beside it. The timing ECO starts
 with a move round, which brings clock buffers that stand outside the box of
 their loads onto it and routes their nets; it then balances the clock trees
@@ -167,11 +158,10 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 | Release | Built from | Run | Contents |
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
-| 1.1 | not built yet | none yet | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
+| 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
 
-Main carries the changes of 1.1, so a build of main no longer gives release-1.0's
-figures. Release 1.0 is rebuilt from its own commit (`git checkout f036c19`,
-then `make signoff`).
+Each release is rebuilt from its own commit (`git checkout f036c19` or
+`git checkout b9925eb`, then `make signoff` with an empty build).
 
 ## Layout of the repository
 
