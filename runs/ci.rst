@@ -135,6 +135,9 @@ Dry runs of the closure round
    * - 03bd789
      - 14.6 min (09:12:21 to 09:26:55; the defaults, on an idle machine)
      - pass; one delayed leaf a net in the routed balance, and the flow-route-9 records
+   * - 1dc6106
+     - 14.4 min (17:06:36 to 17:21:00; the defaults, on an idle machine)
+     - pass; the release-1.1 record, README and integration notes
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
