@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases cases-check model-test signoff-ci signoff-early own-checks own-checks-routed signoff ci ci-sources ci-physical
+.PHONY: all cases cases-check model-test signoff-ci signoff-ci-eco signoff-early own-checks own-checks-routed signoff ci ci-sources ci-physical
 .PHONY: own-check-slvt own-check-spread own-check-fanout own-check-scan ci-local
 
 all: ci
@@ -13,6 +13,7 @@ all: ci
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/sims.mk
+-include eco/eco.mk
 
 # Reference model and bench cases
 cases:
@@ -26,9 +27,12 @@ cases-check: cases
 	@changed=$$(git status --porcelain -- 'tests/cases/*.hex'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "FAIL: the committed cases differ from model/gen_cases.py's"; exit 1; fi
 
-# Sign-off checks that need only the sources
+# Sign-off checks that need only the sources, of release 1.1 and of release 1.2's patched copy
 signoff-ci:
 	signoff run signoff/fhtx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+
+signoff-ci-eco: eco-sources
+	signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/eco_ci
 
 # Constraints and taps of the globally placed database
 signoff-early:
@@ -55,6 +59,7 @@ own-check-scan:
 # The same checks and the clock trees, latency, utilization and the four-state reset check on the
 # routed database. Every check runs, and any failure fails the target.
 FINAL_ODB = $(FLOW_ECO_RESULTS)/6_final.odb
+FLOORPLAN_SPARES =
 own-checks-routed:
 	status=0; \
 	scripts/pending_gate.sh slvt_share scripts/check_slvt.py $(FINAL_ODB) || status=1; \
@@ -63,7 +68,7 @@ own-checks-routed:
 	scripts/pending_gate.sh clock_trees scripts/check_clock_tree.py $(FINAL_ODB) --sdc $(FUNC_SDC) --max-skew clk=63 hclk=175 || status=1; \
 	scripts/pending_gate.sh latency scripts/check_latency.py $(FINAL_ODB) --reference $(FLOW_RESULTS)/1_synth.odb || status=1; \
 	scripts/pending_gate.sh latency_netlist scripts/check_latency_netlist.py $(FINAL_ODB) --out build/sims/latency_final || status=1; \
-	scripts/pending_gate.sh utilization openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk $(FINAL_ODB) || status=1; \
+	scripts/pending_gate.sh utilization openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk $(FLOORPLAN_SPARES) $(FINAL_ODB) || status=1; \
 	scripts/pending_gate.sh scan_shift scripts/check_scan_shift.py $(FINAL_ODB) --out build/sims/scan_shift_final || status=1; \
 	scripts/pending_gate.sh reset_x scripts/check_reset_x.py --netlist $(FINAL_ODB) --out build/sims/reset_x_final || status=1; \
 	exit $$status
@@ -72,25 +77,34 @@ own-checks-routed:
 # The case check rewrites the cases, so it runs before anything reads them.
 ci-sources:
 	$(MAKE) cases-check
-	$(MAKE) -j 2 ci-local signoff-ci
+	$(MAKE) eco-cases-check eco-cases-check-bad
+	$(MAKE) -j 3 ci-local signoff-ci signoff-ci-eco
 
 ci-local:
 	$(MAKE) model-test
 	$(MAKE) bench
 	$(MAKE) check-reset-x check-reset-x-bad check-scan-shift-bad check-stage-spread-bad
+	$(MAKE) eco-model-test eco-bench eco-wrap
 
 # Sign-off's early run and the own checks read the placed database side by side.
 ci-physical:
 	$(MAKE) ci-flow
-	$(MAKE) -j 6 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan check-spares-bad
+	$(MAKE) -j 6 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan check-spares-bad \
+	    check-spares-unlisted-bad check-scan-select-bad
 
 ci:
 	$(MAKE) -j 2 ci-sources ci-physical
 
-# Full sign-off, outside CI: the flow to GDS and the hand-off views, the sign-off command, then
-# the project's own checks on the routed database. Every step runs, and any failure fails the target.
+# Full sign-off, outside CI: the flow to GDS, release 1.2's ECO on it and the hand-off views of
+# both, then the sign-off command and the project's own checks on release 1.1's database
+# (signoff/fhtx.toml) and on the ECO's (signoff/fhtx_eco.toml). Every step runs, and any failure
+# fails the target.
 signoff: views
 	status=0; \
 	signoff run signoff/fhtx.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks-routed || status=1; \
+	signoff run signoff/fhtx_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco || status=1; \
+	$(MAKE) own-checks-routed FINAL_ODB=$(PEAKS_RESULTS)/6_final.odb \
+	    FLOORPLAN_SPARES="--spares-used $(PEAKS_RESULTS)/spares_used.csv" || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status

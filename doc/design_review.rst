@@ -221,3 +221,193 @@ run that covers it. A cover marked open has not been run yet.
        beat, an overrun at 3, three symbols with changed configuration,
        compared with the model) and ``strobe_drain_start`` in the local runs,
        and RTL assertions on the start, the map clear and the wait.
+
+Release 1.2 change
+==================
+
+The plan of the PEAKS_LEFT change (specification, Release 1.2: PEAKS_LEFT
+from spares) was reviewed in the same way before the change was made (E1 to
+E5). Where the specification departs from that plan, a second review that
+read only the requirements and the changed specification worked cases through
+the departures (E6 to E12). Its timing figures are estimates from one-path
+netlists in OpenSTA, not runs on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Rerouting on the whole routed database does not stay on the changed
+       nets. A release-1.1 attempt stopped with DRT-1231 on a net that its
+       round had not touched, a retry left 196 violations mostly on untouched
+       clock nets, and the last attempt unwires every signal net. About
+       120,000 nets would be rerouted and held layers would change.
+     - serious
+     - Only the fix's own list of new and changed nets is routed, in a
+       scratch session from the DEF in which every other net is held as
+       special wiring, and only their wiring is spliced back. There is no
+       all-nets fallback: if a listed net cannot be routed so, the step fails.
+     - eco/route_nets.tcl, which also compares every other net's wiring with
+       the start and fails on a difference. In sign-off, signoff/fhtx_eco.toml
+       holds the base layers and the untouched layers in its [frozen] table,
+       with nets_rerouted at most the length of the list. XX run
+   * - E2
+     - A ripple incrementer over eight or more groups: 92 ps clock to QN,
+       seven stages across groups of about 371 ps, eight local stages of
+       about 208 ps, 35 ps of wire, 45 ps XOR, 44 ps count select, 44 ps scan
+       select and 18 ps setup, so 857 ps and about 900 ps with the 5% derate,
+       against 877 ps after uncertainty. These are estimates from the Liberty
+       tables and the platform's wire RC, without a timing run.
+     - serious
+     - Carry lookahead in blocks of four bits, so that a bit sees at most
+       eight gates from its clock (about 590 ps), and the count select and
+       scan select are one AOI22.
+     - Setup at SS in sign-off of signoff/fhtx_eco.toml. XX run
+   * - E3
+     - The spare-cell check requires every spare input tied, every output
+       open and every gate dont_touch, which about 230 used spares break.
+     - minor
+     - The check reads the ECO's list of used spares, counts them by kind
+       and group, and holds the rest to the old rules. A used spare left off
+       the list fails it, and so does a listed one that is still unused.
+     - scripts/check_floorplan.py with ``--spares-used`` on the ECO's
+       database, and its bad input in tests/cases/checks. XX run
+   * - E4
+     - The 16 new held-to-host crossings sit on spare instance names that
+       the qualified crossing entry does not match.
+     - minor
+     - The new flops' output nets take the RTL's register names
+       (``u_snapshot.held_q[80]`` to ``[95]``, ``u_snapshot.host_counters_q``
+       and ``u_sequencer.peaks_left_q`` likewise), which the crossing entry
+       and equivalence match.
+     - The crossings and equivalence checks of signoff/fhtx_eco.toml. XX run
+   * - E5
+     - A new flop's QN straight into the next chain flop's SI at FF passes
+       the 6 ps hold goal only if the receiver is clocked at most about 36 ps
+       later, while the clk spread at FF is 45.3 ps.
+     - minor
+     - One segment per clock with a select on every inner link, the order and
+       the exit link chosen from the routed arrivals at FF, and a spare
+       BUFx2 on the exit link as hold delay.
+     - FF hold of both modes in sign-off of signoff/fhtx_eco.toml (goal at
+       least 6 ps), and the scan-shift check on the ECO's database. XX run
+   * - E6
+     - The 590 ps budget for the block carry lookahead charges 45 ps a gate,
+       which holds only for nets of a few fF. With one reset flop and one
+       AOI22 to a group, the 16 bits sit in at least 16 groups, 114 x 90 um
+       for a 4 x 4 patch. The block AND of bits 0 to 3 then drives the three
+       upper carries (about 110 um) and the carry into bits 12 to 15 drives
+       four toggles (about 130 um). Each net hangs on a NOR2x1, which takes
+       120 to 145 ps at slews above 200 ps. In an OpenSTA estimate (LVT SS
+       Liberty, platform wire RC, 5% derate, ideal clocks) bit 0 to bit 15
+       arrives at 770 to 873 ps, against 852 ps required after uncertainty
+       and the DFFASRHQNx1's 25 ps setup. The increment also adds three gates
+       in front of the carries, and its net reaches seven loads across the
+       blocks. From ``valid_s4_q`` with a 20 to 80 um tap it arrives at 792
+       to 863 ps. The margin is thus -21 to +82 ps before any skew, against
+       the 287 ps that the section claims.
+     - serious
+     - The increment is registered in a spare flop, in the RTL patch too, and
+       PEAKS_LEFT rises one cycle after the decision. The blocks gave way to
+       one prefix tree at most five gates deep, outputs with more than four
+       loads are doubled, the counter's gates take an SLVT spare where one
+       lies within 8 um more, and each held bit sits in the group beside its
+       counter bits. The budget is derived again from the placed estimate.
+     - Setup at SS in sign-off of signoff/fhtx_eco.toml, with the counter's
+       worst path and its clock skew recorded in runs/.
+   * - E7
+     - Two points of the increment are left open. The Pass sequence counts
+       at the commit decision, but the fix increments when the last pair of
+       lane 0 is in stage 4, about six cycles before the sequencer counts the
+       last beat. A snapshot in that window counts the antenna-symbol, and
+       if ``rst_n`` then falls before the last beat, the framer discards an
+       antenna-symbol that the snapshot counted. It is also not said whether
+       ``pass_limit_q`` is the symbol's active limit or the staged one. If a
+       symbol starts with PL = 5 and PASS_LIMIT is written to 3 during
+       pass 3, a compare with the staged value would count the dropped
+       antenna-symbols of pass 3.
+     - minor
+     - The specification now gives the cycle (the decision, in the cycle in
+       which DROPS counts, and PEAKS_LEFT one cycle later) and says that PL is
+       the symbol's active limit.
+     - Bench case with a snapshot at every cycle from the last pair's stage 4
+       to the last beat of a counted antenna-symbol, and a PASS_LIMIT write
+       in pass 3 of a five-pass symbol, against the model.
+   * - E8
+     - Hold on the scan links of the copies at FF. A DFFHQNx1 QN into the
+       next copy's AOI21 and on to its D has 23.0 ps of hold slack with equal
+       clocks, counting 8 ps of uncertainty and the 5% early derate (OpenSTA
+       estimate). If the receiver is clocked 20 ps later, as the segment rule
+       allows, 3 ps are left, which is below the 6 ps goal. The host segment
+       on ``hclk`` is exposed, because its QN nets stay short. The count to
+       held path (AO22 and AOI21, 54.6 ps) and the counter's own links from
+       DFFASRHQNx1 (49.6 ps) hold against the 45.3 ps spread at FF.
+     - minor
+     - The segment's order keeps each receiver clocked at most 10 ps after
+       its launching flop at FF, which leaves about 13 ps on such a link, and
+       the exit link keeps its spare BUFx2.
+     - FF hold in shift mode in sign-off of signoff/fhtx_eco.toml (goal of
+       at least 6 ps), and the scan-shift check on the ECO's database.
+   * - E9
+     - The spare count is left open (the spares table is still missing). The
+       host copy asks for 16 AOI21 and 16 AO22, but the register port's 9
+       groups hold 9 AOI21 and 18 AO22. The read OR takes 32 of their 36
+       NAND2 before the decode. At least seven host selects must therefore
+       come from ``clk`` groups outside the port's area. Block-wide, the fix
+       uses 32 of the 69 AOI21 and 16 of the 69 AOI22. That leaves room for
+       one more counter fix of this form, not the five that the flops would
+       allow.
+     - minor
+     - A held or host select takes an AOI21 or an AOI22 with both B inputs on
+       one net, whichever lies nearer, and the specification's table gives
+       the cells used and left of each kind.
+     - scripts/check_floorplan.py with ``--spares-used`` on the ECO's
+       database, counting by kind and group (E3).
+   * - E10
+     - The increment taps ``valid_s4_q``, the last-pair tag of lane 0 and
+       both lanes' ``peak_s4_q``. These are lane stage registers, which
+       carry the 24-load limit and the 15% stage spread. Each tap adds a gate
+       input and its wire to a QN pin, and no buffer or clone can be added.
+       The section gives neither their load counts nor their slack.
+     - minor
+     - Each tap is one gate input on the register's QN net. The fanout and
+       stage-spread checks run on the ECO's database.
+     - The fanout limit and scripts/check_stage_spread on the ECO's routed
+       database.
+   * - E11
+     - Synchronous reset through the select, with the reset flops' pins
+       tied. Cases tried: ``rst`` together with an increment at 0xFFFF
+       (clears to 0, since the enable is low), a one-cycle ``rst_n``
+       (``rst`` is held for at least one cycle), release of ``rst`` with
+       ``valid_s4_q`` still cleared (no false count), a snapshot during
+       reset (the held copy does not load and the host copy keeps the last
+       snapshot), and ``scan_en`` rising in the cycle of an increment (the
+       AOI22 takes the scan input, as every scan flop does). Equivalence
+       needs the clear in the next-state logic, as here. It also needs
+       SETN and RESETN held at the group's TIEHI, so that neither side shows
+       an asynchronous reset, and ``scan_en`` held at 0. Using the reset
+       pins would clear the count a cycle early and fail that check.
+     - none
+     - None needed.
+     - Equivalence in sign-off of signoff/fhtx_eco.toml, and a bench case
+       with ``rst_n`` at each cycle around a counted increment.
+   * - E12
+     - Read OR of two NAND2 and an INV in front of each port buffer. Cases
+       tried: the first read of 0x054 after ``hresetn`` returns 0, since
+       the host copy clears while ``hresetn`` is low. A read in the first
+       cycle after ``rst_n`` rises returns the last snapshot. A read whose
+       data phase ends at the load edge returns the previous snapshot. Bits
+       16 to 31 stay as before. The path from ``access_q`` through the
+       decode and the OR to a BUFx2 takes about 480 ps at SS (OpenSTA
+       estimate, without the pin's load), against 1,425 ps left by the
+       1.0 ns output delay.
+     - none
+     - None needed.
+     - Equivalence, and ``hclk`` setup at SS, in sign-off of
+       signoff/fhtx_eco.toml. A bench read of 0x054 in the first cycle
+       after each reset.

@@ -279,9 +279,22 @@ other cycle. ``hreadyout`` is always high and ``hresp`` always OKAY.
      - R
      - 0
      - malformed messages
+   * - 0x054
+     - PEAKS_LEFT
+     - 15:0
+     - R
+     - 0
+     - antenna-symbols committed at the pass limit with peaks still above
+       threshold (release 1.2; release 1.1 reads zero here)
 
 Unused bits read zero. The counter registers show the last snapshot, not the
-live counts.
+live counts. The counters are 16 bits and wrap from 65,535 to 0. PEAKS_LEFT
+counts each antenna-symbol whose last beat carries ``fh_commit`` 1 only
+because the pass limit was reached: the commit decision is taken at pass PL
+and the antenna's peak flag for that pass is set (specification, Pass
+sequence). It rises in the cycle after that decision, a few cycles before the
+antenna-symbol's last beat. It is added in release 1.2 as a metal-only change; release 1.1
+reads zero at 0x054 and treats it as an unlisted address.
 
 Transfers that the port simplifies
 ----------------------------------
@@ -322,14 +335,15 @@ OKAY with ``hreadyout`` high.
      - Not read. Every access type reaches every register.
    * - Locked transfers (``hmastlock`` high)
      - Not read. A locked sequence is handled as ordinary transfers.
-   * - Write to a counter register (0x040 to 0x050)
+   * - Write to a counter register (0x040 to 0x054; 0x040 to 0x050 in
+       release 1.1)
      - No effect. No hand-off transfer starts, and the register keeps its
        snapshot.
    * - Write to SNAPSHOT
      - Only bit 0 is read. A 1 asks for a snapshot unless BUSY is 1, and a 0
        has no effect.
-   * - Write to an address that the table does not list (0x008, 0x00C, 0x054
-       to 0xFFC)
+   * - Write to an address that the table does not list (0x008, 0x00C, 0x058
+       to 0xFFC; in release 1.1 also 0x054)
      - No effect. No register changes and no hand-off transfer starts.
    * - Read of an address that the table does not list
      - Reads zero.
@@ -369,6 +383,25 @@ Where requests meet
        transfer once the first is answered.
    * - Counter snapshot and a counter update in the same cycle
      - The snapshot takes the count from before the update.
+   * - PEAKS_LEFT increment in the cycle in which the ``clk`` side copies
+       the counters (release 1.2)
+     - As for the other counters: the snapshot takes the count from before
+       the increment, and the increment appears in the next snapshot.
+   * - AHB read of PEAKS_LEFT while BUSY reads 1 (release 1.2)
+     - Returns the previous snapshot, like the other counters. A read whose
+       data phase ends at the ``hclk`` edge that loads the copies still reads
+       the previous snapshot; the next read returns the new one.
+   * - ``rst_n`` alone while antenna-symbols are counted (release 1.2)
+     - The live count clears and counts again from zero once ``rst_n`` has
+       risen. The held copy in the engine is not reset, and the next snapshot
+       overwrites it. The host copy keeps the last snapshot until a snapshot
+       after the reset replaces it, so a read of 0x054 in the first ``hclk``
+       cycle after ``rst_n`` rises returns that last snapshot.
+   * - ``hresetn`` alone while antenna-symbols are counted (release 1.2)
+     - The host copy reads zero from the reset on, including a read in the
+       first cycle after ``hresetn`` rises, and the live count goes on. The
+       next snapshot returns the full count, increments during the reset
+       included.
    * - AHB read of a counter while a snapshot is in flight
      - Returns the previous snapshot, or the new one once BUSY reads 0.
    * - AHB read of a counter or of SNAPSHOT whose data phase ends at the

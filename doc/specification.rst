@@ -314,6 +314,22 @@ peak flag for this pass is clear or p = PL, and 0 otherwise. A committed
 antenna is skipped in the later passes of the symbol. The symbol ends when
 all four antennas have committed, at the latest after pass PL.
 
+From release 1.2 the engine counts the antenna-symbols that leave with peaks
+still above threshold. PEAKS_LEFT (interface document, Registers) rises by
+one at each commit decision taken at p = PL while the antenna's peak flag for
+that pass is set, so that the framer receives an antenna-symbol with at least
+one element above its threshold T. It is the decision where ``fh_commit`` is 1
+only because the pass limit was reached. The sequencer takes that decision when
+the antenna-symbol's last pair leaves the peak test, in the cycle in which
+DROPS counts a drop, a few cycles before the last beat, and PL is the
+symbol's active pass limit, not a value written during the symbol. The
+decision is registered, and PEAKS_LEFT rises in the cycle after it. An antenna-symbol whose flag is clear
+commits without being counted, at p = PL as at any other pass, and one that is
+dropped before PL is counted in DROPS alone. At PL = 1 every antenna-symbol
+with a peak in pass 1 is counted. The count is 16 bits, wraps from 65,535 to
+0, and is cleared by ``rst_n``. Release 1.1 has no such counter and reads zero
+at its address.
+
 Between passes the pipeline drains, so that the commit decisions and every
 correction write of a pass are complete before the next pass reads. The
 turnaround is a few tens of cycles a pass.
@@ -636,14 +652,19 @@ Counter snapshot
 ----------------
 
 A write of 1 to SNAPSHOT asks for a copy of the counters. The ``clk`` side
-copies all five counters into held registers in one cycle and answers, and
+copies all five counters (six from release 1.2, with PEAKS_LEFT) into held
+registers in one cycle and answers, and
 the register port then copies them into the registers that AHB reads. BUSY
 reads 1 from the write until the copy has arrived. A write to SNAPSHOT while
 BUSY is 1 is ignored. A write while the ``clk`` domain is in reset is kept
 and sent once both domains are out of reset, provided the register port has
 already seen the reset, a few ``hclk`` cycles after ``rst_n`` falls. A write
 in those first cycles is cancelled like a snapshot in flight. Counters are 16
-bits and wrap.
+bits and wrap. PEAKS_LEFT takes the same path: its held copy is on ``clk``,
+loaded in the cycle that loads the other held copies and never reset, and its
+host copy is on ``hclk``, loaded at the edge that loads the other host copies
+and cleared by ``hresetn``. An increment in the cycle in which the held
+copies are loaded is not in that snapshot; it is in the next one.
 
 Reset of one domain alone
 -------------------------
@@ -889,8 +910,74 @@ reset and set pins of its reset flop to its own TIEHI. Outputs stay open.
 The gates, the ties and the two tie nets are dont_touch, so the repair and
 sizing steps leave them alone, and a fix clears that flag on what it uses.
 The flops are placed after global placement and the scan stitch, so they are
-on no chain, and the scan-shift check lists them. Their clocks are described
+on no chain, and the scan-shift check lists them. A fix that uses a flop puts
+it on a chain through a select (Release 1.2: PEAKS_LEFT from spares), and both
+checks then trace the chains through those selects. Their clocks are described
 under Clocking.
+
+Release 1.2: PEAKS_LEFT from spares
+-----------------------------------
+
+Release 1.2 adds the PEAKS_LEFT counter (Pass sequence) in metal only. The
+RTL change is a patch on the frozen sources, resynthesized with the frozen
+settings, and that netlist is what the changed layout must equal. The layout
+change wires spare cells of release 1.1's signed-off database and adds,
+removes, moves or resizes no cell, so the base layers and the fill stay as
+they were.
+
+The fix has four parts. Every existing signal that it needs is taken from a
+register's QN pin, which carries the register's value inverted, or from the
+nearest branch of the ``scan_en``, ``hresetn`` or ``rst`` buffer tree. Each
+new flop holds its next value inverted, so that its QN carries the register's
+value, and its QN net takes the RTL register's name.
+
+- Increment. ``read_pass_q`` is compared with ``pass_limit_q`` (two XOR2, an
+  XNOR2 and a NOR2), the decision is ``valid_s4_q`` and the last-pair tag bit
+  of lane 0, and the peak is ``peak_flag_q`` or either lane's ``peak_s4_q``.
+  Nine gates give the condition, and a spare flop registers it
+  (``u_sequencer.peaks_left_increment_q``).
+- Counter. Bit i toggles on the AND of the registered increment and bits 0 to
+  i - 1. These ANDs form one prefix tree of NAND2, NOR2 and INV over aligned
+  blocks of one, two, four and eight bits, at most five gates deep, whose
+  outputs with more than four loads are doubled. Two bits share a group,
+  which has one XOR2 and one XNOR2, so the two toggles of a pair come in
+  opposite polarities. The deeper bit of a pair selects through the group's
+  AOI22, which forms the inverted next value from the sum, an enable that is
+  low during ``rst`` or ``scan_en``, and the scan input. The other selects
+  through a NAND2 and an AO22. The counter resets synchronously like the
+  other counters, so the reset flops' own reset pins stay tied.
+- Held copy. Sixteen ``clk`` flops, two in each group beside a counter group,
+  load the count when the synchronized snapshot request differs from the
+  acknowledge, the engine is linked and ``rst`` is low, and hold it otherwise.
+  Each bit has an AO22 for the load and an AOI21 (or an AOI22 with both B
+  inputs on one net) for the scan select.
+- Host copy and read. Sixteen ``hclk`` flops in the register port's groups
+  load the held copy when the answer arrives and clear while ``hresetn`` is
+  low, with the same AO22 and AOI21. The address 0x054 in a read's data phase
+  is decoded from ``access_q``, ``write_q`` and ``index_q`` (eleven gates),
+  and each ``hrdata`` bit from 0 to 15 is ORed with the decoded host bit (two
+  NAND2 and an INV) in front of its port buffer.
+
+The new flops of each clock form one scan segment, stitched into an existing
+chain of that clock by breaking one link in metal. Each link inside the
+segment passes through the receiving flop's select, which holds about 23 ps
+at FF with equal clocks, so the segment's order keeps each receiver clocked
+no more than 10 ps after its launching flop at FF, on the routed arrivals.
+The exit link is the nearby existing link whose receiver is clocked earliest
+against the segment's last flop, and it goes through a spare BUFx2 as hold
+delay, since no cell can be added. The clk segment has 33 flops and the hclk
+segment 16.
+
+XX spares table and left
+
+The longest new path runs from a counter bit through five gates of the prefix
+tree, the sum and the two gates of a select: eight gates after the clock to
+QN. At SS a DFFHQNx1 takes 150 to 250 ps from clock to QN with its five
+loads, and an x1 gate with a wire between groups 70 to 170 ps, so the path
+fills most of the 877 ps left after uncertainty. A ripple carry through
+sixteen bits would take more than a cycle, and so did the first plan of four
+blocks with the increment decoded in the same cycle (about 1,050 ps on the
+same estimate), which is why the increment is registered. XX measured
 
 Power grid
 ----------

@@ -163,9 +163,10 @@ clock-study: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_study.tcl RUN_LOG_NAME_STEM=clock_study
 
 # Hand-off views of the ECO's database: GDS, LEF, netlist, SPEF, and the SDC and the Liberty at SS
-# and FF of each mode, one corner or mode a session
+# and FF of each mode, one corner or mode a session; then those of release 1.2's ECO (eco/eco.mk)
 views: eco
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk views-only
+	$(MAKE) -C $(FLOW_ROOT) eco-peaks views-peaks
 
 views-only:
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow FHTX_VIEW_NAME=ss

@@ -5,11 +5,16 @@ Run: openroad -no_splash -exit -python scripts/check_floorplan.py DATABASE.odb [
 """
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
 
 import odb
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from load_design import CheckError
+from scan_select import ShiftCone, tied
 
 CHAINS = 8
 CLOCK_OF_CHAIN = ["clk"] * 7 + ["hclk"]
@@ -194,10 +199,11 @@ def scan_out_gate(pins, port):
     return None, None
 
 
-def trace_chain(block, chain, originals, twins):
+def trace_chain(block, chain, originals, twins, selected):
     """The flops of one chain from scan_in to scan_out, or the reason it is broken.
 
-    A clone shares the scan input of its original and is passed over. The last flop reaches
+    A clone shares the scan input of its original and is passed over. A spare flop follows the
+    flop or port that decides its D through its scan select (selected). The last flop reaches
     scan_out through buffers, or through an AND with scan_mode, which the fanout repair may
     have moved to a clone of that flop."""
     start = block.findBTerm(f"scan_in[{chain}]")
@@ -211,8 +217,14 @@ def trace_chain(block, chain, originals, twins):
         shifting = {pin.getInst().getId() for pin in scan_pins}
         scan_pins = [pin for pin in scan_pins
                      if pin.getInst().getId() not in originals or originals[pin.getInst().getId()].getId() not in shifting]
-        if len(scan_pins) > 1:
+        followers = selected.get(("inst", flops[-1].getId()) if flops else ("port", f"scan_in[{chain}]"), [])
+        if len(scan_pins) + len(followers) > 1:
+            if followers:
+                return flops, (f"branches into {len(scan_pins)} SI pins and {len(followers)} scan selects "
+                               f"after {len(flops)} flops")
             return flops, f"branches into {len(scan_pins)} SI pins after {len(flops)} flops"
+        if followers:
+            scan_pins = [followers[0].findITerm("D")]
         if not scan_pins:
             if port in ports:
                 return flops, None
@@ -250,9 +262,80 @@ def edge_of(box, die):
     return "inside"
 
 
-def check_spares(block, settings, report):
+LISTING_HEADER = ["instance", "master", "group", "function"]
+
+
+def read_listing(path, block):
+    """The spares that a metal fix lists as used, by name, and the faults of the list."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except OSError as error:
+        raise SystemExit(f"FAIL  spare list: {path} could not be read ({error.strerror})")
+    if not rows or [field.strip() for field in rows[0]] != LISTING_HEADER:
+        return {}, [f"the header is {','.join(rows[0]) if rows else 'missing'}, not {','.join(LISTING_HEADER)}"]
+    listing, faults = {}, []
+    for line, row in enumerate(rows[1:], 2):
+        if not any(field.strip() for field in row):
+            continue
+        if len(row) != len(LISTING_HEADER):
+            faults.append(f"line {line} has {len(row)} fields, not {len(LISTING_HEADER)}")
+            continue
+        name, master, group, function = (field.strip() for field in row)
+        inst = block.findInst(name)
+        if inst is None:
+            faults.append(f"line {line}: {name} is not in the database")
+        elif not spare_group(inst):
+            faults.append(f"line {line}: {name} is not a spare cell")
+        elif inst.getMaster().getName() != master:
+            faults.append(f"line {line}: {name} is a {inst.getMaster().getName()}, listed as {master}")
+        elif not group.isdigit() or f"spare_g{int(group):02d}" != spare_group(inst):
+            faults.append(f"line {line}: {name} is in {spare_group(inst)}, listed in group {group}")
+        elif not function:
+            faults.append(f"line {line}: {name} has no function")
+        elif name in listing:
+            faults.append(f"line {line}: {name} is listed twice")
+        else:
+            listing[name] = inst
+    return listing, faults
+
+
+def wiring(inst, ties):
+    """The pins that take a spare out of its group's ties, for a message."""
+    pins = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        name = iterm.getMTerm().getName()
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND") or name == "CLK":
+            continue
+        if iterm.isInputSignal() and (net is None or net.getName() not in ties):
+            pins.append(f"{name} on {net.getName() if net else 'no net'}")
+        elif iterm.isOutputSignal() and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+            pins.append(f"{name} drives {net.getName()}")
+    return ", ".join(pins)
+
+
+def serves(tie, listing):
+    """True when a tie cell's net reaches a pin beyond the unused spares of its group."""
+    group = spare_group(tie)
+    for iterm in tie.getITerms():
+        if not iterm.isOutputSignal() or iterm.getNet() is None:
+            continue
+        for load in iterm.getNet().getITerms():
+            inst = load.getInst()
+            if load.isInputSignal() and (spare_group(inst) != group or inst.getName() in listing):
+                return True
+    return False
+
+
+def short_name(master):
+    return master.replace("_ASAP7_75t_", " ")
+
+
+def check_spares(block, settings, report, spares_used=None):
     """Spare groups: the mix in every group, inputs tied inside the group, outputs open, gates
-    dont_touch, flops on a clock tree, and a group within reach of every register."""
+    dont_touch, flops on a clock tree, and a group within reach of every register. The spares
+    that a metal fix lists as used are held to being in use instead."""
     dbu = block.getDbUnitsPerMicron()
     mix = {}
     for entry in setting(settings, "FHTX_SPARE_MIX").split():
@@ -268,6 +351,8 @@ def check_spares(block, settings, report):
         if group:
             groups.setdefault(group, []).append(inst)
 
+    listing, listing_faults, listing_name = spares_used or (None, [], None)
+
     wrong_mix, faults, clocks = [], [], {}
     for group, insts in sorted(groups.items()):
         counted = {}
@@ -281,7 +366,25 @@ def check_spares(block, settings, report):
         for inst in insts:
             master = inst.getMaster().getName()
             flop = is_flop(inst)
-            if not flop and not inst.isDoNotTouch():
+            listed = listing is not None and inst.getName() in listing
+            tie = master.startswith("TIE")
+            if listing is not None and not tie and (listed or not tied(inst)):
+                if flop:
+                    clock = clock_port(inst)
+                    clocks[clock] = clocks.get(clock, 0) + 1
+                    if clock not in ("clk", "hclk"):
+                        faults.append(f"{inst.getName()}/CLK is on no clock tree ({clock})")
+                if listed and tied(inst):
+                    listing_faults.append(f"{inst.getName()} ({master}) is listed but unused: its inputs are still "
+                                          f"tied and its outputs open")
+                elif not listed:
+                    faults.append(f"{inst.getName()} ({master}) is in use but not listed in {listing_name}: "
+                                  f"{wiring(inst, ties)}")
+                continue
+            if listed and not serves(inst, listing):
+                listing_faults.append(f"{inst.getName()} ({master}) is listed but unused: its tie net feeds only "
+                                      f"unused spares")
+            if not flop and not listed and not inst.isDoNotTouch():
                 faults.append(f"{inst.getName()} ({master}) is not dont_touch")
             for iterm in inst.getITerms():
                 mterm = iterm.getMTerm()
@@ -328,11 +431,36 @@ def check_spares(block, settings, report):
                 f"{sum(mix.values())} a group; {len(wrong_mix)} groups off the mix")
     for text in wrong_mix[:20]:
         report.detail(text)
+    exempt = f" (but the {len(listing)} listed in {listing_name})" if listing else ""
     report.item("spare wiring", not faults and clocks.get("hclk", 0) >= least_hclk,
-                f"inputs tied in the group, outputs open, gates dont_touch; flops on clk {clocks.get('clk', 0)}, "
+                f"inputs tied in the group, outputs open, gates dont_touch{exempt}; flops on clk {clocks.get('clk', 0)}, "
                 f"on hclk {clocks.get('hclk', 0)} (at least {least_hclk}); {len(faults)} faults")
     for text in faults[:20]:
         report.detail(text)
+
+    # Spares used by a metal fix, by kind and by group
+    if listing is not None:
+        kinds = {}
+        for insts in groups.values():
+            for inst in insts:
+                kinds.setdefault(inst.getMaster().getName(), [0, 0])[0] += 1
+        used_groups = {}
+        for inst in listing.values():
+            kinds[inst.getMaster().getName()][1] += 1
+            used_groups.setdefault(spare_group(inst), []).append(inst.getMaster().getName())
+        report.item("spare use", not listing_faults,
+                    f"{len(listing)} of {cells} spares used in {len(used_groups)} groups ({listing_name}); "
+                    f"{len(listing_faults)} faults")
+        for text in listing_faults[:20]:
+            report.detail(text)
+        for master, (total, used) in sorted(kinds.items()):
+            report.detail(f"{short_name(master):<16} {used:>4} used, {total - used:>4} left")
+        for group, masters in sorted(used_groups.items()):
+            counted = {}
+            for master in masters:
+                counted[master] = counted.get(master, 0) + 1
+            report.detail(f"{group}: {len(masters)} used (" + ", ".join(f"{short_name(master)} {count}"
+                          for master, count in sorted(counted.items())) + f"), {len(groups[group]) - len(masters)} left")
     report.item("spare reach", bool(centers) and not beyond,
                 f"farthest register {farthest / dbu:.1f} um from a group ({far_name}); limit {reach / dbu:g} um, "
                 f"{len(beyond)} beyond it")
@@ -344,6 +472,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("odb")
     parser.add_argument("--config", default=str(Path(__file__).resolve().parent.parent / "flow" / "config.mk"))
+    parser.add_argument("--spares-used", metavar="FILE", help="spares that a metal fix used (instance,master,group,function)")
     args = parser.parse_args()
 
     settings = read_config(args.config)
@@ -357,6 +486,7 @@ def main():
     die, core = block.getDieArea(), block.getCoreArea()
     report = Report()
     print(f"database {args.odb}, config {args.config}")
+    spares_used = (*read_listing(args.spares_used, block), Path(args.spares_used).name) if args.spares_used else None
 
     # Outline
     width, height = die.dx(), die.dy()
@@ -462,9 +592,26 @@ def main():
         if original is not None:
             twins.setdefault(original.getId(), []).append(inst)
             originals[inst.getId()] = original
+    # Spare flops in use, each behind the flop or port that decides its D while shifting
+    spares = {inst.getId() for inst in flops if spare_group(inst)}
+    in_use = [inst for inst in flops if inst.getId() in spares and not tied(inst)]
+    selected, unselected = {}, {}
+    cone = ShiftCone(block) if in_use else None
+    for inst in in_use:
+        data = inst.findITerm("D")
+        try:
+            found, reason = cone.select(data.getNet()) if data is not None and data.getNet() is not None \
+                else (None, "is open")
+        except CheckError as error:
+            found, reason = None, f"cannot be evaluated ({error})"
+        if found:
+            selected.setdefault(found[0], []).append(inst)
+        else:
+            unselected[inst.getId()] = reason
+
     on_chain, lengths, faults = {}, [], []
     for chain in range(CHAINS):
-        members, broken = trace_chain(block, chain, originals, twins)
+        members, broken = trace_chain(block, chain, originals, twins, selected)
         lengths.append(len(members))
         if broken:
             faults.append(f"chain {chain} {broken}")
@@ -488,23 +635,36 @@ def main():
         if source is None or source != shift_source(original, originals):
             faults.append(f"clone {inst.getName()} does not share the scan input of {original.getName()}")
         clones.add(inst.getId())
-    spares = {inst.getId() for inst in flops if spare_group(inst)}
-    left_out = [inst.getName() for inst in flops
+    idle = spares - {inst.getId() for inst in in_use}
+    left_out = [inst for inst in flops
                 if inst.getId() not in on_chain and inst.getId() not in synchronizers and inst.getId() not in clones
-                and inst.getId() not in spares]
-    main = lengths[:7]
+                and inst.getId() not in idle]
+
+    # Chains 0 to 6 are balanced in scan flops, and the spare flops of a fix come on top
+    stitched = [0] * CHAINS
+    for inst_id, chain in on_chain.items():
+        stitched[chain] += inst_id in spares
+    main = [length - extra for length, extra in zip(lengths[:7], stitched)]
     if max(main) - min(main) > 1:
         faults.append(f"chains 0 to 6 are unequal: {main}")
     if min(lengths) == 0:
         faults.append("a chain is missing")
+    if in_use:
+        spare_text = (f"{len(idle)} unused spare flops off them; {sum(stitched)} of {len(in_use)} spare flops in use "
+                      f"on chains ({', '.join(f'chain {chain} {count}' for chain, count in enumerate(stitched) if count)})")
+    else:
+        spare_text = f"{len(spares)} spare flops off them"
     report.item("scan chains", not faults and not left_out,
-                f"lengths {lengths}; {len(on_chain)} scan flops on chains, {len(clones)} clones beside them, "
-                f"{len(synchronizers)} synchronizer flops and {len(spares)} spare flops off them, "
-                f"{len(left_out)} other flops left out")
-    for text in faults[:20] + [f"{name} is on no chain" for name in left_out[:20]]:
+                f"lengths {lengths}; {len(on_chain) - sum(stitched)} scan flops on chains, {len(clones)} clones beside them, "
+                f"{len(synchronizers)} synchronizer flops and {spare_text}, "
+                f"{len(left_out) - sum(1 for inst in left_out if inst.getId() in spares)} other flops left out")
+    on_no_chain = [f"{inst.getName()} is on no chain" + (f" (its D {unselected[inst.getId()]})"
+                                                          if inst.getId() in unselected else "")
+                   for inst in left_out]
+    for text in faults[:20] + on_no_chain[:20]:
         report.detail(text)
 
-    check_spares(block, settings, report)
+    check_spares(block, settings, report, spares_used)
 
     print(f"{'FAIL' if report.failed else 'PASS'}  floorplan check ({len(report.failed)} items failed)")
     return 1 if report.failed else 0

@@ -12,6 +12,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from load_design import (CheckError, FLAVOUR_SUFFIX, liberty_files, open_design, plain_name,
                          platform_dir, run, tcl)
+from scan_select import ShiftCone, tied
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH = os.path.join(ROOT, "tb", "fhtx_scan_shift_tb.sv")
@@ -138,12 +139,14 @@ def input_port(net):
     return None
 
 
-def trace_chain(block, chain, clock_memo):
+def trace_chain(block, chain, clock_memo, cone):
     """Walks from scan_out back to scan_in through scan flops (QN to SI), buffers and inverters.
 
     The length counts the scan flops, and the buffers and inverters on the
     way (hold buffers, port buffers) are counted apart. One AND whose other
-    input is scan_mode may gate the chain, and is counted apart as well."""
+    input is scan_mode may gate the chain, and is counted apart as well. A
+    spare flop is followed back through its scan select to the one flop or
+    port that decides its D with scan_en and scan_mode at 1."""
     port = block.findBTerm(f"scan_out[{chain}]")
     if port is None or port.getNet() is None:
         raise Untraced(f"scan_out[{chain}] is missing or unconnected")
@@ -152,6 +155,7 @@ def trace_chain(block, chain, clock_memo):
     inversions = 0
     cells = 0
     gates = 0
+    spares = 0
     visited = set()
     while True:
         driver = single_driver(net)
@@ -185,6 +189,16 @@ def trace_chain(block, chain, clock_memo):
             inversions += pin == "QN"
             scan_input = inst.findITerm("SI")
             net = scan_input.getNet() if scan_input is not None else None
+        elif SPARE_FLOP.match(inst.getName()) and pin in ("QN", "Q") and inst.findITerm("D") is not None:
+            data = inst.findITerm("D").getNet()
+            found, reason = cone.select(data) if data is not None else (None, "is open")
+            if found is None:
+                raise Untraced(f"reaches spare flop {plain_name(inst.getName())}, whose D {reason}, "
+                               f"after {len(flops)} flops from scan_out")
+            flops.append(inst)
+            spares += 1
+            inversions += (pin == "QN") + found[2]
+            net = found[1]
         else:
             raise Untraced(f"reaches {master} {plain_name(inst.getName())} (pin {pin}) "
                            f"after {len(flops)} flops from scan_out")
@@ -198,7 +212,7 @@ def trace_chain(block, chain, clock_memo):
     if len(clocks) != 1 or next(iter(clocks)) not in CLOCKS:
         raise Untraced("clocked from " + ", ".join(sorted(clocks)))
     return {"flops": flops, "length": len(flops), "inverting": inversions % 2 == 1,
-            "clock": next(iter(clocks)), "cells": cells, "gated": gates > 0}
+            "clock": next(iter(clocks)), "cells": cells, "gated": gates > 0, "spares": spares}
 
 
 def cell_models(design, folder, masters):
@@ -353,11 +367,12 @@ def main():
 
     # Chains from the netlist
     clock_memo = {}
+    cone = ShiftCone(block)
     chains = {}
     failures = []
     for chain in range(CHAINS):
         try:
-            chains[chain] = trace_chain(block, chain, clock_memo)
+            chains[chain] = trace_chain(block, chain, clock_memo, cone)
             if chains[chain]["clock"] != CHAIN_CLOCK[chain]:
                 clock = chains.pop(chain)["clock"]
                 raise Untraced(f"shifts on {clock}, not on {CHAIN_CLOCK[chain]}")
@@ -366,12 +381,22 @@ def main():
             print(f"chain {chain}: cannot be traced: {reason}")
     scan_flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
     on_chains = sum(info["length"] for info in chains.values())
-    print(f"{len(scan_flops)} scan flops, {on_chains} of them on the traced chains, "
-          f"{len(scan_flops) - on_chains} elsewhere")
+    spares_on_chains = sum(info["spares"] for info in chains.values())
+    print(f"{len(scan_flops)} scan flops, {on_chains - spares_on_chains} of them on the traced chains, "
+          f"{len(scan_flops) - on_chains + spares_on_chains} elsewhere")
     plain = [inst for inst in block.getInsts()
              if re.match(r"^(DFF|SDF)", inst.getMaster().getName()) and not SCAN_FLOP.match(inst.getMaster().getName())]
     spares = [inst for inst in plain if SPARE_FLOP.match(inst.getName())]
-    print(f"off the chains: {len(spares)} spare flops, kept off because they hold no logic until a "
+    in_use = [inst for inst in spares if not tied(inst)]
+    stitched = {inst.getId() for info in chains.values() for inst in info["flops"]}
+    strays = [inst for inst in in_use if inst.getId() not in stitched]
+    if in_use:
+        print(f"{len(in_use)} spare flops in use, {len(in_use) - len(strays)} of them on the traced chains")
+    for inst in strays:
+        found, reason = cone.select(inst.findITerm("D").getNet())
+        print(f"spare flop {plain_name(inst.getName())} is in use but on no chain"
+              + ("" if found else f" (its D {reason})"))
+    print(f"off the chains: {len(spares) - len(in_use)} spare flops, kept off because they hold no logic until a "
           f"metal fix uses them; {len(plain) - len(spares)} other flops without scan (synchronizers, "
           f"which the floorplan check holds off the chains)")
     if not chains:
@@ -445,10 +470,11 @@ def main():
         responses.append(read_responses(result, patterns))
 
     # Per chain result
-    print(f"{'chain':>5}  {'clock':<5} {'length':>6}  {'buf/inv':>7}  {'gate':<9} {'polarity':<14} {'checked':>7}  result")
+    print(f"{'chain':>5}  {'clock':<5} {'length':>6}  {'spare':>5}  {'buf/inv':>7}  {'gate':<9} {'polarity':<14} "
+          f"{'checked':>7}  result")
     for chain in range(CHAINS):
         if chain not in chains:
-            print(f"{chain:>5}  {'-':<5} {'-':>6}  {'-':>7}  {'-':<9} {'-':<14} {'-':>7}  FAIL (not traced)")
+            print(f"{chain:>5}  {'-':<5} {'-':>6}  {'-':>5}  {'-':>7}  {'-':<9} {'-':<14} {'-':>7}  FAIL (not traced)")
             continue
         info = chains[chain]
         pattern = patterns[chain]
@@ -462,8 +488,8 @@ def main():
         compared = len(pattern) - info["length"]
         verdict = "PASS" if not problems else "FAIL"
         gate = "scan_mode" if info["gated"] else "-"
-        print(f"{chain:>5}  {info['clock']:<5} {info['length']:>6}  {info['cells']:>7}  {gate:<9} {polarity:<14} "
-              f"{compared:>7}  {verdict}")
+        print(f"{chain:>5}  {info['clock']:<5} {info['length']:>6}  {info['spares']:>5}  {info['cells']:>7}  {gate:<9} "
+              f"{polarity:<14} {compared:>7}  {verdict}")
         for problem in problems:
             print(f"       {problem}")
         if problems:
@@ -479,13 +505,20 @@ def main():
     print(f"{args.simulator} build {build_seconds:.0f} s, "
           f"{'runs' if len(run_seconds) > 1 else 'run'} {' and '.join(f'{s:.1f}' for s in run_seconds)} s, "
           f"total {seconds:.0f} s")
+    stray_text = (f"{len(strays)} spare flop{'s' if len(strays) > 1 else ''} in use on no chain "
+                  f"({', '.join(plain_name(inst.getName()) for inst in strays[:4])}{', ...' if len(strays) > 4 else ''})")
     if failures:
         failed = sorted(set(failures))
         print(f"FAIL: {len(failed)} of {CHAINS} scan chains fail the shift "
-              f"({'chains' if len(failed) > 1 else 'chain'} {', '.join(str(c) for c in failed)})")
+              f"({'chains' if len(failed) > 1 else 'chain'} {', '.join(str(c) for c in failed)})"
+              + (f", and {stray_text}" if strays else ""))
+        raise SystemExit(1)
+    if strays:
+        print(f"FAIL: {stray_text}")
         raise SystemExit(1)
     origin = "two random start states" if args.simulator == "verilator" else "an all-X start"
-    print(f"PASS: {CHAINS} scan chains shift {on_chains} flops, each pattern returned after its "
+    with_spares = f" ({spares_on_chains} of them spare flops)" if spares_on_chains else ""
+    print(f"PASS: {CHAINS} scan chains shift {on_chains} flops{with_spares}, each pattern returned after its "
           f"length with its polarity from {origin}")
     raise SystemExit(0)
 

@@ -63,3 +63,63 @@ check-spares-bad: | $(CHECKS_DIR)
 	  && grep -q '^FAIL  spare reach' $(CHECKS_DIR)/spares_bad.log && tail -n 1 $(CHECKS_DIR)/spares_bad.log | grep -q '^FAIL  floorplan check'; then \
 	  echo "PASS: the floorplan check fails the broken spare cells on all three items"; \
 	else echo "FAIL: the floorplan check should fail spare mix, spare wiring and spare reach on $(SPARES_BAD_ODB)"; exit 1; fi
+
+.PHONY: own-checks-eco own-check-floorplan-eco own-check-scan-eco check-spares-unlisted-bad check-scan-select-bad
+
+# The PEAKS_LEFT ECO's database and the spares it lists as used, beside it
+PEAKS_LEFT_RESULTS ?= $(or $(FLOW_WORK),build/flow)/results/asap7/fhtx/peaks_left
+ECO_FINAL_ODB = $(PEAKS_LEFT_RESULTS)/6_final.odb
+ECO_SPARES_USED = $(PEAKS_LEFT_RESULTS)/spares_used.csv
+ECO_FLOORPLAN_CHECK = scripts/pending_gate.sh floorplan_eco openroad -no_splash -exit -python scripts/check_floorplan.py \
+	--config flow/config.mk --spares-used $(ECO_SPARES_USED) $(ECO_FINAL_ODB)
+ECO_SCAN_CHECK = scripts/pending_gate.sh scan_shift_eco scripts/check_scan_shift.py $(ECO_FINAL_ODB) --out $(SIMS_DIR)/scan_shift_eco
+
+own-check-floorplan-eco:
+	$(ECO_FLOORPLAN_CHECK)
+
+own-check-scan-eco:
+	$(ECO_SCAN_CHECK)
+
+# Both run, and either failure fails the target
+own-checks-eco:
+	status=0; \
+	$(ECO_FLOORPLAN_CHECK) || status=1; \
+	$(ECO_SCAN_CHECK) || status=1; \
+	exit $$status
+
+# A used spare left off the list of a small select-stitched change must fail the spare wiring, by name
+UNLISTED_ODB = $(CHECKS_DIR)/spare_unlisted.odb
+check-spares-unlisted-bad: | $(CHECKS_DIR)
+	@openroad -no_splash -exit -python tests/cases/checks/spare_scan_select.py $(CHECKS_RESULTS)/3_3_place_gp.odb $(UNLISTED_ODB) \
+	  $(CHECKS_DIR)/spare_unlisted.csv --fault unlisted > $(CHECKS_DIR)/spare_unlisted_make.log 2>&1 \
+	  || { tail $(CHECKS_DIR)/spare_unlisted_make.log; echo "FAIL: spare_scan_select.py did not run"; exit 1; }
+	@openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk --spares-used $(CHECKS_DIR)/spare_unlisted.csv \
+	  $(UNLISTED_ODB) > $(CHECKS_DIR)/spare_unlisted.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  (scan|spare)|is in use but not listed' $(CHECKS_DIR)/spare_unlisted.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  spare wiring' $(CHECKS_DIR)/spare_unlisted.log \
+	  && grep -q '^      spare_g[0-9]*_c[0-9]* (INVx2_ASAP7_75t_L) is in use but not listed in spare_unlisted.csv: ' $(CHECKS_DIR)/spare_unlisted.log \
+	  && tail -n 1 $(CHECKS_DIR)/spare_unlisted.log | grep -qxF 'FAIL  floorplan check (1 items failed)'; then \
+	  echo "PASS: the floorplan check fails the unlisted inverter as expected"; \
+	else echo "FAIL: the floorplan check should fail spare wiring alone, naming the unlisted inverter, with exit 1 (exit $$status)"; exit 1; fi
+
+# A spare flop behind a select whose scan data is tied, with the chain passing it by, must be on no
+# chain in both checks. The scan-shift check builds the whole netlist in Verilator, a few minutes.
+UNSTITCHED_ODB = $(CHECKS_DIR)/select_unstitched.odb
+check-scan-select-bad: | $(CHECKS_DIR)
+	@openroad -no_splash -exit -python tests/cases/checks/spare_scan_select.py $(CHECKS_RESULTS)/3_3_place_gp.odb $(UNSTITCHED_ODB) \
+	  $(CHECKS_DIR)/select_unstitched.csv --fault unstitched > $(CHECKS_DIR)/select_unstitched_make.log 2>&1 \
+	  || { tail $(CHECKS_DIR)/select_unstitched_make.log; echo "FAIL: spare_scan_select.py did not run"; exit 1; }
+	@openroad -no_splash -exit -python scripts/check_floorplan.py --config flow/config.mk --spares-used $(CHECKS_DIR)/select_unstitched.csv \
+	  $(UNSTITCHED_ODB) > $(CHECKS_DIR)/select_unstitched_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL)  (scan|spare)|is on no chain' $(CHECKS_DIR)/select_unstitched_floorplan.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  scan chains' $(CHECKS_DIR)/select_unstitched_floorplan.log \
+	  && grep -q '^      spare_g[0-9]*_c[0-9]* is on no chain (its D is 1 with scan_en = 1)$$' $(CHECKS_DIR)/select_unstitched_floorplan.log \
+	  && tail -n 1 $(CHECKS_DIR)/select_unstitched_floorplan.log | grep -qxF 'FAIL  floorplan check (1 items failed)'; then \
+	  echo "PASS: the floorplan check fails the unstitched spare flop as expected"; \
+	else echo "FAIL: the floorplan check should fail scan chains alone on the unstitched spare flop, with exit 1 (exit $$status)"; exit 1; fi
+	@scripts/check_scan_shift.py $(UNSTITCHED_ODB) --out $(SIMS_DIR)/scan_shift_unstitched \
+	  > $(CHECKS_DIR)/select_unstitched_scan.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(CHECKS_DIR)/select_unstitched_scan.log; \
+	if [ $$status -eq 1 ] && tail -n 1 $(CHECKS_DIR)/select_unstitched_scan.log | grep -qx 'FAIL: 1 spare flop in use on no chain (spare_g[0-9]*_c[0-9]*)'; then \
+	  echo "PASS: the scan-shift check fails the unstitched spare flop as expected"; \
+	else echo "FAIL: the scan-shift check should end in 'FAIL: 1 spare flop in use on no chain' with exit 1 (exit $$status)"; exit 1; fi

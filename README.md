@@ -78,6 +78,28 @@ Still open or thin, and listed in runs/release-1.1.rst:
   are still release-1.0's where they name that run; release-1.1's views were
   built but not read for them.
 
+Release 1.2 is in progress and not signed off. It adds the PEAKS_LEFT
+counter (0x054) as a metal-only change on release 1.1's database, made from
+its spare cells (specification, Release 1.2: PEAKS_LEFT from spares):
+
+- `signoff/fhtx.toml` signs off release 1.1's database and
+  `signoff/fhtx_eco.toml` release 1.2's, the ECO's database
+  (`build/flow/results/asap7/fhtx/peaks_left`), with the same locked limits,
+  the patched RTL and its netlist, a [frozen] table against release 1.1's
+  database and goals of no cell added, removed, moved or resized.
+- Landed: the RTL, model and bench patches (`eco/rtl.patch`,
+  `eco/bench.patch`), the release-1.2 cases (`tests/cases/eco`), the ECO
+  script (`eco/peaks_left.py`), the router of its own nets
+  (`eco/route_nets.tcl`), the floorplan and scan-shift checks on the ECO's
+  database, and `make signoff` and `make views` with the ECO.
+- Run: the patched bench, coverage and mutants in CI; the ECO's logic on
+  release 1.1's placed database with estimated wires, and the ECO with its
+  routing on the routed database before the timing ECO (runs/eco-trial.rst).
+  That routing did not converge to zero violations.
+- Not run yet: the ECO on the timing ECO's database, and sign-off of
+  `signoff/fhtx_eco.toml` beyond the source checks. No release-1.2 figure
+  stands in the table above.
+
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
 release run's figures.
@@ -121,7 +143,14 @@ placed database, the floorplan and scan check (with the spare cells' mix,
 wiring and reach), a copy of the placed database with its spare cells broken
 that the floorplan check must fail, and the project's own SLVT, stage-spread,
 fanout and scan-shift checks on that database, whose misses pass only while
-`signoff/pending` lists them.
+`signoff/pending` lists them. For release 1.2 it also applies `eco/rtl.patch`
+and `eco/bench.patch` to a copy of the sources (`make eco-sources`), checks
+that the patched generator writes every case as committed, runs the patched
+model's self-checks, the patched bench's local runs and its wrap run, and
+`signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage`
+beside the base configuration's, and the floorplan and scan-shift checks'
+bad inputs for the ECO (a used spare left off the list, a spare flop whose
+select is on no chain).
 
 Other targets: `make bench`, `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco` (the timing
@@ -131,8 +160,10 @@ ECO's database, each Liberty view and each SDC written in a session of its
 own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
 and the latency measured in a gate-level run of its netlist) and `make
-signoff`, which builds everything from a clean checkout to the views and then
-runs the whole sign-off and the project's own checks. It took 3 h 52 min
+signoff`, which builds everything from a clean checkout to the views, release
+1.2's ECO and its views included, and then runs the whole sign-off and the
+project's own checks on release 1.1's database (signoff/fhtx.toml) and on the
+ECO's (signoff/fhtx_eco.toml). Without the ECO it took 3 h 52 min
 at 11 threads in release-1.1 (peak 44.3 GB), and detailed routing needs 40 to 45 GB of
 memory, so nothing else large should run beside it. The timing ECO starts
 with a move round, which brings clock buffers that stand outside the box of
@@ -141,7 +172,13 @@ and repairs timing on the routed extraction, and a hold round repairs hold
 once more on the ECO's own extraction. Each round unwires
 only the nets it changed, and the router runs in a session of its own on the
 kept wiring of the rest (release-1.0's ECO still routed every signal net
-again, about 20 and 47 minutes). `make clock-study` takes the
+again, about 20 and 47 minutes). `make eco-peaks` runs release 1.2's ECO on the timing ECO's database (the flow
+variant `peaks_left`): `eco/peaks_left.py` wires the spares and lists them and
+the changed nets, `eco/route_nets.tcl` routes only those nets with every other
+net held, and ORFS writes the final report and GDS; `make views-peaks` writes
+its hand-off views, and `make own-checks-eco` runs the floorplan and scan-shift
+checks on it with the ECO's list of used spares. `make eco-synth` resynthesizes
+the patched RTL with the frozen settings. `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
@@ -158,8 +195,9 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 | Release | Built from | Run | Contents |
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
-| 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
+| 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
 
+Release 1.2 (PEAKS_LEFT, signoff/fhtx_eco.toml) has no release run yet.
 Each release is rebuilt from its own commit (`git checkout f036c19` or
 `git checkout b9925eb`, then `make signoff` with an empty build).
 
