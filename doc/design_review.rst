@@ -255,7 +255,7 @@ netlists in OpenSTA, not runs on the layout.
      - eco/route_nets.tcl, which also compares every other net's wiring with
        the start and fails on a difference. In sign-off, signoff/fhtx_eco.toml
        holds the base layers and the untouched layers in its [frozen] table,
-       with nets_rerouted at most the length of the list. XX run
+       with nets_rerouted at most the length of the list. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E2
      - A ripple incrementer over eight or more groups: 92 ps clock to QN,
        seven stages across groups of about 371 ps, eight local stages of
@@ -267,7 +267,7 @@ netlists in OpenSTA, not runs on the layout.
      - Carry lookahead in blocks of four bits, so that a bit sees at most
        eight gates from its clock (about 590 ps), and the count select and
        scan select are one AOI22.
-     - Setup at SS in sign-off of signoff/fhtx_eco.toml. XX run
+     - Setup at SS in sign-off of signoff/fhtx_eco.toml. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E3
      - The spare-cell check requires every spare input tied, every output
        open and every gate dont_touch, which about 230 used spares break.
@@ -276,7 +276,7 @@ netlists in OpenSTA, not runs on the layout.
        and group, and holds the rest to the old rules. A used spare left off
        the list fails it, and so does a listed one that is still unused.
      - scripts/check_floorplan.py with ``--spares-used`` on the ECO's
-       database, and its bad input in tests/cases/checks. XX run
+       database, and its bad input in tests/cases/checks. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E4
      - The 16 new held-to-host crossings sit on spare instance names that
        the qualified crossing entry does not match.
@@ -285,7 +285,7 @@ netlists in OpenSTA, not runs on the layout.
        (``u_snapshot.held_q[80]`` to ``[95]``, ``u_snapshot.host_counters_q``
        and ``u_sequencer.peaks_left_q`` likewise), which the crossing entry
        and equivalence match.
-     - The crossings and equivalence checks of signoff/fhtx_eco.toml. XX run
+     - The crossings and equivalence checks of signoff/fhtx_eco.toml. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E5
      - A new flop's QN straight into the next chain flop's SI at FF passes
        the 6 ps hold goal only if the receiver is clocked at most about 36 ps
@@ -295,7 +295,7 @@ netlists in OpenSTA, not runs on the layout.
        the exit link chosen from the routed arrivals at FF, and a spare
        BUFx2 on the exit link as hold delay.
      - FF hold of both modes in sign-off of signoff/fhtx_eco.toml (goal at
-       least 6 ps), and the scan-shift check on the ECO's database. XX run
+       least 6 ps), and the scan-shift check on the ECO's database. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E6
      - The 590 ps budget for the block carry lookahead charges 45 ps a gate,
        which holds only for nets of a few fF. With one reset flop and one

@@ -934,7 +934,7 @@ value, and its QN net takes the RTL register's name.
 - Increment. ``read_pass_q`` is compared with ``pass_limit_q`` (two XOR2, an
   XNOR2 and a NOR2), the decision is ``valid_s4_q`` and the last-pair tag bit
   of lane 0, and the peak is ``peak_flag_q`` or either lane's ``peak_s4_q``.
-  Nine gates give the condition, and a spare flop registers it
+  Eleven gates give the condition, and a spare flop registers it
   (``u_sequencer.peaks_left_increment_q``).
 - Counter. Bit i toggles on the AND of the registered increment and bits 0 to
   i - 1. These ANDs form one prefix tree of NAND2, NOR2 and INV over aligned
@@ -968,7 +968,11 @@ against the segment's last flop, and it goes through a spare BUFx2 as hold
 delay, since no cell can be added. The clk segment has 33 flops and the hclk
 segment 16.
 
-XX spares table and left
+The spares used and left of each kind, by group, and the ECO's count of new
+and changed nets are taken from the ECO's own lists once it has run on the
+timing ECO's database. On the trial start of runs/eco-trial.rst (the routed
+database before the timing ECO) it used 410 of the 1,656 spare gates and flops
+in 32 groups and listed 528 nets, and no OAI21 or OAI22.
 
 The longest new path runs from a counter bit through five gates of the prefix
 tree, the sum and the two gates of a select: eight gates after the clock to
@@ -977,7 +981,8 @@ loads, and an x1 gate with a wire between groups 70 to 170 ps, so the path
 fills most of the 877 ps left after uncertainty. A ripple carry through
 sixteen bits would take more than a cycle, and so did the first plan of four
 blocks with the increment decoded in the same cycle (about 1,050 ps on the
-same estimate), which is why the increment is registered. XX measured
+same estimate), which is why the increment is registered. The routed timing of these paths
+has not been measured yet.
 
 Power grid
 ----------

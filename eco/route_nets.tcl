@@ -616,6 +616,11 @@ set arguments [list -output_drc $work/route_drc.rpt -output_maze $work/route_maz
 if {[info exists ::env(OR_SEED)]} {
     lappend arguments -or_seed $::env(OR_SEED)
 }
+# A pin whose access the held wires cover leaves violations that no later iteration clears, so a
+# lower last iteration (FHTX_ROUTE_END_ITERATION) shows them sooner while an ECO is worked out.
+if {[info exists ::env(FHTX_ROUTE_END_ITERATION)]} {
+    lappend arguments -droute_end_iter $::env(FHTX_ROUTE_END_ITERATION)
+}
 detailed_route {*}$arguments
 
 if {![file exists $work/route_drc.rpt]} {

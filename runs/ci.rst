@@ -138,8 +138,18 @@ Dry runs of the closure round
    * - 1dc6106
      - 14.4 min (17:06:36 to 17:21:00; the defaults, on an idle machine)
      - pass; the release-1.1 record, README and integration notes
+   * - 416c98e
+     - 34.4 min (23:33:02 to 00:07:24; the defaults, on an idle machine)
+     - pass; release 1.2's patched sources beside the base: two mutant draws side by side (648 and
+       698 s in an earlier run of the same tree under load), the patched bench and wrap run, and the
+       ECO checks' bad inputs, one of which builds the placed netlist in Verilator
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
 (synthesis, floorplan, global placement with its hook, then ``signoff --early`` and the four
 placed checks side by side) took the rest.
+
+From 416c98e CI also runs release 1.2's source checks, and it takes 34.4 minutes, over the 20
+that it aims at. Most of the rise is the second mutant draw (signoff/fhtx_eco.toml's), which runs
+beside the first on the same cores. The same tree took 41.8 minutes with an 8-thread router
+beside it.

@@ -57,5 +57,44 @@ eco-route-1: the ECO and its routing on the routed base database
     spares used: 410 of 1656 in 32 groups
     nets new or changed: 528 (410 new, 16 read path, 2 scan link, 32 spare tie, 68 tapped)
 
-The scratch router's first pass left 1,783 violations, which its later
-passes brought to 4 to 7 by the 16th iteration, where they stayed.
+The router held 115,341 nets as special wiring and routed the 528 listed
+ones (3,674 um of old wiring discarded). Its first pass left 1,783
+violations, which its later passes brought to 4 to 7 by the 16th iteration,
+where they stayed until it stopped after 47 iterations. The step then failed,
+as it must, after 1 h 01 min at 8 threads and 23.9 GB:
+
+::
+
+    [INFO FLW-1322] route_nets: 115341 nets held as special wiring, 528 left to route
+    [ERROR FLW-1324] route_nets: the router left 4 violations, listed in .../route_drc.rpt
+
+All four are M2 shorts of about 0.03 x 0.02 um between a new net and a held
+net that passes over the spare's pin:
+
+::
+
+    violation type: Short
+        srcs: net:eco_peaks_left_107 net:net11324
+        bbox = (178.0830, 107.9460) - (178.1150, 107.9640) on Layer M2
+    violation type: Short
+        srcs: net:eco_peaks_left_4 net:u_weight_store.u_w0.macro_read_data\[145\]
+        bbox = (104.4310, 117.2160) - (104.4630, 117.2340) on Layer M2
+
+The held wire covers the only access to the spare's pin, and the router may
+not move it. The fix for the next trial is to list such a neighbour with the
+ECO's nets: the ECO can find the held M1 and M2 shapes over each used spare's
+pins and add their nets to its list, or the router can add the nets that a
+failed attempt names and try once more. Either way the list grows by a few
+named nets and never falls back to all of them. Nothing after the routing
+(final report, GDS, sign-off, the own checks) ran on this trial, and the
+timing ECO's database was not built in this session, so the ECO has not yet
+run on its real start.
+
+What stays open from these trials:
+
+- The pin-access conflicts above, and the hour that the scratch router takes
+  on the whole die for 528 nets.
+- Timing of the new paths on a routed database: the held load path missed by
+  126 ps on the placed estimate, and 56 pins were over the slew limit there.
+- The counts of spares and nets in the specification's Release 1.2 section,
+  which wait for the routed result.

@@ -140,6 +140,8 @@ reason = "every access is a single word: hsize, hburst, hprot and hmastlock are 
 start = "$start"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
+# The spares that the ECO lists in spares_used.csv; its run on the timing ECO's database has not
+# been made, so none is named yet and this check fails on every used spare.
 except = []
 reason = "the spares that the ECO wires (its list spares_used.csv) change their connections and lose dont_touch"
 
@@ -159,7 +161,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO's own list of new and changed nets (specification, Release 1.2: PEAKS_LEFT from spares)
+# The ECO's own list of new and changed nets (specification, Release 1.2: PEAKS_LEFT from spares).
+# The list's length on the timing ECO's database is not known yet (528 on the trial start of
+# runs/eco-trial.rst), so the bound stays at 0 and fails until it is set from that run.
 [[goal]]
 figure = "nets_rerouted"
 max = 0
