@@ -416,6 +416,7 @@ set input [file normalize [fhtx_route_env FHTX_ROUTE_IN]]
 set output [file normalize [fhtx_route_env FHTX_ROUTE_OUT]]
 set threads [fhtx_route_env FHTX_ROUTE_THREADS]
 file mkdir $work
+file delete -force $output [file rootname $output].def
 foreach name {scratch.def routed.odb route_drc.rpt route_time.txt route_status.txt check_drc.rpt compare_status.txt} {
     file delete -force $work/$name
 }
@@ -549,8 +550,9 @@ write_db $output
 write_def [file rootname $output].def
 set ::env(FHTX_ROUTE_STEP) compare
 if {[catch {exec openroad -no_splash -exit $script >@ stdout 2>@ stderr} message]} {
-    file delete -force $output [file rootname $output].def
-    utl::error FLW 1315 "route_nets: the output check failed ($message), output removed"
+    file rename -force $output [file rootname $output].failed.odb
+    file rename -force [file rootname $output].def [file rootname $output].failed.def
+    utl::error FLW 1315 "route_nets: the output check failed ($message), output kept as [file rootname $output].failed.odb"
 }
 set compared [fhtx_route_read $work/compare_status.txt]
 
@@ -559,7 +561,7 @@ regexp {VmHWM:\s+([0-9]+)} [fhtx_route_read /proc/self/status] -> main_kbytes
 utl::info FLW 1316 "route_nets: routed [llength $listed] nets ($pin_nets with two pins or more) into $output"
 utl::info FLW 1317 "route_nets: wire length [format %.1f [expr {double($length_after) / $dbu}]] um, [format %+.1f [expr {double($length_after - $length_before) / $dbu}]] um against the input"
 utl::info FLW 1318 "route_nets: router [dict get $status violations] violations, [dict get $status antenna_nets] nets over the antenna ratio, opens 0"
-utl::info FLW 1328 "route_nets: check_drc on the output: 0 violations on the listed nets, [dict get $compared other_violations] elsewhere"
+utl::info FLW 1328 "route_nets: check_drc on the output: 0 violations on the listed nets, [dict get $compared other_violations] on other nets"
 utl::info FLW 1319 "route_nets: router session $route_wall wall, peak [format %.2f [expr {$route_kbytes / 1048576.0}]] GB; this session peak [format %.2f [expr {$main_kbytes / 1048576.0}]] GB"
 utl::info FLW 1320 "route_nets: held wiring unchanged on [dict get $compared nets] nets, [dict get $compared special] special nets and [dict get $compared insts] instances"
 
@@ -703,12 +705,17 @@ utl::info FLW 1326 "route_nets: $nets signal nets, $special special nets and $in
 odb::dbDatabase_destroy $input_db
 
 # Violations that involve a listed net
-# The report names nets with their escapes, so the names are compared without backslashes.
+# The checker runs on the whole block (about 38 GB), since on boxes (-box) it missed violations
+# inside them. The report names nets with their escapes, so the names are compared without
+# backslashes.
 set report $work/check_drc.rpt
-file delete -force $report
 drt::check_drc -output_file $report
 if {![file exists $report]} {
     utl::error FLW 1329 "route_nets: check_drc wrote no report"
+}
+set violations [dict create]
+foreach violation [fhtx_violations $report] {
+    dict set violations $violation 1
 }
 set plain_names [dict create]
 foreach name $listed {
@@ -716,19 +723,25 @@ foreach name $listed {
 }
 set listed_violations {}
 set other_violations 0
-foreach violation [fhtx_violations $report] {
+set listed_types {}
+set other_types {}
+foreach violation [dict keys $violations] {
     set hit 0
     foreach source [regexp -all -inline {net:\S+} $violation] {
         if {[dict exists $plain_names [string map {\\ {}} [string range $source 4 end]]]} {
             set hit 1
         }
     }
+    regexp {^(.*?) srcs:} $violation -> type
     if {$hit} {
         lappend listed_violations $violation
+        dict incr listed_types $type
     } else {
         incr other_violations
+        dict incr other_types $type
     }
 }
+utl::info FLW 1333 "route_nets: check_drc by type, listed nets: $listed_types; other nets: $other_types"
 if {[llength $listed_violations] > 0} {
     foreach violation [lrange $listed_violations 0 19] {
         utl::report "  $violation"
@@ -736,7 +749,7 @@ if {[llength $listed_violations] > 0} {
     utl::error FLW 1330 "route_nets: check_drc finds [llength $listed_violations] violations on the listed nets, listed above (at most 20) and in $report"
 }
 fhtx_route_write $work/compare_status.txt [list nets $nets special $special insts $insts other_violations $other_violations]
-utl::info FLW 1331 "route_nets: check_drc finds no violation on the listed nets, $other_violations elsewhere"
+utl::info FLW 1331 "route_nets: check_drc finds no violation on the listed nets, $other_violations on other nets"
 
 }
 default {

@@ -90,9 +90,31 @@ named nets and never falls back to all of them. Nothing after the routing
 timing ECO's database was not built in this session, so the ECO has not yet
 run on its real start.
 
+eco-route-mock: a small change through the same router
+======================================================
+
+A mock change of 96 nets in 32 spare groups on the same database routed clean
+in the scratch session (22 min 30 s at 4 threads, 14.0 GB, no violation from
+iteration 11), and every held net, special net and instance compared equal
+with the input (115,363 nets, 399,838 instances; a diff of the two DEFs showed
+only the listed nets). The check after the splice failed it all the same:
+check_drc on the whole output found 7 Corner Spacing violations on the listed
+nets (FLW-1330). The held nets are special wiring in the scratch session, and
+the router does not check corner spacing against them. On release 1.1's own
+untouched wiring check_drc reports 961 violations (57 of them Corner Spacing),
+which the flow's router passed as clean, so the checker is stricter than the
+router there too, but 7 on 96 nets is far above that rate. The whole run took
+45 min 30 s and peaked at 42.4 GB in check_drc, which cannot run on boxes
+(with -box it missed violations inside them on a small design) and so cannot
+share the machine with a detailed router. Held clock nets also lose their
+non-default spacing in the scratch session, which only that final check
+guards.
+
 What stays open from these trials:
 
-- The pin-access conflicts above, and the hour that the scratch router takes
+- The pin-access conflicts above (for example the outputs of spare_g19_c16 and
+  spare_g01_c05 lie under held M2 wires), the corner spacing that the router
+  does not see against held wires, and the hour that the scratch router takes
   on the whole die for 528 nets.
 - Timing of the new paths on a routed database: the held load path missed by
   126 ps on the placed estimate, and 56 pins were over the slew limit there.
