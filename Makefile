@@ -27,9 +27,11 @@ cases-check: cases
 	@changed=$$(git status --porcelain -- 'tests/cases/*.hex'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "FAIL: the committed cases differ from model/gen_cases.py's"; exit 1; fi
 
-# Sign-off checks that need only the sources, of release 1.1 and of release 1.2's patched copy
+# Sign-off checks that need only the sources, of release 1.1 and of release 1.2's patched copy.
+# Release 1.1's sources are frozen, so their mutant draw runs in make signoff and not here: two
+# draws side by side took CI to 34 minutes, against an aim of 20.
 signoff-ci:
-	signoff run signoff/fhtx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/fhtx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 signoff-ci-eco: eco-sources
 	signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/eco_ci
@@ -77,8 +79,8 @@ own-checks-routed:
 # The case check rewrites the cases, so it runs before anything reads them.
 ci-sources:
 	$(MAKE) cases-check
-	$(MAKE) eco-cases-check eco-cases-check-bad
-	$(MAKE) -j 3 ci-local signoff-ci signoff-ci-eco
+	$(MAKE) eco-cases-check eco-cases-check-bad eco-lists-check-bad
+	$(MAKE) -j 4 ci-local signoff-ci signoff-ci-eco eco-route-check-bad
 
 ci-local:
 	$(MAKE) model-test
@@ -103,8 +105,10 @@ signoff: views
 	status=0; \
 	signoff run signoff/fhtx.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks-routed || status=1; \
+	$(MAKE) eco-lists-check || status=1; \
 	signoff run signoff/fhtx_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco || status=1; \
 	$(MAKE) own-checks-routed FINAL_ODB=$(PEAKS_RESULTS)/6_final.odb \
 	    FLOORPLAN_SPARES="--spares-used $(PEAKS_RESULTS)/spares_used.csv" || status=1; \
 	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) eco-wrap-netlist eco-wrap-netlist-bad eco-route-check-bad || status=1; \
 	exit $$status

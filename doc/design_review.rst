@@ -266,7 +266,7 @@ netlists in OpenSTA, not runs on the layout.
      - serious
      - Carry lookahead in blocks of four bits, so that a bit sees at most
        eight gates from its clock (about 590 ps), and the count select and
-       scan select are one AOI22.
+       scan select are one AO22.
      - Setup at SS in sign-off of signoff/fhtx_eco.toml. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E3
      - The spare-cell check requires every spare input tied, every output
@@ -281,10 +281,13 @@ netlists in OpenSTA, not runs on the layout.
      - The 16 new held-to-host crossings sit on spare instance names that
        the qualified crossing entry does not match.
      - minor
-     - The new flops' output nets take the RTL's register names
-       (``u_snapshot.held_q[80]`` to ``[95]``, ``u_snapshot.host_counters_q``
-       and ``u_sequencer.peaks_left_q`` likewise), which the crossing entry
-       and equivalence match.
+     - signoff/fhtx_eco.toml lists the 16 held and 16 host spare flops in a
+       qualified crossing entry of their own, written by eco/eco_lists.py
+       from the ECO's list of used spares and checked against it before
+       sign-off. Naming the QN nets after the registers was not enough: the
+       crossing check and equivalence go by instance. Equivalence pairs the
+       spare flops with their registers once the flops hold the registers'
+       values (specification, Release 1.2).
      - The crossings and equivalence checks of signoff/fhtx_eco.toml. Not run yet on the timing ECO's database (runs/eco-trial.rst).
    * - E5
      - A new flop's QN straight into the next chain flop's SI at FF passes

@@ -928,8 +928,12 @@ they were.
 The fix has four parts. Every existing signal that it needs is taken from a
 register's QN pin, which carries the register's value inverted, or from the
 nearest branch of the ``scan_en``, ``hresetn`` or ``rst`` buffer tree. Each
-new flop holds its next value inverted, so that its QN carries the register's
-value, and its QN net takes the RTL register's name.
+new flop holds its register's value, like every register of the synthesized
+netlist, so its QN carries the value inverted (on a net named after the
+register with ``_n``). Equivalence pairs the spare flops with their registers
+by function. A first version that held the inverted value in the flops, so
+that QN carried the value itself, failed equivalence on every register with a
+reset.
 
 - Increment. ``read_pass_q`` is compared with ``pass_limit_q`` (two XOR2, an
   XNOR2 and a NOR2), the decision is ``valid_s4_q`` and the last-pair tag bit
@@ -941,22 +945,22 @@ value, and its QN net takes the RTL register's name.
   blocks of one, two, four and eight bits, at most five gates deep, whose
   outputs with more than four loads are doubled. Two bits share a group,
   which has one XOR2 and one XNOR2, so the two toggles of a pair come in
-  opposite polarities. The deeper bit of a pair selects through the group's
-  AOI22, which forms the inverted next value from the sum, an enable that is
-  low during ``rst`` or ``scan_en``, and the scan input. The other selects
-  through a NAND2 and an AO22. The counter resets synchronously like the
-  other counters, so the reset flops' own reset pins stay tied.
+  opposite polarities. Each bit selects through one of the group's two AO22,
+  from the sum, an enable that is low during ``rst`` or ``scan_en``, and the
+  scan input. The counter resets synchronously like the other counters, so
+  the reset flops' own reset pins stay tied.
 - Held copy. Sixteen ``clk`` flops, two in each group beside a counter group,
   load the count when the synchronized snapshot request differs from the
   acknowledge, the engine is linked and ``rst`` is low, and hold it otherwise.
-  Each bit has an AO22 for the load and an AOI21 (or an AOI22 with both B
-  inputs on one net) for the scan select.
+  Each bit has an AO22 for the load, fed with the inverted values, and an
+  AOI21 (or an AOI22 with both B inputs on one net) for the scan select.
 - Host copy and read. Sixteen ``hclk`` flops in the register port's groups
   load the held copy when the answer arrives and clear while ``hresetn`` is
-  low, with the same AO22 and AOI21. The address 0x054 in a read's data phase
-  is decoded from ``access_q``, ``write_q`` and ``index_q`` (eleven gates),
-  and each ``hrdata`` bit from 0 to 15 is ORed with the decoded host bit (two
-  NAND2 and an INV) in front of its port buffer.
+  low. Each bit has an AO22 for the load, an OAI21 that clears it, and a
+  NAND2 that passes the scan input. The address 0x054 in a read's data phase
+  is decoded from ``access_q``, ``write_q`` and ``index_q`` (twelve gates),
+  and each ``hrdata`` bit from 0 to 15 is ORed with the decoded host bit (an
+  INV and an OAI21) in front of its port buffer.
 
 The new flops of each clock form one scan segment, stitched into an existing
 chain of that clock by breaking one link in metal. Each link inside the
@@ -974,9 +978,9 @@ timing ECO's database. On the trial start of runs/eco-trial.rst (the routed
 database before the timing ECO) it used 410 of the 1,656 spare gates and flops
 in 32 groups and listed 528 nets, and no OAI21 or OAI22.
 
-The longest new path runs from a counter bit through five gates of the prefix
-tree, the sum and the two gates of a select: eight gates after the clock to
-QN. At SS a DFFHQNx1 takes 150 to 250 ps from clock to QN with its five
+The longest new path runs from a counter bit through its INVx2, four more
+gates of the prefix tree, the sum and the AO22 select: seven gates after the
+clock to QN. At SS a DFFHQNx1 takes 150 to 250 ps from clock to QN with its five
 loads, and an x1 gate with a wire between groups 70 to 170 ps, so the path
 fills most of the 877 ps left after uncertainty. A ripple carry through
 sixteen bits would take more than a cycle, and so did the first plan of four

@@ -109,3 +109,38 @@ eco-cases-check-bad: eco-sources
 	if [ $$status -ne 0 ] && [ "$$(cat $(ECO_CASES_SCRATCH).diff)" = '$(ECO_CASES_BAD_LINE)' ]; then \
 	  echo "PASS: the changed PEAKS_LEFT read fails the case check as expected"; \
 	else echo "FAIL: the case check should fail on eco/peaks_pl1/program.hex alone (exit $$status)"; exit 1; fi
+
+# The wrap run on the ECO's gate-level netlist. The deposit goes into the state of the 16 counter
+# flops that the list of used spares names, through a module written into the run folder.
+ECO_WRAP_ODB ?= $(PEAKS_RESULTS)/6_final.odb
+ECO_WRAP_SPARES ?= $(PEAKS_RESULTS)/spares_used.csv
+ECO_WRAP_DIR := build/sims/eco_wrap_netlist
+
+.PHONY: eco-wrap-netlist eco-wrap-netlist-bad
+eco-wrap-netlist: eco-sources
+	@mkdir -p $(ECO_WRAP_DIR)
+	set -o pipefail; eco/wrap_netlist.py $(ECO_WRAP_ODB) --spares $(ECO_WRAP_SPARES) --out $(ECO_WRAP_DIR) 2>&1 \
+	  | tee $(ECO_WRAP_DIR).log
+
+# Two bad inputs. A copy of the list with the counter bits in reversed order must stop before the
+# build, on the QN net of the flop listed as bit 0. A deposit of 65,532 must fail in the run, on the
+# first snapshot read over AHB (65,534 where 65,535 is expected).
+ECO_WRAP_BAD_SPARES = $(ECO_WRAP_DIR)_bad/spares_reversed.csv
+eco-wrap-netlist-bad: eco-sources
+	@mkdir -p $(ECO_WRAP_DIR)_bad
+	awk -F, -v OFS=, '$$4 ~ /^u_sequencer\.peaks_left_q\[[0-9]+\]\r?$$/ { split($$4, bit, /[][]/); \
+	  sub(/\[[0-9]+\]/, "[" 15 - bit[2] "]", $$4) } 1' $(ECO_WRAP_SPARES) > $(ECO_WRAP_BAD_SPARES)
+	@! cmp -s $(ECO_WRAP_SPARES) $(ECO_WRAP_BAD_SPARES) || { echo "FAIL: no counter flop found in $(ECO_WRAP_SPARES)"; exit 2; }
+	@eco/wrap_netlist.py $(ECO_WRAP_ODB) --spares $(ECO_WRAP_BAD_SPARES) --out $(ECO_WRAP_DIR)_bad \
+	  > $(ECO_WRAP_DIR)_bad_order.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(ECO_WRAP_DIR)_bad_order.log; \
+	if [ $$status -eq 2 ] && tail -n 1 $(ECO_WRAP_DIR)_bad_order.log | grep -q 'is on net u_sequencer.peaks_left_q_n\[15\], not u_sequencer.peaks_left_q_n\[0\]$$'; then \
+	  echo "PASS: the list with the counter bits reversed is refused as expected"; \
+	else echo "FAIL: the list with the counter bits reversed should be refused on bit 0 with exit 2 (exit $$status)"; exit 1; fi
+	@eco/wrap_netlist.py $(ECO_WRAP_ODB) --spares $(ECO_WRAP_SPARES) --value 65532 --out $(ECO_WRAP_DIR)_bad \
+	  > $(ECO_WRAP_DIR)_bad.log 2>&1; status=$$?; \
+	grep -v '^\[INFO' $(ECO_WRAP_DIR)_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^DEPOSIT: u_sequencer.peaks_left_q set to 65532' $(ECO_WRAP_DIR)_bad.log \
+	  && grep -q '^BENCH FAIL: read of 0x054: expected 0000ffff, got 0000fffe' $(ECO_WRAP_DIR)_bad.log; then \
+	  echo "PASS: the deposit of 65532 fails the wrap run as expected"; \
+	else echo "FAIL: the deposit of 65532 should fail the wrap run with exit 1 (exit $$status)"; exit 1; fi

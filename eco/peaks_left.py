@@ -5,14 +5,18 @@ import csv
 import itertools
 import os
 import random
+import json
 import re
+import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from load_design import CheckError, load_parasitics, open_design, plain_name, run, tcl  # noqa: E402
+from openroad import Design, Tech  # noqa: E402
 
 SPARE = re.compile(r"^spare_g(\d+)_c\d+$")
+SPARE_NET = re.compile(r"^spare_g\d+_")
 KINDS = {
     "NAND2": ["NAND2x1_ASAP7_75t_L", "NAND2x1_ASAP7_75t_SL"],
     "NOR2": ["NOR2x1_ASAP7_75t_L", "NOR2x1_ASAP7_75t_SL"],
@@ -255,26 +259,27 @@ def build(block, fix):
     decide_peak_n = fix.nand(decide, peak, "increment")
     at_limit_n = fix.nand(eq01, eq2, "increment")
     increment_next = fix.nor(decide_peak_n, at_limit_n, "increment")
-    increment = fix.flop("u_sequencer.peaks_left_increment_q", "clk", "u_sequencer.peaks_left_increment_q")
+    increment = fix.flop("u_sequencer.peaks_left_increment_q", "clk", "u_sequencer.peaks_left_increment_q_n")
 
-    counter = [fix.flop(f"u_sequencer.peaks_left_q[{i}]", "clk", bus_name("u_sequencer.peaks_left_q", i))
+    counter = [fix.flop(f"u_sequencer.peaks_left_q[{i}]", "clk", bus_name("u_sequencer.peaks_left_q_n", i))
                for i in range(16)]
-    held = [fix.flop(f"u_snapshot.held_q[{80 + i}]", "clk", bus_name("u_snapshot.held_q", 80 + i))
+    held = [fix.flop(f"u_snapshot.held_q[{80 + i}]", "clk", bus_name("u_snapshot.held_q_n", 80 + i))
             for i in range(16)]
     host = [fix.flop(f"u_snapshot.host_counters_q[{80 + i}]", "hclk",
-                     bus_name("u_snapshot.host_counters_q", 80 + i)) for i in range(16)]
-    count = [flop.output for flop in counter]
+                     bus_name("u_snapshot.host_counters_q_n", 80 + i)) for i in range(16)]
+    count_n = [flop.output for flop in counter]
 
     # Each bit toggles on the AND of the increment and every bit below it. The ANDs form a prefix
     # tree over aligned blocks of powers of two, four or five gates deep, with the registered
     # increment as its first leaf.
     # The tree reads the counter bits through INVx2, so that each x1 QN drives only its own sum,
     # select and held copy.
-    leaves = [(increment.output, True)] + [(fix.gate("INV2", "count prefix", A=bit), False) for bit in count[:15]]
+    leaves = [(increment.output, False)] + [(fix.gate("INV2", "count prefix", A=bit), True) for bit in count_n[:15]]
     toggles = prefix_and(fix, leaves)
 
-    # Sum, synchronous reset and scan select of each bit. The flops hold the next value
-    # inverted, so that QN carries the register's value under its RTL name.
+    # Sum, synchronous reset and scan select of each bit. Like every register of the synthesized
+    # netlist, a new flop holds its register's value, so its QN carries the value inverted and
+    # equivalence pairs it with its register.
     enable = {}
 
     def functional_enable(label):
@@ -282,16 +287,12 @@ def build(block, fix):
             enable[label] = fix.nor(rst, scan_en, "count enable")
         return enable[label]
 
-    increment.function = ("AOI22", functional_enable("increment"), increment_next)
+    increment.function = ("AO22", functional_enable("increment"), increment_next)
     for i, flop in enumerate(counter):
         toggle, positive, _ = toggles[i]
-        kind = "XOR2" if positive else "XNOR2"
-        total = fix.gate(kind, f"sum {i}", A=count[i], B=toggle)
-        # A group has one AOI22, so the bit of each pair with the shallower toggle selects through
-        # a NAND2 and an AO22
-        partner = i ^ 1
-        deeper = (toggles[i][2], i % 2) >= (toggles[partner][2], partner % 2)
-        flop.function = ("AOI22" if deeper else "AO22", functional_enable(i // 2), total)
+        kind = "XNOR2" if positive else "XOR2"
+        total = fix.gate(kind, f"sum {i}", A=count_n[i], B=toggle)
+        flop.function = ("AO22", functional_enable(i // 2), total)
 
     # Held copies: loaded when the synchronized request differs from the acknowledge
     toggled_n = fix.gate("XNOR2", "snapshot load", A=reg("u_snapshot.u_request_sync.sync_s2_q"),
@@ -303,7 +304,7 @@ def build(block, fix):
         take = fix.nor(load_n, scan_en, f"held load {pair}")
         keep = fix.nor(load, scan_en, f"held keep {pair}")
         for i in (2 * pair, 2 * pair + 1):
-            held[i].function = ("MUX", take, count[i], keep, held[i].output)
+            held[i].function = ("MUX", take, count_n[i], keep, held[i].output)
 
     # Host copies: loaded when the answer arrives, cleared by hresetn
     answer_equal = fix.gate("XNOR2", "answer", A=reg("u_snapshot.u_acknowledge_sync.sync_s2_q"),
@@ -314,13 +315,11 @@ def build(block, fix):
     answered_n = fix.gate("INV2", "answer", A=answered)
     for pair in range(8):
         running_n = fix.inv(fix.nor(hreset, scan_en, f"host {pair}"), f"host {pair}")
-        take = fix.nor(answered_n, running_n, f"host load {pair}")
-        keep = fix.nor(answered, running_n, f"host keep {pair}")
         for i in (2 * pair, 2 * pair + 1):
             # The held copies sit by the counter, far from the register port, so each drives
             # the crossing through a buffer of its own rather than from its x1 QN.
             crossing = fix.gate("BUF", f"held {i} to port", A=held[i].output)
-            host[i].function = ("MUX", take, crossing, keep, host[i].output)
+            host[i].function = ("MUX_CLEAR", answered, crossing, answered_n, host[i].output, running_n)
 
     # Read of 0x054 in a data phase: access_q, !write_q and index_q = 0x015
     index = {k: reg(f"u_regs.index_q[{k}]") for k in range(10)}
@@ -332,7 +331,7 @@ def build(block, fix):
     high_n = fix.nor(level[2], level[3], "read decode")
     ones_n = fix.nand(low_n, high_n, "read decode")
     zero_n = fix.nand(level[4], level[5], "read decode")
-    select = fix.nor(ones_n, zero_n, "read decode")
+    select_n = fix.inv(fix.nor(ones_n, zero_n, "read decode"), "read decode")
     reads = []
     for i in range(16):
         port = block.findBTerm(f"hrdata[{i}]")
@@ -341,8 +340,7 @@ def build(block, fix):
             raise CheckError(f"hrdata[{i}] is not driven by a port buffer")
         buffer_input = drivers[0].getInst().findITerm("A")
         old = Signal(f"hrdata {i} before", net=buffer_input.getNet())
-        data_n = fix.nand(select, host[i].output, f"read {i}")
-        merged = fix.nand(fix.inv(old, f"read {i}"), data_n, f"read {i}")
+        merged = fix.gate("OAI21", f"read {i}", A1=select_n, A2=host[i].output, B=fix.inv(old, f"read {i}"))
         reads.append((i, old, merged, buffer_input))
     return increment, counter, held, host, reads, scan_en
 
@@ -352,24 +350,30 @@ def expand_selects(fix, flops, scan_en):
     for flop in flops:
         kind, *terms = flop.function
         scan_in = Signal(f"si {flop.label}")
-        flop.scan_inverts = kind != "AO22"
-        if kind == "AOI22":
+        # Functional value when enabled, else 0, and the scan input while shifting
+        if kind == "AO22":
             enable, total = terms
-            data = fix.gate("AOI22", f"{flop.label} select", A1=enable, A2=total, B1=scan_en, B2=scan_in)
-        elif kind == "AO22":
-            enable, total = terms
-            next_n = fix.nand(enable, total, f"{flop.label} select")
-            scan_en_n = fix.inv(scan_en, f"{flop.label} select")
-            data = fix.gate("AO22", f"{flop.label} select", A1=scan_en_n, A2=next_n, B1=scan_en, B2=scan_in)
+            data = fix.gate("AO22", f"{flop.label} select", A1=enable, A2=total, B1=scan_en, B2=scan_in)
+            flop.scan_inverts = False
+            flop.scan_gate, flop.scan_pin = data.driver, "B2"
+        # Take or keep, from inverted values: the AO22 gives the next value inverted
+        elif kind == "MUX":
+            take, value_n, keep, own_n = terms
+            merged_n = fix.gate("AO22", f"{flop.label} select", A1=take, A2=value_n, B1=keep, B2=own_n)
+            data = fix.gate("AOI21", f"{flop.label} select", A1=scan_en, A2=scan_in, B=merged_n)
+            data.driver.alternative = ("AOI22", {"A1": scan_en, "A2": scan_in, "B1": merged_n, "B2": merged_n})
+            flop.scan_inverts = True
+            flop.scan_gate, flop.scan_pin = data.driver, "A2"
+        # The same with a clear: running_n is high in reset and while shifting, and the NAND2
+        # passes the scan input when shifting
         else:
-            take, value, keep, own = terms
-            kind = "AO22_AOI21"
-            merged = fix.gate("AO22", f"{flop.label} select", A1=take, A2=value, B1=keep, B2=own)
-            data = fix.gate("AOI21", f"{flop.label} select", A1=scan_en, A2=scan_in, B=merged)
-            data.driver.alternative = ("AOI22", {"A1": scan_en, "A2": scan_in, "B1": merged, "B2": merged})
+            take, value_n, keep, own_n, running_n = terms
+            merged_n = fix.gate("AO22", f"{flop.label} select", A1=take, A2=value_n, B1=keep, B2=own_n)
+            shift_n = fix.nand(scan_en, scan_in, f"{flop.label} select")
+            data = fix.gate("OAI21", f"{flop.label} select", A1=merged_n, A2=running_n, B=shift_n)
+            flop.scan_inverts = False
+            flop.scan_gate, flop.scan_pin = shift_n.driver, "B"
         flop.pins["D"] = data
-        flop.scan_gate = data.driver
-        flop.scan_pin = "A2" if kind == "AO22_AOI21" else "B2"
 
 
 # Self-test of the logic against the RTL's next state, before anything is placed
@@ -419,11 +423,12 @@ def self_test(fix, increment, counter, held, host, reads, trials=4000):
         count &= 0xFFFF
         held_value, host_value = rng.getrandbits(16), rng.getrandbits(16)
         increment_value = rng.random() < 0.5
-        v[increment.output.name] = increment_value
+        # A new flop's QN is its register's value inverted
+        v[increment.output.name] = not increment_value
         for i in range(16):
-            v[counter[i].output.name] = bool(count >> i & 1)
-            v[held[i].output.name] = bool(held_value >> i & 1)
-            v[host[i].output.name] = bool(host_value >> i & 1)
+            v[counter[i].output.name] = not count >> i & 1
+            v[held[i].output.name] = not held_value >> i & 1
+            v[host[i].output.name] = not host_value >> i & 1
         rst, hreset, scan = rng.random() < 0.2, rng.random() < 0.2, rng.random() < 0.2
         v["rst"], v["hresetn"], v["scan_en"] = rst, not hreset, scan
         scan_in = {}
@@ -454,7 +459,7 @@ def self_test(fix, increment, counter, held, host, reads, trials=4000):
                 if scan:
                     expected = scan_in[flop.label] != flop.scan_inverts
                 else:
-                    expected = not (word >> i & 1)
+                    expected = bool(word >> i & 1)
                 if value(flop.pins["D"]) != expected:
                     raise CheckError(f"self-test: {flop.label} takes the wrong value")
         old_values = rng.getrandbits(16)
@@ -487,9 +492,175 @@ def spare_inventory(block):
         clock = None
         if master.startswith("DFF"):
             clock = clock_port(inst)
-        spares.append({"inst": inst, "master": master, "group": int(match.group(1)),
+        spares.append({"inst": inst, "name": inst.getName(), "master": master, "group": int(match.group(1)),
                        "at": center(inst), "clock": clock})
     return spares
+
+
+def pin_rects(inst, mterm, layer_name):
+    """Shapes of a pin of an instance on one layer, in database units."""
+    ox, oy = inst.getOrigin()
+    orient = inst.getOrient()
+    sx, sy = {"R0": (1, 1), "MX": (1, -1), "MY": (-1, 1), "R180": (-1, -1)}[orient]
+    rects = []
+    for mpin in mterm.getMPins():
+        for box in mpin.getGeometry():
+            layer = box.getTechLayer()
+            if layer is None or layer.getName() != layer_name:
+                continue
+            xs = sorted((ox + sx * box.xMin(), ox + sx * box.xMax()))
+            ys = sorted((oy + sy * box.yMin(), oy + sy * box.yMax()))
+            rects.append((xs[0], ys[0], xs[1], ys[1]))
+    return rects
+
+
+def wire_boxes(wire, layers):
+    """Boxes of a routed wire on the named layers (segments and the metal and cut boxes of vias)."""
+    boxes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = shape.point.getX(), shape.point.getY()
+                for box in via.getBoxes():
+                    layer = box.getTechLayer()
+                    if layer is not None and layer.getName() in layers:
+                        boxes.append((layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+            else:
+                layer = item.getTechLayer()
+                if layer is not None and layer.getName() in layers:
+                    boxes.append((layer.getName(), item.xMin(), item.yMin(), item.xMax(), item.yMax()))
+    return boxes
+
+
+# The router reaches a cell's M1 pin at one preferred access point, where a V1 and its M2 landing
+# go. Another net's M2 or V1 on the same M2 track within this many nm of the point takes it (the
+# landing reaches 14 nm either side, and M2 spacing is 18 nm).
+ACCESS_REACH = 32
+# A wire is looked for within this many nm of its pins' bounding box. A wire that strays further
+# is not seen by this pass; the router's own check then stops the ECO.
+DETOUR = 3000
+
+
+def access_points(start, folder, threads):
+    """The router's preferred access point of every signal pin of every spare, in a session of its
+    own, with each open output joined to a net of its own so that the router gives it a point:
+    {instance: {pin: [(x, y), ...]}}. The start database is not written."""
+    path = os.path.join(folder, "access_points.json")
+    if os.path.exists(path):
+        os.remove(path)
+    command = ["openroad", "-python", "-no_init", "-no_splash", "-exit", os.path.abspath(__file__),
+               "--access-points", start, "--results", folder, "--threads", str(threads)]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if result.returncode != 0 or not os.path.exists(path):
+        sys.stdout.write(result.stdout[-4000:])
+        raise CheckError(f"the access-point session failed (exit {result.returncode})")
+    with open(path) as file:
+        return json.load(file)
+
+
+def access_points_session(start, folder, threads):
+    tech = Tech()
+    design = Design(tech)
+    tcl(design, f"read_db {{{start}}}")
+    block = design.getBlock()
+    spares = spare_inventory(block)
+    for spare in spares:
+        inst = spare["inst"]
+        inst.setDoNotTouch(False)
+        for iterm in inst.getITerms():
+            if iterm.isOutputSignal() and iterm.getNet() is None:
+                iterm.connect(odb.dbNet.create(block, f"eco_access_{inst.getName()}_{iterm.getMTerm().getName()}"))
+    tcl(design, f"set_thread_count {threads}; set_routing_layers -signal M2-M7; pin_access")
+    points = {}
+    for spare in spares:
+        inst = spare["inst"]
+        box = inst.getBBox()
+        pins = {}
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() == "CLK":
+                continue
+            pins[iterm.getMTerm().getName()] = [
+                (box.xMin() + ap.getPoint()[0], box.yMin() + ap.getPoint()[1], ap.getLayer().getName())
+                for ap in iterm.getPrefAccessPoints()]
+        points[inst.getName()] = pins
+    with open(os.path.join(folder, "access_points.json"), "w") as file:
+        json.dump(points, file, indent=0, sort_keys=True)
+
+
+def mark_blocked(block, spares, points, lines):
+    """Marks the spares with a signal pin whose access point another net's held wiring takes, since
+    the ECO's router may not move that wiring (release 1.1's trial failed on four such pins), and
+    those with a pin that has no access point. The group's tie nets do not count: the ECO
+    reroutes them."""
+    margin = 200
+    area = []
+    for spare in spares:
+        box = spare["inst"].getBBox()
+        area.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+    x_lo, y_lo = min(a[0] for a in area), min(a[1] for a in area)
+    cell = 5000
+    buckets = {}
+    for index, a in enumerate(area):
+        for bx in range((a[0] - x_lo) // cell, (a[2] - x_lo) // cell + 1):
+            for by in range((a[1] - y_lo) // cell, (a[3] - y_lo) // cell + 1):
+                buckets.setdefault((bx, by), []).append(index)
+    near = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        if SPARE_NET.match(net.getName()):
+            continue
+        # The wire lies within its pins' box widened by the detour allowance
+        pins = [i.getBBox() for i in net.getITerms()] + [p.getBBox() for t in net.getBTerms() for p in t.getBPins()]
+        if not pins:
+            continue
+        bx1 = min(b.xMin() for b in pins) - DETOUR
+        by1 = min(b.yMin() for b in pins) - DETOUR
+        bx2 = max(b.xMax() for b in pins) + DETOUR
+        by2 = max(b.yMax() for b in pins) + DETOUR
+        hits = set()
+        for bx in range(max(0, (bx1 - x_lo) // cell), max(0, (bx2 - x_lo) // cell) + 1):
+            for by in range(max(0, (by1 - y_lo) // cell), max(0, (by2 - y_lo) // cell) + 1):
+                hits.update(buckets.get((bx, by), []))
+        hits = [i for i in hits if bx1 <= area[i][2] and area[i][0] <= bx2
+                and by1 <= area[i][3] and area[i][1] <= by2]
+        if not hits:
+            continue
+        for layer, x1, y1, x2, y2 in wire_boxes(net.getWire(), ("M2", "V1")):
+            for i in hits:
+                a = area[i]
+                if x1 <= a[2] and a[0] <= x2 and y1 <= a[3] and a[1] <= y2:
+                    near.setdefault(i, []).append((net.getName(), x1, y1, x2, y2))
+    counts = {"taken": 0, "none": 0}
+    for index, spare in enumerate(spares):
+        spare["blocked"] = None
+        pins = points.get(spare["inst"].getName())
+        if pins is None:
+            raise CheckError(f"no access points were read for {spare['inst'].getName()}")
+        for pin, aps in sorted(pins.items()):
+            if not aps:
+                spare["blocked"] = f"{pin} has no access point"
+                counts["none"] += 1
+                break
+            for x, y, layer in aps:
+                for name, x1, y1, x2, y2 in near.get(index, []):
+                    if x1 <= x + ACCESS_REACH and x - ACCESS_REACH <= x2 and y1 < y + 9 and y - 9 < y2:
+                        spare["blocked"] = f"{pin} access point ({x}, {y}) under {name}"
+                        break
+                if spare["blocked"]:
+                    break
+            if spare["blocked"]:
+                counts["taken"] += 1
+                break
+    lines.append(f"pin access: {counts['taken']} of {len(spares)} spares have a pin whose access point other "
+                 f"nets' wiring takes, {counts['none']} a pin without one; none of them is used")
+    return [s for s in spares if s["blocked"]]
 
 
 def clock_port(inst):
@@ -747,9 +918,8 @@ def write_outputs(folder, fix, spares, changed, lines):
     with open(os.path.join(folder, "spares_used.csv"), "w", newline="") as out:
         writer = csv.writer(out)
         writer.writerow(["instance", "master", "group", "function"])
-        for gate in sorted(fix.gates, key=lambda g: g.spare["inst"].getName()):
-            writer.writerow([gate.spare["inst"].getName(), gate.spare["master"], gate.spare["group"],
-                             gate.label])
+        for gate in sorted(fix.gates, key=lambda g: g.spare["name"]):
+            writer.writerow([gate.spare["name"], gate.spare["master"], gate.spare["group"], gate.label])
     with open(os.path.join(folder, "nets.txt"), "w") as out:
         for name in sorted(changed):
             out.write(name + "\n")
@@ -776,12 +946,21 @@ def write_outputs(folder, fix, spares, changed, lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="release 1.1's database")
-    parser.add_argument("--sdc", required=True, help="functional constraints, for the clock arrivals")
-    parser.add_argument("--out", required=True, help="database to write, its changed nets unrouted")
+    parser.add_argument("--start", help="release 1.1's database")
+    parser.add_argument("--sdc", help="functional constraints, for the clock arrivals")
+    parser.add_argument("--out", help="database to write, its changed nets unrouted")
     parser.add_argument("--results", required=True, help="folder for the spare list, net list and report")
     parser.add_argument("--spef", help="parasitics of the start database, else extracted here")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the access-point session")
+    parser.add_argument("--access-points", metavar="DB",
+                        help="only write the spares' access points of DB to RESULTS/access_points.json")
     args = parser.parse_args()
+    if args.access_points:
+        access_points_session(args.access_points, args.results, args.threads)
+        return
+    if not (args.start and args.sdc and args.out):
+        parser.error("--start, --sdc and --out are required")
+    os.makedirs(args.results, exist_ok=True)
 
     design = open_design(args.start, corners=("FF",))
     block = design.getBlock()
@@ -799,7 +978,10 @@ def main():
                  "every next state and read bit as the RTL gives it")
 
     spares = spare_inventory(block)
-    taken = set()
+    blocked = mark_blocked(block, spares, access_points(args.start, args.results, args.threads), lines)
+    for spare in blocked:
+        lines.append(f"  not used: {spare['inst'].getName()} ({spare['blocked']})")
+    taken = {id(s) for s in spares if s["blocked"]}
     sequencer = centroid(center(find_register(block, name)) for name in
                          ["u_sequencer.peak_flag_q", "u_sequencer.read_pass_q[0]", "u_lane0.valid_s4_q"])
     port = centroid(center(find_register(block, f"u_snapshot.host_counters_q[{i}]")) for i in range(80))

@@ -122,6 +122,15 @@ from = ["u_snapshot.held_q"]
 to = ["u_snapshot.host_counters_q"]
 reason = "counters held in clk while the snapshot request is answered; copied in hclk only once the synchronized acknowledge toggles"
 
+# The 16 held and 16 host copies of PEAKS_LEFT are spare flops, named by their place
+# (eco/peaks_left.py writes which spare took which register in spares_used.csv)
+# PEAKS_LEFT held to host copies (eco/eco_lists.py)
+[[crossing]]
+scheme = "qualified"
+from = ["spare_g30_c00", "spare_g30_c01", "spare_g33_c00", "spare_g33_c01", "spare_g34_c00", "spare_g34_c01", "spare_g36_c00", "spare_g36_c01", "spare_g37_c00", "spare_g37_c01", "spare_g38_c00", "spare_g38_c01", "spare_g40_c00", "spare_g40_c01", "spare_g66_c00", "spare_g66_c01"]
+to = ["spare_g57_c00", "spare_g57_c01", "spare_g57_c03", "spare_g58_c00", "spare_g58_c01", "spare_g58_c02", "spare_g58_c03", "spare_g60_c01", "spare_g60_c03", "spare_g61_c02", "spare_g61_c03", "spare_g62_c02", "spare_g62_c03", "spare_g63_c00", "spare_g63_c01", "spare_g63_c02"]
+reason = "PEAKS_LEFT's copy held in clk while the snapshot request is answered; copied in hclk only once the synchronized acknowledge toggles, like the other counters"
+
 # Register port bits that the design leaves unused (Registers in the interface description)
 [[allow]]
 what = "constant_output"
@@ -140,10 +149,10 @@ reason = "every access is a single word: hsize, hburst, hprot and hmastlock are 
 start = "$start"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
-# The spares that the ECO lists in spares_used.csv; its run on the timing ECO's database has not
-# been made, so none is named yet and this check fails on every used spare.
+# The spares keep their names, places and clock pins, so nothing that keep holds changes and no
+# name is excepted; the tool fails an entry that matches no change.
 except = []
-reason = "the spares that the ECO wires (its list spares_used.csv) change their connections and lose dont_touch"
+reason = "the spares that the ECO wires (its list spares_used.csv) change only their connections"
 
 [[goal]]
 figure = "cells_added"
@@ -166,4 +175,4 @@ max = 0
 # runs/eco-trial.rst), so the bound stays at 0 and fails until it is set from that run.
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 525

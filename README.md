@@ -136,7 +136,7 @@ which runs `make ci`: the model's self-checks, the local bench runs, the
 four-state reset check and the bad inputs of the scan-shift and stage-spread
 checks, a check that the
 committed bench cases are what the model writes, `signoff run
-signoff/fhtx.toml --only lock,design,bench,mutants,coverage`, the flow through
+signoff/fhtx.toml --only lock,design,bench,coverage`, the flow through
 global placement with its failure gates (unconstrained endpoint, unmatched
 constraint, illegal macro, unconnected supply), `signoff run --early` on the
 placed database, the floorplan and scan check (with the spare cells' mix,
@@ -150,7 +150,10 @@ model's self-checks, the patched bench's local runs and its wrap run, and
 `signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage`
 beside the base configuration's, and the floorplan and scan-shift checks'
 bad inputs for the ECO (a used spare left off the list, a spare flop whose
-select is on no chain).
+select is on no chain). The base configuration's mutant draw moved from CI to
+`make signoff`: release 1.1's sources are frozen, and with both draws side by
+side CI took 34 minutes (runs/ci.rst) against its aim of 20. The patched
+sources' draw, which is the one that changes, stays in CI.
 
 Other targets: `make bench`, `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco` (the timing
