@@ -964,19 +964,41 @@ reset.
 
 The new flops of each clock form one scan segment, stitched into an existing
 chain of that clock by breaking one link in metal. Each link inside the
-segment passes through the receiving flop's select, which holds about 23 ps
-at FF with equal clocks, so the segment's order keeps each receiver clocked
-no more than 10 ps after its launching flop at FF, on the routed arrivals.
+segment passes through the receiving flop's select gates, which held about
+23 ps at FF with equal clocks in the first version's AOI22 (the AO22, OAI21
+and NAND2 selects of the present version have not been timed on a routed
+database), so the segment's order keeps each receiver clocked no more than
+10 ps after its launching flop at FF, on the routed arrivals.
 The exit link is the nearby existing link whose receiver is clocked earliest
 against the segment's last flop, and it goes through a spare BUFx2 as hold
 delay, since no cell can be added. The clk segment has 33 flops and the hclk
 segment 16.
 
+Each gate is placed on a free spare of its kind near the pins that it
+connects, and each flop's select gates first, beside the flop. A spare is not
+used when another net's wiring covers the router's access point of one of its
+pins, since the router may not move that wiring. The points come from the
+router's own pin access, run on the start database with each open output on
+a net of its own, and another net's M2 or V1 within 32 nm of a point along its
+track counts as covering it.
+
+The fix's nets are routed in a scratch session read from the DEF, in which
+every other net is held as special wiring, and only their wiring is copied
+back. The step fails if any held wire, cell or attribute differs afterwards,
+if the router leaves a violation, or if a listed net stays open. Special
+wiring carries no non-default rule, so the held clock trunks' boxes are
+widened by their rule's extra spacing in the scratch session. Corner spacing
+against held wires is not checked by the scratch router, as the flow's own
+router also leaves some behind; sign-off's routing check and the kit's deck
+judge the result.
+
 The spares used and left of each kind, by group, and the ECO's count of new
-and changed nets are taken from the ECO's own lists once it has run on the
-timing ECO's database. On the trial start of runs/eco-trial.rst (the routed
-database before the timing ECO) it used 410 of the 1,656 spare gates and flops
-in 32 groups and listed 528 nets, and no OAI21 or OAI22.
+and changed nets are taken from the ECO's own lists on the timing ECO's
+database, and the configuration's bound and crossing come from the same lists
+(``eco/eco_lists.py``). On the routed database before the timing ECO, as a
+trial (runs/eco-trial.rst), the fix used 383 of the 1,656 spare gates and
+flops in 54 groups, left out 199 spares for covered access points, and listed
+525 nets: 383 new, 54 spare ties, 70 tapped, 16 read path and 2 scan links.
 
 The longest new path runs from a counter bit through its INVx2, four more
 gates of the prefix tree, the sum and the AO22 select: seven gates after the

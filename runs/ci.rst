@@ -143,6 +143,11 @@ Dry runs of the closure round
      - pass; release 1.2's patched sources beside the base: two mutant draws side by side (648 and
        698 s in an earlier run of the same tree under load), the patched bench and wrap run, and the
        ECO checks' bad inputs, one of which builds the placed netlist in Verilator
+   * - 95c5d79
+     - 33.8 min (06:46:05 to 07:19:51; the defaults, beside two netlist wrap runs of about five
+       minutes each)
+     - pass; release 1.1's mutant draw moved to ``make signoff``, the ECO router's bad inputs on
+       the kit's gcd example and the ECO list check's bad input added
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
@@ -153,3 +158,9 @@ From 416c98e CI also runs release 1.2's source checks, and it takes 34.4 minutes
 that it aims at. Most of the rise is the second mutant draw (signoff/fhtx_eco.toml's), which runs
 beside the first on the same cores. The same tree took 41.8 minutes with an 8-thread router
 beside it.
+
+With the base configuration's mutant draw moved to ``make signoff``, 95c5d79 still took 33.8
+minutes. On its physical side synthesis took 4.0 minutes, the floorplan 3.0 and global
+placement with its hook 17.9. On this machine the flow runs about 2.5 times slower than in
+release-1.1 (runs/hold-round.rst), so CI stays over its aim of 20 minutes in the flow's own
+steps.

@@ -110,13 +110,83 @@ share the machine with a detailed router. Held clock nets also lose their
 non-default spacing in the scratch session, which only that final check
 guards.
 
+eco-equiv: polarity of the new flops
+====================================
+
+Sign-off's equivalence and crossing checks were run (``signoff run
+signoff/fhtx_eco.toml --only equiv,structure,crossings``) on the unrouted
+output of ``eco/peaks_left.py`` on the routed base database, against the
+patched RTL's synthesized netlist.
+
+The first version stored each new flop's next value inverted, so that its QN
+carried the register's value under the register's name. Equivalence found no
+partner for the 48 new registers. With the flops renamed after their
+registers by hand (a trial only), it paired them, and then failed the next
+state of ``peaks_left_q`` and ``host_counters_q`` and the outputs
+``hrdata[0]`` to ``[15]``, while ``held_q`` passed:
+
+::
+
+    FAIL  equiv        4 of 6 items passed, 333 s
+            fail outputs: 16 of 102 outputs differ from the synthesised netlist: hrdata[0], ...
+            fail registers: 32 of 16037 registers' next states differ from the synthesised netlist: u_sequencer.peaks_left_q[0], ...
+
+The pairing takes a register's stored value as it is. A hold-or-load register
+such as ``held_q`` has the same next-state function in either polarity, but a
+register with a reset or a count does not. The same renamed trial failed
+[frozen] too (48 cells removed and 48 added), since the check follows
+instance names.
+
+The fix keeps the synthesized polarity: every new flop holds its register's
+value and its QN carries it inverted, on a net named after the register with
+``_n``. The sums swap XOR2 and XNOR2, the counter and the increment select
+through one AO22, the host copy clears through an OAI21 behind its AO22 with
+a NAND2 for the scan input, and each read bit is an INV and an OAI21. The
+self-test passed, and with the spare names kept equivalence passed:
+
+::
+
+    PASS  equiv        6 of 6 items passed, 228 s
+    FAIL  crossings    5 of 6 items passed, 150 s
+            fail unlisted/func: 16 crossings with no [[crossing]] entry: spare_g30_c00 (clk) to spare_g60_c03 (hclk), ...
+
+The 16 held-to-host crossings run between spare instances, which the entry
+for ``u_snapshot.held_q`` does not match, so signoff/fhtx_eco.toml now lists
+them in an entry of its own, which ``eco/eco_lists.py`` writes from the
+ECO's list of used spares.
+
+eco-access: spares whose pins are covered
+=========================================
+
+The four shorts of eco-route-1 sat on the output pins of spares, where a
+held M2 wire crossed the router's access point. Before it chooses spares,
+``eco/peaks_left.py`` now asks the router for the access points of every
+spare (``pin_access`` in a session of its own, with each open output on a
+net of its own), and leaves out each spare with a pin whose access point
+another net's M2 or V1 covers. On the routed base database that left out
+199 of the 1,656 spares. For spare_g19_c16, whose output shorted in
+eco-route-1, the router gives Y a point under held net11363.
+
+The router's check after the splice went away with this: check_drc on the
+whole block took 42 GB and reports corner spacing that the flow's own router
+also leaves (57 findings on release 1.1's wiring, which sign-off passed), so
+sign-off's routing check and the kit's deck judge the spliced wiring. The
+held clock trunks (38 nets with the tree's double-spacing rule) keep their
+spacing in the scratch session through boxes widened by the rule's extra
+spacing, which stay in that session. ``make eco-route-check-bad`` runs the
+router on a mock change of the kit's gcd example and shows its refusals
+(tests/cases/checks/README.rst).
+
 What stays open from these trials:
 
-- The pin-access conflicts above (for example the outputs of spare_g19_c16 and
-  spare_g01_c05 lie under held M2 wires), the corner spacing that the router
-  does not see against held wires, and the hour that the scratch router takes
-  on the whole die for 528 nets.
-- Timing of the new paths on a routed database: the held load path missed by
-  126 ps on the placed estimate, and 56 pins were over the slew limit there.
-- The counts of spares and nets in the specification's Release 1.2 section,
-  which wait for the routed result.
+- The ECO on the timing ECO's database. The timing ECO was built again this
+  time up to the hold round's placed database (runs/hold-round.rst), and the
+  build was stopped before the hold round's routing to free the machine.
+- The routing of the fix's 525 nets with the present scripts (access points
+  left out, held trunks at their rule's spacing, no check_drc), and their
+  routed timing and slew. The held load path missed by 126 ps on the placed
+  estimate of the first structure, and 56 pins were over the slew limit
+  there.
+- Sign-off of signoff/fhtx_eco.toml on a routed ECO database beyond
+  equivalence and crossings, and the ECO lists (nets_rerouted bound and the
+  crossing's flops) on the timing ECO's database.

@@ -252,7 +252,8 @@ Nothing failed. What sign-off did not judge, and what passed with little margin:
 - Port-register skew on clk rose to 18.3 ps (limit 45.2 ps) and clock slew to 47.5 ps.
 - The hold round's summary reports 559 hold buffers, while 1,190 hold cells were added by the
   two steps' count in the database (5,793 to 6,983); most of them delay scan shift paths. The
-  gap between the repair's summary and the database was not traced.
+  gap between the repair's summary and the database was traced later: the 1,190 are the
+  repair's own single buffers, and its counter stops at 559 (runs/hold-round.rst).
 - Every SRAM figure (timing, power, IR drop, layout) rests on the kit's typical-only Liberty and
   LEF abstracts (doc/integration.rst, SRAM macros).
 - Mutants 7, 17, 21, 105 and 108 survive in sign-off's own draw (sign-off's mutant check passes

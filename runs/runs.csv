@@ -27,3 +27,8 @@ flow-route-9a,2026-12-22,b53e46a ECO rounds on flow-route-8's routed base databa
 flow-route-9b,2026-12-22,2fb42c3 ECO rounds on flow-route-8's routed base database (RTL b78c71e),move round (4 far clock buffers onto their loads' box) + ECO + hold round; flow's own final report and clock-tree check,21.3,0.0,7.7,0,0 router (move; ECO; hold round second attempt),49037 (with macros),119681,clk skew 69.76 SS miss / 53.97 FF pass (flow-route-8: 55.72 / 69.53); every leaf behind the routed balance's delay buffers late (+4.4 to +34.0 ps; flow-route-8 +2.2 to +13.5); hold round DRT-1231 retried in a new session: 0 violations; move route 21 min 43.4 GB
 flow-route-9c,2026-12-22,68fcc9b ECO round by hand on flow-route-9b's move-round database (RTL b78c71e),timing ECO round + its routing and extraction only; project's clock-tree check,,,,0,0 router (ECO),,,clk skew 49.28 SS / 45.73 FF pass after the ECO's routing (5 delay buffers; at most one delayed leaf a net); hold round / final report / sign-off not run
 release-1.1,2026-12-22,b9925eb (RTL b78c71e) from a clean checkout,make signoff --record and --release beside it: SIGNOFF PASS both,30.0,0.0,9.2,0,0 router (base; move; ECO; hold round first attempt),49034 (with macros),119629,release run; hold FF +9.2 ps both modes (goal 6); clk skew 49.37 ps SS / 45.29 ps FF (one corner a session); 1794 spare cells in 69 groups (233.4 um2; reach 34.2/40 um); hold buffers 6983 (scan 3854 / func 2883 / both 246); every own check passes (stage spread 92.4/95.0 ps; L=17 gate-level; SLVT 11.7%; util 53.41%; 8 chains 15694 flops); base DRT 31 min 42.2 GB; ECO rounds routed 21/22/21 min; make signoff 3 h 52 min at 11 threads 44.3 GB peak; views built incl. shift SS/FF
+eco-place,2026-12-22,416c98e ECO on release 1.1's placed database (3_3_place_gp.odb),PEAKS_LEFT logic from spares; OpenSTA with placement wires and ideal clocks,-125.9,,,,,,,held load path behind the unbuffered rst root; counter fits; 56 pins over the slew limit (runs/eco-trial.rst)
+eco-route-1,2026-12-22,416c98e ECO on the routed base database (base/6_final.odb of a 353e38a build),ECO wiring + scratch routing of 528 nets,,,,,4 router (M2 shorts at covered spare pins),,,410 spares in 32 groups; router failed after 1 h 01 min at 8 threads 23.9 GB
+eco-route-mock,2026-12-22,b95c380 mock change on the same database,scratch routing of 96 nets + check_drc on the whole block,,,,,7 check_drc (corner spacing on listed nets),,,router clean from iteration 11 in 22 min 30 s at 4 threads; held wiring equal; check_drc 42.4 GB
+eco-equiv,2026-12-23,95c5d79 ECO on the routed base database (before the timing ECO),peaks_left.py + signoff --only equiv/structure/crossings on the unrouted result,,,,,,,,inverted flops: no partner (48 registers); renamed by hand: 32 next states and hrdata[0..15] differ; registers' own polarity: equiv PASS; 16 held-to-host crossings unlisted (then listed by eco/eco_lists.py); 383 spares in 54 groups; 199 spares left out for covered access points; 525 nets
+hold-trace,2026-12-23,353e38a timing ECO built again (move + ECO + hold round to 6_0_hold_placed.odb),hold_chains.py on the ECO-routed and hold-placed databases,,,,,,,,logs equal release-1.1's (635 and 559 hold buffers; 1987 and 1190 instances); hold round adds 1190 single BUFx2 (hold19269 to hold20462 less 4) on 1183 input nets; move route 52 min 44.4 GB on this machine (release-1.1: 21 min) (runs/hold-round.rst)

@@ -71,6 +71,17 @@ def main():
     print(f"{len(added)} hold buffers added, {gone} removed, in {len(heads)} chains "
           f"({branched} buffers drive more than one new buffer)")
     print("chain length: " + ", ".join(f"{length} x{count}" for length, count in sorted(sizes.items())))
+    # New buffers that share their input net
+    sharing = {}
+    for name, inst in added.items():
+        net = single(list(inst.getITerms()), False).getNet()
+        if net is not None:
+            sharing.setdefault(net.getName(), []).append(name)
+    spread = {}
+    for names in sharing.values():
+        spread[len(names)] = spread.get(len(names), 0) + 1
+    print(f"input nets: {len(sharing)}, by new buffers on them: "
+          + ", ".join(f"{count} on {nets}" for count, nets in sorted(spread.items())))
     masters = {}
     for inst in added.values():
         masters[inst.getMaster().getName()] = masters.get(inst.getMaster().getName(), 0) + 1

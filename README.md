@@ -90,15 +90,28 @@ its spare cells (specification, Release 1.2: PEAKS_LEFT from spares):
 - Landed: the RTL, model and bench patches (`eco/rtl.patch`,
   `eco/bench.patch`), the release-1.2 cases (`tests/cases/eco`), the ECO
   script (`eco/peaks_left.py`), the router of its own nets
-  (`eco/route_nets.tcl`), the floorplan and scan-shift checks on the ECO's
+  (`eco/route_nets.tcl`), the check of the configuration's ECO lists
+  (`eco/eco_lists.py`), the wrap run on the ECO's netlist
+  (`eco/wrap_netlist.py`), the floorplan and scan-shift checks on the ECO's
   database, and `make signoff` and `make views` with the ECO.
-- Run: the patched bench, coverage and mutants in CI; the ECO's logic on
-  release 1.1's placed database with estimated wires, and the ECO with its
-  routing on the routed database before the timing ECO (runs/eco-trial.rst).
-  That routing did not converge to zero violations.
-- Not run yet: the ECO on the timing ECO's database, and sign-off of
-  `signoff/fhtx_eco.toml` beyond the source checks. No release-1.2 figure
-  stands in the table above.
+- Run (runs/eco-trial.rst): the patched bench, coverage and mutants in CI; the
+  ECO's logic on release 1.1's placed database with estimated wires; the ECO
+  on the routed database before the timing ECO, whose routing stopped at four
+  covered spare pins; and on the same database, sign-off's equivalence and
+  crossing checks on the ECO's unrouted result, which pass equivalence since
+  the new flops hold their registers' values. The wrap run on a netlist of
+  that result passes.
+- Not run yet: the ECO on the timing ECO's database, the routing of its nets
+  with the current scripts, and sign-off of `signoff/fhtx_eco.toml` beyond
+  the source checks, equivalence and crossings. The configuration's
+  `nets_rerouted` bound (525) and the spare flops of its PEAKS_LEFT crossing
+  come from the trial on the database before the timing ECO, and `make
+  signoff` fails at `make eco-lists-check` until they are set from the ECO on
+  the timing ECO's database. No release-1.2 figure stands in the table above.
+- On the machine of this work the flow runs about 2.5 times slower than in
+  release-1.1 (detailed routing 93 min against 31, the move round's router
+  52 min against 21), so a whole `make signoff` with the ECO would take
+  longer than one working session there.
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
@@ -150,7 +163,8 @@ model's self-checks, the patched bench's local runs and its wrap run, and
 `signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage`
 beside the base configuration's, and the floorplan and scan-shift checks'
 bad inputs for the ECO (a used spare left off the list, a spare flop whose
-select is on no chain). The base configuration's mutant draw moved from CI to
+select is on no chain, a configuration whose ECO lists are stale, and the ECO
+router's refusals on the kit's gcd example). The base configuration's mutant draw moved from CI to
 `make signoff`: release 1.1's sources are frozen, and with both draws side by
 side CI took 34 minutes (runs/ci.rst) against its aim of 20. The patched
 sources' draw, which is the one that changes, stays in CI.
@@ -181,7 +195,14 @@ the changed nets, `eco/route_nets.tcl` routes only those nets with every other
 net held, and ORFS writes the final report and GDS; `make views-peaks` writes
 its hand-off views, and `make own-checks-eco` runs the floorplan and scan-shift
 checks on it with the ECO's list of used spares. `make eco-synth` resynthesizes
-the patched RTL with the frozen settings. `make clock-study` takes the
+the patched RTL with the frozen settings. `make eco-lists-check` compares
+signoff/fhtx_eco.toml's `nets_rerouted` bound and the flops of its PEAKS_LEFT
+crossing with the ECO's own lists (`eco/eco_lists.py --write RESULTS` sets
+them), `make eco-wrap-netlist` runs the counter's wrap on the ECO's gate-level
+netlist with the same deposit as the RTL run, and `make eco-route-check-bad`
+shows the ECO router refusing a missing net, a lost held wire and a moved
+cell on the kit's gcd example (tests/cases/checks/README.rst). `make signoff`
+runs all three, the list check before sign-off. `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
