@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
-.PHONY: all cases cases-check model-test signoff-ci signoff-ci-eco signoff-early own-checks own-checks-routed signoff ci ci-sources ci-physical
+.PHONY: all cases cases-check model-test signoff-ci signoff-early own-checks own-checks-routed signoff ci ci-sources ci-physical
 .PHONY: own-check-slvt own-check-spread own-check-fanout own-check-scan ci-local
 
 all: ci
@@ -13,7 +13,6 @@ all: ci
 -include tb/bench.mk
 -include scripts/checks.mk
 -include scripts/sims.mk
--include eco/eco.mk
 
 # Reference model and bench cases
 cases:
@@ -27,14 +26,10 @@ cases-check: cases
 	@changed=$$(git status --porcelain -- 'tests/cases/*.hex'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "FAIL: the committed cases differ from model/gen_cases.py's"; exit 1; fi
 
-# Sign-off checks that need only the sources, of release 1.1 and of release 1.2's patched copy.
-# Release 1.1's sources are frozen, so their mutant draw runs in make signoff and not here: two
-# draws side by side took CI to 34 minutes, against an aim of 20.
+# Sign-off checks that need only the sources. The mutant draw runs in make signoff, not here
+# (README, Test command).
 signoff-ci:
 	signoff run signoff/fhtx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
-
-signoff-ci-eco: eco-sources
-	signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/eco_ci
 
 # Constraints and taps of the globally placed database
 signoff-early:
@@ -79,36 +74,26 @@ own-checks-routed:
 # The case check rewrites the cases, so it runs before anything reads them.
 ci-sources:
 	$(MAKE) cases-check
-	$(MAKE) eco-cases-check eco-cases-check-bad eco-lists-check-bad
-	$(MAKE) -j 4 ci-local signoff-ci signoff-ci-eco eco-route-check-bad
+	$(MAKE) -j 4 ci-local signoff-ci
 
 ci-local:
 	$(MAKE) model-test
 	$(MAKE) bench
-	$(MAKE) check-reset-x check-reset-x-bad check-scan-shift-bad check-stage-spread-bad
-	$(MAKE) eco-model-test eco-bench eco-wrap
+	$(MAKE) check-reset-x check-reset-x-bad check-scan-shift-bad check-stage-spread-bad check-dead-flops-bad
 
 # Sign-off's early run and the own checks read the placed database side by side.
 ci-physical:
 	$(MAKE) ci-flow
-	$(MAKE) -j 6 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan check-spares-bad \
-	    check-spares-unlisted-bad check-scan-select-bad
+	$(MAKE) -j 6 signoff-early own-check-slvt own-check-spread own-check-fanout own-check-scan check-spares-bad
 
 ci:
 	$(MAKE) -j 2 ci-sources ci-physical
 
-# Full sign-off, outside CI: the flow to GDS, release 1.2's ECO on it and the hand-off views of
-# both, then the sign-off command and the project's own checks on release 1.1's database
-# (signoff/fhtx.toml) and on the ECO's (signoff/fhtx_eco.toml). Every step runs, and any failure
-# fails the target.
+# Full sign-off, outside CI: the flow to GDS with the timing ECO and the hand-off views, then the
+# sign-off command and the project's own checks on the timing ECO's database. Every step runs, and
+# any failure fails the target.
 signoff: views
 	status=0; \
 	signoff run signoff/fhtx.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks-routed || status=1; \
-	$(MAKE) eco-lists-check || status=1; \
-	signoff run signoff/fhtx_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_JOBS) --out build/signoff/eco || status=1; \
-	$(MAKE) own-checks-routed FINAL_ODB=$(PEAKS_RESULTS)/6_final.odb \
-	    FLOORPLAN_SPARES="--spares-used $(PEAKS_RESULTS)/spares_used.csv" || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
-	$(MAKE) eco-wrap-netlist eco-wrap-netlist-bad eco-route-check-bad || status=1; \
 	exit $$status

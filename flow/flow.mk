@@ -19,11 +19,17 @@ flow_orfs = mkdir -p $(1) && cd $(1) && $(MAKE) --no-print-directory -j1 -f $(FL
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' $(if $(FLOW_VERILOG),VERILOG_FILES='$(FLOW_VERILOG)') $(FLOW_OVERRIDES)
 FLOW_MAKE = $(call flow_orfs,$(FLOW_WORK))
 
+# Every flop of the synthesized netlist must reach an output port or a macro input
+# (scripts/check_dead_flops.py); the flow stops after synthesis otherwise.
+FLOW_CHECK_DEAD_FLOPS = set -o pipefail; cd $(FLOW_ROOT)/scripts && ./check_dead_flops.py $(FLOW_RESULTS)/1_synth.odb 2>&1 | \
+	tee $(FLOW_LOGS)/check_dead_flops.log
+
 FLOW_CHECK_FLOORPLAN = set -o pipefail; openroad -no_splash -exit -python $(FLOW_ROOT)/scripts/check_floorplan.py \
 	--config $(FLOW_ROOT)/flow/config.mk
 
 # Stages whose own scripts ORFS does not track: a stage whose scripts' content changed since it
-# was built is built again, and the stages after it follow. Dates are not compared. A change to the
+# was built is built again, and the stages after it follow (synthesis from the RTL, since ORFS would
+# otherwise remake 1_synth.odb from the old netlist). Dates are not compared. A change to the
 # configuration builds everything again from synthesis.
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 FLOW_STALE = \
@@ -54,12 +60,14 @@ flow-stale: flow-macros
 	    digest=$$(cat $$(echo $${entry#*:} | tr , ' ') | sha256sum | cut -c1-64); \
 	    if [ -f $$stage ] && [ "$$(cat $$stage.inputs 2>/dev/null)" != "$$digest" ]; then \
 	        echo "$$(basename $$stage): its scripts changed, so it is built again"; rm -f $$stage; \
+	        if [ $$(basename $$stage) = 1_synth.odb ]; then rm -f $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil $(FLOW_RESULTS)/1_2_yosys.v; fi; \
 	    fi; \
 	    echo $$digest > $$stage.inputs; \
 	done
 
 synth: flow-stale
 	$(FLOW_MAKE) synth
+	$(FLOW_CHECK_DEAD_FLOPS)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_synth FLOW_STAGE=1_synth
 
 floorplan: flow-stale
@@ -67,6 +75,7 @@ floorplan: flow-stale
 
 place: flow-stale
 	$(FLOW_MAKE) synth
+	$(FLOW_CHECK_DEAD_FLOPS)
 	$(FLOW_MAKE) floorplan
 	$(FLOW_MAKE) place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_place FLOW_STAGE=3_place
@@ -79,6 +88,7 @@ place: flow-stale
 # before asking for the globally placed database.
 ci-flow: flow-stale
 	$(FLOW_MAKE) synth
+	$(FLOW_CHECK_DEAD_FLOPS)
 	$(FLOW_MAKE) floorplan
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_3_place_gp.odb
 	$(foreach mode,func shift,$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/check_mode.tcl RUN_LOG_NAME_STEM=check_mode_$(mode) \
@@ -163,10 +173,9 @@ clock-study: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_study.tcl RUN_LOG_NAME_STEM=clock_study
 
 # Hand-off views of the ECO's database: GDS, LEF, netlist, SPEF, and the SDC and the Liberty at SS
-# and FF of each mode, one corner or mode a session; then those of release 1.2's ECO (eco/eco.mk)
+# and FF of each mode, one corner or mode a session
 views: eco
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk views-only
-	$(MAKE) -C $(FLOW_ROOT) eco-peaks views-peaks
 
 views-only:
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_ss CORNERS=slow FHTX_VIEW_NAME=ss

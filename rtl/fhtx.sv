@@ -426,6 +426,8 @@ module fhtx
 
   // Both lanes are instantiated by name. At one lane the second gets zero inputs and
   // drives nothing, so synthesis removes it.
+  // Lane 0's valid and tag stages mark the data of both lanes, so lane 1 is built
+  // without them (SIDEBAND = 0).
   logic [1:0] lane_clk;
   logic [2*PRE_W-1:0] lane_p [2];
   logic [15:0] lane_corr [2];
@@ -495,7 +497,8 @@ module fhtx
   );
 
   fhtx_clip_lane #(
-    .TAG_W(TAG_W)
+    .TAG_W(TAG_W),
+    .SIDEBAND(1'b0)
   ) u_lane1 (
     .clk(lane_clk[1]),
     .rst(rst),
@@ -704,6 +707,7 @@ module fhtx
   assign fh_valid = (out_count != 2'd0);
   assign {fh_commit, fh_last, fh_data} = head_beat;
 
+`ifndef SYNTHESIS
   // Latency check: a PRB read with the FIFO empty and fh_ready high must have its
   // first byte taken exactly LATENCY cycles after the grid macros sample its first pair.
   logic [31:0] cycle_q;
@@ -756,5 +760,6 @@ module fhtx
       assert (fifo_count < 6'(FIFO_DEPTH)) else $error("output FIFO full");
     end
   end
+`endif
 
 endmodule

@@ -6,7 +6,8 @@
 // clipped value and the subtraction of y share a single carry-save tree.
 // Every carry-propagate add of the clip path has a stage of its own.
 module fhtx_clip_lane #(
-  parameter int TAG_W = 1
+  parameter int TAG_W = 1,
+  parameter bit SIDEBAND = 1'b1
 ) (
   input  logic clk,
   input  logic rst,
@@ -141,15 +142,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s1_q <= 1'b0;
-    end else begin
-      valid_s1_q <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s1_q <= in_tag;
     corr_s1_q <= in_corr;
     y_s1_q <= y_next;
     threshold_s1_q <= in_threshold;
@@ -193,15 +185,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s2_q <= 1'b0;
-    end else begin
-      valid_s2_q <= valid_s1_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s2_q <= tag_s1_q;
     corr_s2_q <= corr_s1_q;
     y_s2_q <= y_s1_q;
     threshold_s2_q <= threshold_s1_q;
@@ -225,15 +208,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s3_q <= 1'b0;
-    end else begin
-      valid_s3_q <= valid_s2_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s3_q <= tag_s2_q;
     corr_s3_q <= corr_s2_q;
     y_s3_q <= y_s2_q;
     threshold_s3_q <= threshold_s2_q;
@@ -269,15 +243,6 @@ module fhtx_clip_lane #(
   assign magnitude_shifted = shift[0] ? {shifted_4[29:0], 2'd0} : shifted_4;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s4_q <= 1'b0;
-    end else begin
-      valid_s4_q <= valid_s3_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s4_q <= tag_s3_q;
     corr_s4_q <= corr_s3_q;
     y_s4_q <= y_s3_q;
     threshold_s4_q <= threshold_s3_q;
@@ -314,15 +279,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s5_q <= 1'b0;
-    end else begin
-      valid_s5_q <= valid_s4_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s5_q <= tag_s4_q;
     corr_s5_q <= corr_s4_q;
     y_s5_q <= y_s4_q;
     threshold_s5_q <= threshold_s4_q;
@@ -355,15 +311,6 @@ module fhtx_clip_lane #(
   assign scale_product = scale_final_rows[0 +: 34] + scale_final_rows[34 +: 34];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s6_q <= 1'b0;
-    end else begin
-      valid_s6_q <= valid_s5_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s6_q <= tag_s5_q;
     corr_s6_q <= corr_s5_q;
     y_s6_q <= y_s5_q;
     threshold_s6_q <= threshold_s5_q;
@@ -400,15 +347,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s7_q <= 1'b0;
-    end else begin
-      valid_s7_q <= valid_s6_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s7_q <= tag_s6_q;
     corr_s7_q <= corr_s6_q;
     y_s7_q <= y_s6_q;
     threshold_s7_q <= threshold_s6_q;
@@ -437,15 +375,6 @@ module fhtx_clip_lane #(
   assign newton_product = newton_final_rows[0 +: 27] + newton_final_rows[27 +: 27];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s8_q <= 1'b0;
-    end else begin
-      valid_s8_q <= valid_s7_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s8_q <= tag_s7_q;
     corr_s8_q <= corr_s7_q;
     y_s8_q <= y_s7_q;
     threshold_s8_q <= threshold_s7_q;
@@ -479,15 +408,6 @@ module fhtx_clip_lane #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s9_q <= 1'b0;
-    end else begin
-      valid_s9_q <= valid_s8_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s9_q <= tag_s8_q;
     corr_s9_q <= corr_s8_q;
     y_s9_q <= y_s8_q;
     peak_s9_q <= peak_s8_q;
@@ -517,15 +437,6 @@ module fhtx_clip_lane #(
   assign gain_shift = ~shift_s9_q;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s10_q <= 1'b0;
-    end else begin
-      valid_s10_q <= valid_s9_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s10_q <= tag_s9_q;
     corr_s10_q <= corr_s9_q;
     y_s10_q <= y_s9_q;
     peak_s10_q <= peak_s9_q;
@@ -545,17 +456,8 @@ module fhtx_clip_lane #(
   assign gain_shifted = gain_partial_s10_q >> gain_shift_s10_q;
   assign gain = (gain_shifted[31:16] != '0) ? 16'hffff : gain_shifted[15:0];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s11_q <= 1'b0;
-    end else begin
-      valid_s11_q <= valid_s10_q;
-    end
-  end
-
   // Zero digits make the residue zero for an element below the threshold.
   always_ff @(posedge clk) begin
-    tag_s11_q <= tag_s10_q;
     corr_s11_q <= corr_s10_q;
     y_s11_q <= y_s10_q;
     gain_digits_s11_q <= peak_s10_q ? 27'(booth_encode({15'h7fff, 1'b1, gain}, 9)) : '0;
@@ -590,15 +492,6 @@ module fhtx_clip_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s12_q <= 1'b0;
-    end else begin
-      valid_s12_q <= valid_s11_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_s12_q <= tag_s11_q;
     corr_s12_q <= corr_s11_q;
   end
 
@@ -625,16 +518,86 @@ module fhtx_clip_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_s13_q <= 1'b0;
-    end else begin
-      valid_s13_q <= valid_s12_q;
-    end
+    corr_s13_q <= corr_s12_q;
   end
 
-  always_ff @(posedge clk) begin
-    tag_s13_q <= tag_s12_q;
-    corr_s13_q <= corr_s12_q;
+  // Valid and tag of every stage. Only lane 0's are read (fhtx.sv), so a lane built with
+  // SIDEBAND = 0 has none of these stages and drives its valid and tag outputs at 0.
+  if (SIDEBAND) begin : g_sideband
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_s1_q <= 1'b0;
+        valid_s2_q <= 1'b0;
+        valid_s3_q <= 1'b0;
+        valid_s4_q <= 1'b0;
+        valid_s5_q <= 1'b0;
+        valid_s6_q <= 1'b0;
+        valid_s7_q <= 1'b0;
+        valid_s8_q <= 1'b0;
+        valid_s9_q <= 1'b0;
+        valid_s10_q <= 1'b0;
+        valid_s11_q <= 1'b0;
+        valid_s12_q <= 1'b0;
+        valid_s13_q <= 1'b0;
+      end else begin
+        valid_s1_q <= in_valid;
+        valid_s2_q <= valid_s1_q;
+        valid_s3_q <= valid_s2_q;
+        valid_s4_q <= valid_s3_q;
+        valid_s5_q <= valid_s4_q;
+        valid_s6_q <= valid_s5_q;
+        valid_s7_q <= valid_s6_q;
+        valid_s8_q <= valid_s7_q;
+        valid_s9_q <= valid_s8_q;
+        valid_s10_q <= valid_s9_q;
+        valid_s11_q <= valid_s10_q;
+        valid_s12_q <= valid_s11_q;
+        valid_s13_q <= valid_s12_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tag_s1_q <= in_tag;
+      tag_s2_q <= tag_s1_q;
+      tag_s3_q <= tag_s2_q;
+      tag_s4_q <= tag_s3_q;
+      tag_s5_q <= tag_s4_q;
+      tag_s6_q <= tag_s5_q;
+      tag_s7_q <= tag_s6_q;
+      tag_s8_q <= tag_s7_q;
+      tag_s9_q <= tag_s8_q;
+      tag_s10_q <= tag_s9_q;
+      tag_s11_q <= tag_s10_q;
+      tag_s12_q <= tag_s11_q;
+      tag_s13_q <= tag_s12_q;
+    end
+  end else begin : g_no_sideband
+    assign valid_s1_q = 1'b0;
+    assign valid_s2_q = 1'b0;
+    assign valid_s3_q = 1'b0;
+    assign valid_s4_q = 1'b0;
+    assign valid_s5_q = 1'b0;
+    assign valid_s6_q = 1'b0;
+    assign valid_s7_q = 1'b0;
+    assign valid_s8_q = 1'b0;
+    assign valid_s9_q = 1'b0;
+    assign valid_s10_q = 1'b0;
+    assign valid_s11_q = 1'b0;
+    assign valid_s12_q = 1'b0;
+    assign valid_s13_q = 1'b0;
+    assign tag_s1_q = '0;
+    assign tag_s2_q = '0;
+    assign tag_s3_q = '0;
+    assign tag_s4_q = '0;
+    assign tag_s5_q = '0;
+    assign tag_s6_q = '0;
+    assign tag_s7_q = '0;
+    assign tag_s8_q = '0;
+    assign tag_s9_q = '0;
+    assign tag_s10_q = '0;
+    assign tag_s11_q = '0;
+    assign tag_s12_q = '0;
+    assign tag_s13_q = '0;
   end
 
   assign res_valid = valid_s13_q;

@@ -38,7 +38,6 @@ module fhtx_compressor
   logic [6:0] magnitude_or_q;
   logic [PAIR_COUNT_W-1:0] pair_count_q;
   logic [8:0] prb_count_q;
-  logic expect_first_q;
   logic prb_done_q;
   logic prb_odd_q;
   logic prb_final_q;
@@ -108,12 +107,10 @@ module fhtx_compressor
     if (rst) begin
       pair_count_q <= '0;
       prb_count_q <= 9'd0;
-      expect_first_q <= 1'b1;
       prb_done_q <= 1'b0;
     end else begin
       prb_done_q <= in_valid && prb_complete;
       if (in_valid) begin
-        expect_first_q <= prb_complete && (prb_index == 9'(NUM_PRBS - 1));
         if (prb_complete) begin
           pair_count_q <= '0;
           prb_count_q <= (prb_index == 9'(NUM_PRBS - 1)) ? 9'd0 : prb_index + 9'd1;
@@ -189,7 +186,18 @@ module fhtx_compressor
     end
   end
 
-  // Framing checks
+`ifndef SYNTHESIS
+  // Framing checks. expect_first_q is for these checks alone.
+  logic expect_first_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_first_q <= 1'b1;
+    end else if (in_valid) begin
+      expect_first_q <= prb_complete && (prb_index == 9'(NUM_PRBS - 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(in_valid && (in_first != expect_first_q)))
@@ -198,6 +206,7 @@ module fhtx_compressor
         else $error("compressor: record ready before the previous one has left");
     end
   end
+`endif
 
   fhtx_out_fifo u_fifo (
     .clk          (clk),

@@ -129,7 +129,6 @@ module fhtx_corr_store
   logic [31:0] entry_q [DISTANCE];
   logic [INDEX_W-1:0] produce_q;
   logic [INDEX_W-1:0] consume_q;
-  logic [INDEX_W:0] available_q;
 
   always_ff @(posedge clk) begin
     if (entry_valid) begin
@@ -141,7 +140,6 @@ module fhtx_corr_store
     if (rst || pass_start) begin
       produce_q <= '0;
       consume_q <= '0;
-      available_q <= '0;
     end else begin
       if (entry_valid) begin
         produce_q <= (produce_q == INDEX_W'(DISTANCE - 1)) ? '0 : produce_q + INDEX_W'(1);
@@ -149,7 +147,6 @@ module fhtx_corr_store
       if (write_now) begin
         consume_q <= (consume_q == INDEX_W'(DISTANCE - 1)) ? '0 : consume_q + INDEX_W'(1);
       end
-      available_q <= available_q + (INDEX_W+1)'(entry_valid) - (INDEX_W+1)'(write_now);
     end
   end
 
@@ -157,7 +154,6 @@ module fhtx_corr_store
   logic [1:0] decision_q [DECISIONS];
   logic [3:0] decision_in_q;
   logic [3:0] decision_out_q;
-  logic [4:0] decision_count_q;
   logic [2:0] prb_word_q;
   logic decision_pop;
   logic head_write;
@@ -177,7 +173,6 @@ module fhtx_corr_store
     if (rst || pass_start) begin
       decision_in_q <= '0;
       decision_out_q <= '0;
-      decision_count_q <= '0;
       prb_word_q <= '0;
     end else begin
       if (decision_valid) begin
@@ -186,7 +181,6 @@ module fhtx_corr_store
       if (decision_pop) begin
         decision_out_q <= decision_out_q + 4'd1;
       end
-      decision_count_q <= decision_count_q + 5'(decision_valid) - 5'(decision_pop);
       if (write_now) begin
         prb_word_q <= (prb_word_q == 3'd5) ? 3'd0 : prb_word_q + 3'd1;
       end
@@ -315,7 +309,21 @@ module fhtx_corr_store
 
   assign corr = corr_q;
 
-  // Checks
+`ifndef SYNTHESIS
+  // Checks. The counts of queued words and decisions are for these checks alone.
+  logic [INDEX_W:0] available_q;
+  logic [4:0] decision_count_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      available_q <= '0;
+      decision_count_q <= '0;
+    end else begin
+      available_q <= available_q + (INDEX_W+1)'(entry_valid) - (INDEX_W+1)'(write_now);
+      decision_count_q <= decision_count_q + 5'(decision_valid) - 5'(decision_pop);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int m = 0; m < 4; m++) begin
@@ -328,5 +336,6 @@ module fhtx_corr_store
         else $error("write-back queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -489,6 +489,7 @@ module fhtx_sequencer
 
   assign busy = running_q || (state_q != IDLE);
 
+`ifndef SYNTHESIS
   // Update pipeline checks
   // Pairs and PRBs are counted from their grid read to their entry in the write-back
   // queue and to their decision, independently of the state machine above.
@@ -523,5 +524,6 @@ module fhtx_sequencer
         else $error("update pipeline took more than %0d cycles to drain after the symbol end", DRAIN_CYCLES);
     end
   end
+`endif
 
 endmodule

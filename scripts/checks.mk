@@ -7,7 +7,7 @@ ROUTED_ODB ?= $(CHECKS_RESULTS)/6_final.odb
 SYNTH_ODB ?= $(CHECKS_RESULTS)/1_synth.odb
 FUNC_SDC ?= flow/constraints/fhtx_func.sdc
 
-.PHONY: check-spares-bad check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-clock-tree-bad check-latency
+.PHONY: check-dead-flops-bad check-spares-bad check-stage-spread check-stage-spread-bad check-fanout check-slvt check-clock-tree check-clock-tree-bad check-latency
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -50,6 +50,17 @@ check-clock-tree-bad: | $(CHECKS_DIR)
 # assertion was run on.
 check-latency: | $(CHECKS_DIR)
 	set -o pipefail; scripts/check_latency.py $(ROUTED_ODB) --reference $(SYNTH_ODB) 2>&1 | tee $(CHECKS_DIR)/latency.log
+
+# The dead-flop check on a netlist with a flop loop and a flop chain that reach nothing must fail
+# those three flops and keep the flop that only a macro input reads
+DEAD_FLOPS_LAST = FAIL: 3 of 6 flops in 3 registers reach no output port and no macro input
+check-dead-flops-bad: | $(CHECKS_DIR)
+	@cd scripts && ./check_dead_flops.py ../tests/cases/checks/dead_flops.v > ../$(CHECKS_DIR)/dead_flops_bad.log 2>&1; status=$$?; \
+	cd .. && grep -v '^\[' $(CHECKS_DIR)/dead_flops_bad.log; \
+	if [ $$status -eq 1 ] && tail -n 1 $(CHECKS_DIR)/dead_flops_bad.log | grep -qxF '$(DEAD_FLOPS_LAST)' \
+	  && grep -q '^u_count_q ' $(CHECKS_DIR)/dead_flops_bad.log && ! grep -q '^u_addr_q ' $(CHECKS_DIR)/dead_flops_bad.log; then \
+	  echo "PASS: the dead-flop check fails the three flops that reach nothing, as expected"; \
+	else echo "FAIL: the dead-flop check should end in '$(DEAD_FLOPS_LAST)' with exit 1 (exit $$status)"; exit 1; fi
 
 # The floorplan check on spare cells broken three ways must fail each spare item
 SPARES_BAD_ODB = $(CHECKS_DIR)/spare_faults.odb

@@ -30,10 +30,38 @@ proc fhtx_restore_register_names {} {
   puts "Restored the register names of $restored flops"
 }
 
+# The canonicalize hook keeps every flop, so that opt_merge leaves equal registers apart. A flop
+# whose value reaches no output port and no macro input serves no function, so it loses that keep
+# here, on the flat design, and the opt -purge that follows renames removes it with its logic.
+# Which flops are live is found on a copy: with no keep on any flop, opt_clean removes every flop
+# bit whose value reaches no output port and no cell of the libraries (macros and clock gates),
+# loops of dead flops included, and the flops that survive it are the live ones.
+proc fhtx_drop_dead_flops {} {
+  set live [file join $::env(OBJECTS_DIR) live_flops.txt]
+  set all [llength [split [string trim [tee -q -s result.string select -list t:\$_*DFF*]] "\n"]]
+  yosys design -save fhtx_whole
+  yosys setattr -unset keep t:\$_*DFF*
+  yosys opt_clean
+  yosys select -write $live t:\$_*DFF*
+  yosys design -load fhtx_whole
+  yosys select -set fhtx_live -read $live
+  set dead [string trim [tee -q -s result.string select -list t:\$_*DFF* @fhtx_live %d]]
+  set count 0
+  if {$dead ne ""} {
+    set count [llength [split $dead "\n"]]
+    yosys setattr -unset keep t:\$_*DFF* @fhtx_live %d
+  }
+  yosys select -clear
+  puts "Dropped the keep of $count of $all flops, whose value reaches no output port and no macro input"
+}
+
 # Takes the place of ORFS's renames command, since yosys -import leaves a command that
 # already exists alone.
 proc renames {args} {
-  if {[lindex $args 0] eq "-wire"} { fhtx_restore_register_names }
+  if {[lindex $args 0] eq "-wire"} {
+    fhtx_drop_dead_flops
+    fhtx_restore_register_names
+  }
   yosys rename {*}$args
 }
 
