@@ -58,10 +58,10 @@ $(BENCH_BIN): $(BENCH_SOURCES)
 define bench_run
 { start=$$(date +%s.%N); \
   $(BENCH_BIN) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$(1).log 2>&1; \
-  status=$$?; \
+  run_status=$$?; \
   seconds=$$(awk -v s=$$start -v e=$$(date +%s.%N) 'BEGIN { printf "%.1f", e - s }'); \
   last=$$(grep -v '^- ' $(BENCH_DIR)/$(1).log | tail -n 1); \
-  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(1).log; then \
+  if [ $$run_status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$(1).log; then \
     verdict=PASS; else verdict=FAIL; fi; \
   printf '%-20s %-4s %6s s  %s\n' $(1) $$verdict $$seconds "$$(grep -E '^(BENCH FAIL|FIGURE)|%Error:' $(BENCH_DIR)/$(1).log | head -n 1)" \
     | tee -a $(BENCH_DIR)/summary.txt; \
