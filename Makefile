@@ -26,10 +26,9 @@ cases-check: cases
 	@changed=$$(git status --porcelain -- 'tests/cases/*.hex'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "FAIL: the committed cases differ from model/gen_cases.py's"; exit 1; fi
 
-# Sign-off checks that need only the sources. The mutant draw runs in make signoff, not here
-# (README, Test command).
+# Sign-off checks that need only the sources
 signoff-ci:
-	signoff run signoff/fhtx.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
+	signoff run signoff/fhtx.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
 
 # Constraints and taps of the globally placed database
 signoff-early:
