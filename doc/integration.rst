@@ -244,9 +244,10 @@ the release run's database it reads 231.6 to 277.0 ps at FF, a ``clk`` skew
 of 45.3 ps, with SS unchanged (runs/flow-clock.rst, One corner a session in
 the check).
 
-``hclk`` must run whenever ``rst_n`` is pulsed, at more than about a seventh of
-the ``clk`` frequency (160 MHz), or the register port can miss a short main
-reset (see Resets). ``clk`` must run through a main reset and for five edges
+``clk`` can run at any period from 904 ps up (run clk-range-1), and ``hclk``
+must run whenever ``rst_n`` is pulsed, at more than about a seventh of the
+``clk`` frequency (160 MHz at 904 ps), or the register port can miss a short
+main reset (see Resets). ``clk`` must run through a main reset and for five edges
 after it.
 
 Resets
@@ -287,7 +288,7 @@ after ``rst_n`` changes.
      - ``logic_reset_n_q`` set, port and domain resets released together
    * - 6
      -
-     - ``sym_ready`` can rise
+     - ``sym_ready`` rises; a strobe sampled at this edge or later counts
 
 Each event can come one edge later when ``rst_n`` changes within the setup
 and hold window of the first edge. ``rst_n`` must be held low for at least
@@ -438,8 +439,8 @@ beside their originals.
 
 In capture ``scan_mode`` stays at 1 and ``scan_en`` falls. Capture is not a
 timed mode of its own, so the chip's test timing must cover it. After a test
-the flops hold shifted data, and a pulse of ``rst_n`` with ``scan_mode`` low
-is needed before functional use. The project runs a shift simulation through
+the flops hold shifted data, and a pulse of ``rst_n`` and one of ``hresetn``,
+with ``scan_mode`` low, are needed before functional use. The project runs a shift simulation through
 every chain on the placed and the routed databases, and it delivers no test
 patterns.
 

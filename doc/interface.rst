@@ -131,6 +131,11 @@ The header's other bits are ignored. 552 beats follow, four for each of the
 64i + 63 to 64i of that word, so a beat holds two weights, each with W_I in
 its low and W_Q in its high 16 bits. The message is 553 beats.
 
+A weight message replaces a set that is still pending, so the builder sends
+the next slot's weights after the strobe of the previous new-slot grid. A
+malformed weight message leaves the pending flag clear, so the current weights
+stay in use.
+
 Grid message (type 2)
 ---------------------
 
@@ -353,7 +358,8 @@ OKAY with ``hreadyout`` high.
        of 0x8001 sets 1. PASS_LIMIT takes bits 2:0 and clamps them into 1 to
        5 after that, so 8 reads back as 1, 9 as 1, 13 as 5 and 14 as 5.
    * - Any transfer while ``hresetn`` is low
-     - Ignored. ``hrdata`` is zero.
+     - Ignored. ``hrdata`` is zero. A read whose data phase ends at the first
+       edge that samples ``hresetn`` low still returns its register.
 
 Where requests meet
 ===================
@@ -371,6 +377,11 @@ Where requests meet
        reads the current one. The roles swap only at a symbol start, and only
        when no weight message is being written (the header of a new message
        clears the pending flag).
+   * - ``sym_strobe`` next to a message's last beat or a weight header
+     - A strobe sampled at edge S finds a grid complete, or a weight set
+       pending, when its last beat was taken at edge S - 1 or earlier. A
+       weight header taken at edge S - 2 or earlier has cleared the pending
+       flag for that strobe.
    * - Correction read and write-back in one cycle
      - Always in different macros (odd write-back distance, even pauses). The
        correction store asserts it.

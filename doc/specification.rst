@@ -269,7 +269,9 @@ For subcarrier k of a PRB with modulation code m:
    delta = raz(mu(m) * f(k), 18)
    c_new = sat8(c + delta)
 
-for I and Q separately, with mu(0) = 0. Since the taps sum to 16 and one
+for I and Q separately, with mu(0) = 0. Software sets MU1 to MU4 from the EVM
+allowances of QPSK to 256QAM, so mu(m) weights each PRB's filtered residue by
+the EVM allowance of its modulation. Since the taps sum to 16 and one
 correction step is 64, mu = 256 would add the filtered residue at unity gain.
 
 raz is rounding away from zero, ``raz(x, n) = sign(x) * ceil(|x| / 2^n)``, so
@@ -332,7 +334,10 @@ at its address.
 
 Between passes the pipeline drains, so that the commit decisions and every
 correction write of a pass are complete before the next pass reads. The
-turnaround is a few tens of cycles a pass.
+turnaround is 54 cycles a pass. With ``fh_ready`` high, the first PRB beat of
+a pass comes 1,638 + 54 cycles after the first PRB beat of the pass's last
+antenna-symbol, where that of a further antenna-symbol of the same pass would
+come after 1,638 (run turnaround-1).
 
 The pass limit resets to 5 at two lanes (2 at one lane). A write of a value
 outside 1 to that maximum is clamped into it, so 0 reads back as 1 and 6 or 7
@@ -620,8 +625,8 @@ of these events can come one edge later. Until the ports close the domain runs
 on, so handshakes at the first three edges still take place. The framer can
 take beats of the symbol that the reset cuts off, and beats taken from the
 builder are dropped. After ``rst_n`` rises, both resets are released at the
-fifth edge (or the sixth, as above), and ``sym_ready`` can rise one edge later
-at the earliest. ``rst_n`` must be held low for at least one ``clk`` period
+fifth edge (or the sixth, as above), and ``sym_ready`` rises one edge later,
+and a strobe sampled from that edge on counts. ``rst_n`` must be held low for at least one ``clk`` period
 (904 ps). A shorter pulse may or may not clear the synchronizer, but every
 pulse that clears either of its flops holds the domain reset for at least one
 cycle. The register port answers with
@@ -633,8 +638,8 @@ drives the ``clk`` domain's reset directly and a capture sees the pin without
 a pipeline. The resample flops still clock, but nothing reads them in test.
 The first two stay off the scan chains like every synchronizer flop. The
 third is an ordinary scan flop and holds shifted data after a test, so, as for
-every other flop, a pulse of ``rst_n`` with ``scan_mode`` low is needed before
-functional use.
+every other flop, a pulse of ``rst_n`` and one of ``hresetn``, with
+``scan_mode`` low, are needed before functional use.
 
 Configuration hand-off
 ----------------------
