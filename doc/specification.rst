@@ -758,8 +758,9 @@ run came to 51.2%, and the first routed run (flow-route-3) to 53.89%.
 RTL freeze
 ----------
 
-The RTL is frozen at the sources of commit b78c71e. The routed database of
-run flow-route-3 holds 16,076 um2 of standard cells and taps and 32,682 um2
+The RTL is frozen at the sources of commit fc3ae57. The outline was sized on
+the first frozen sources (commit b78c71e), whose routed database of run
+flow-route-3 holds 16,076 um2 of standard cells and taps and 32,682 um2
 of macros, so 53% utilization asks for a core of 91,996 um2. With the
 margins above, a die of height H has a core of (4H - 17.28) x (H - 4.32) um.
 Solving for H and rounding the core up to whole rows gives the frozen

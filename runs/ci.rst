@@ -148,6 +148,10 @@ Dry runs of the closure round
        minutes each)
      - pass; release 1.1's mutant draw moved to ``make signoff``, the ECO router's bad inputs on
        the kit's gcd example and the ECO list check's bad input added
+   * - f0d7296
+     - 19.8 min (1,188 s; beside the flow of run rebuild-1 at 11 threads)
+     - pass; release 1.2's checks out of CI, the sources' mutant draw back in (28 of 30 and 18
+       of 20 caught), the dead-flop check in the flow and its bad input added
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
@@ -164,3 +168,6 @@ minutes. On its physical side synthesis took 4.0 minutes, the floorplan 3.0 and 
 placement with its hook 17.9. On this machine the flow runs about 2.5 times slower than in
 release-1.1 (runs/hold-round.rst), so CI stays over its aim of 20 minutes in the flow's own
 steps.
+
+On the machine of rebuild-1 the flow runs at about release-1.1's speed, and f0d7296, with one
+mutant draw, took 19.8 minutes although the flow of rebuild-1 ran beside it.

@@ -154,4 +154,6 @@ and ``threshold_rows_s1_q`` in each lane, and the grid and weight read registers
 pairs (``u_g0``/``u_g1`` and ``u_g2``/``u_g3`` ``read_q``, ``u_w0``/``u_w1``
 ``read_half_q``). Nineteen registers drive nothing and are now kept (``newton_s7_q[2:0]``
 and ``scale_s5_q[1:0]`` in both lanes, ``u_lane1.tag_s13_q`` and ``valid_s13_q``, about
-5.5 um2). The RTL is frozen, and none of these is a fault, so they stay.
+5.5 um2). The RTL is frozen, and none of these is a fault, so they stay. (That count missed
+the registers that drive only one another or only assertions: runs/dead-flops.rst has the full
+count, 326 flops, and the change that removes them in synthesis.)

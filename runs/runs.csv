@@ -32,3 +32,8 @@ eco-route-1,2026-12-22,416c98e ECO on the routed base database (base/6_final.odb
 eco-route-mock,2026-12-22,b95c380 mock change on the same database,scratch routing of 96 nets + check_drc on the whole block,,,,,7 check_drc (corner spacing on listed nets),,,router clean from iteration 11 in 22 min 30 s at 4 threads; held wiring equal; check_drc 42.4 GB
 eco-equiv,2026-12-23,95c5d79 ECO on the routed base database (before the timing ECO),peaks_left.py + signoff --only equiv/structure/crossings on the unrouted result,,,,,,,,inverted flops: no partner (48 registers); renamed by hand: 32 next states and hrdata[0..15] differ; registers' own polarity: equiv PASS; 16 held-to-host crossings unlisted (then listed by eco/eco_lists.py); 383 spares in 54 groups; 199 spares left out for covered access points; 525 nets
 hold-trace,2026-12-23,353e38a timing ECO built again (move + ECO + hold round to 6_0_hold_placed.odb),hold_chains.py on the ECO-routed and hold-placed databases,,,,,,,,logs equal release-1.1's (635 and 559 hold buffers; 1987 and 1190 instances); hold round adds 1190 single BUFx2 (hold19269 to hold20462 less 4) on 1183 input nets; move route 52 min 44.4 GB on this machine (release-1.1: 21 min) (runs/hold-round.rst)
+dead-flops-before,2026-12-23,b11464e,synth + check_dead_flops.py,131.2,0.0,,,,13723,106936,check fails: 326 of 16036 flops in 56 registers reach no output port and no macro input; ORFS's eliminate_dead_logic removes them at the floorplan (1381 instances) (runs/dead-flops.rst)
+dead-flops-after,2026-12-23,fc3ae57,synth + check_dead_flops.py,136.2,0.0,,,,13495,104567,check passes on 15710 flops; the synthesis hook dropped the keep of 104 flops; patched release-1.2 RTL 15759 flops none dead (runs/dead-flops.rst)
+turnaround-1,2026-12-23,fc3ae57 + tests/cases/probes/turnaround.patch,bench workload and passlimit with a beat display,,,,,,,,pass turnaround 54 cycles (first PRB beats 1692 apart at a pass boundary; 1638 within a pass) (runs/port-timing.rst)
+clk-range-1,2026-12-23,fc3ae57,make bench BENCH_PERIOD 0.3 to 8.0 ns with hclk 2.5 ns,,,,,,,,23 of 23 at 0.904; failures elsewhere traced to the bench's timing assumptions; RTL bounds clk only by the hclk ratio (runs/port-timing.rst)
+rebuild-1,2026-12-23,fc3ae57 from a clean checkout,make eco FLOW_THREADS=11: stopped in the hold round's routing when the session ended,11.95 (routed base; flow extraction),0.0,,0,0 router (base; move; ECO round),,104567 synthesized,spare cells 1742 in 67 groups; GRT -60.3 ps est.; ECO round no setup violation and 585 hold buffers; hold round 830 hold buffers; its routing attempt 1 stopped at DRT-1231; no sign-off or own checks (runs/rebuild-1.rst)

@@ -78,40 +78,24 @@ Still open or thin, and listed in runs/release-1.1.rst:
   are still release-1.0's where they name that run; release-1.1's views were
   built but not read for them.
 
-Release 1.2 is in progress and not signed off. It adds the PEAKS_LEFT
-counter (0x054) as a metal-only change on release 1.1's database, made from
-its spare cells (specification, Release 1.2: PEAKS_LEFT from spares):
+Release 1.1.1 has release 1.1's function, built from the RTL of commit
+fc3ae57, in which no flop of the synthesized netlist misses every output port
+and macro input (runs/dead-flops.rst). Release 1.1's synthesized netlist held
+326 such flops, which ORFS's floorplan step removed before placement, so
+release 1.1's layout and scan chains did not carry them. Release 1.1.1 is
+not signed off. Its layout run, rebuild-1 (runs/rebuild-1.rst), reached the
+hold round's routing of the timing ECO when the working session ended, so
+neither sign-off, the views nor the project's own checks have run on its
+database, and every figure in the table above is release-1.1's. On the way
+its spare cells came to 1,742 in 67 groups, and its base database had +11.95
+ps of setup slack in the flow's own extraction.
 
-- `signoff/fhtx.toml` signs off release 1.1's database and
-  `signoff/fhtx_eco.toml` release 1.2's, the ECO's database
-  (`build/flow/results/asap7/fhtx/peaks_left`), with the same locked limits,
-  the patched RTL and its netlist, a [frozen] table against release 1.1's
-  database and goals of no cell added, removed, moved or resized.
-- Landed: the RTL, model and bench patches (`eco/rtl.patch`,
-  `eco/bench.patch`), the release-1.2 cases (`tests/cases/eco`), the ECO
-  script (`eco/peaks_left.py`), the router of its own nets
-  (`eco/route_nets.tcl`), the check of the configuration's ECO lists
-  (`eco/eco_lists.py`), the wrap run on the ECO's netlist
-  (`eco/wrap_netlist.py`), the floorplan and scan-shift checks on the ECO's
-  database, and `make signoff` and `make views` with the ECO.
-- Run (runs/eco-trial.rst): the patched bench, coverage and mutants in CI; the
-  ECO's logic on release 1.1's placed database with estimated wires; the ECO
-  on the routed database before the timing ECO, whose routing stopped at four
-  covered spare pins; and on the same database, sign-off's equivalence and
-  crossing checks on the ECO's unrouted result, which pass equivalence since
-  the new flops hold their registers' values. The wrap run on a netlist of
-  that result passes.
-- Not run yet: the ECO on the timing ECO's database, the routing of its nets
-  with the current scripts, and sign-off of `signoff/fhtx_eco.toml` beyond
-  the source checks, equivalence and crossings. The configuration's
-  `nets_rerouted` bound (525) and the spare flops of its PEAKS_LEFT crossing
-  come from the trial on the database before the timing ECO, and `make
-  signoff` fails at `make eco-lists-check` until they are set from the ECO on
-  the timing ECO's database. No release-1.2 figure stands in the table above.
-- On the machine of this work the flow runs about 2.5 times slower than in
-  release-1.1 (detailed routing 93 min against 31, the move round's router
-  52 min against 21), so a whole `make signoff` with the ECO would take
-  longer than one working session there.
+Release 1.2 (the PEAKS_LEFT counter at 0x054 as a metal-only change on
+release 1.1's database, specification, Release 1.2: PEAKS_LEFT from spares)
+is not signed off and not built by `make signoff`. Its ECO was tried on
+release 1.1's routed database before the timing ECO and never run on the
+timing ECO's database (runs/eco-trial.rst). Its scripts run at commit b11464e
+(Test command, below).
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
 clocks and resets, latency, scan, supply and the hand-off views, with the
@@ -119,9 +103,10 @@ release run's figures.
 
 ## RTL freeze
 
-The RTL is frozen at the sources of commit b78c71e. The routed area of
-flow-route-3 is 16,076 um2 of standard cells and taps and 32,682 um2 of
-macros. At 53% utilization the outline is a 4:1 die of 624.24 x 156.06 um
+The RTL is frozen at the sources of commit fc3ae57 (runs/dead-flops.rst
+gives the reason for its change after commit b78c71e). The outline was sized
+on b78c71e's sources: the routed area of flow-route-3 is 16,076 um2 of
+standard cells and taps and 32,682 um2 of macros. At 53% utilization the outline is a 4:1 die of 624.24 x 156.06 um
 (97,419 um2) around a 606.96 x 151.74 um core (92,100 um2, 562 rows), which
 the flow has used since flow-route-4 (specification, Floorplan, RTL freeze).
 From now on an RTL change needs a reason from a report, a review or a failing
@@ -146,28 +131,18 @@ make and git.
     .ci/run
 
 which runs `make ci`: the model's self-checks, the local bench runs, the
-four-state reset check and the bad inputs of the scan-shift and stage-spread
-checks, a check that the
-committed bench cases are what the model writes, `signoff run
-signoff/fhtx.toml --only lock,design,bench,coverage`, the flow through
-global placement with its failure gates (unconstrained endpoint, unmatched
-constraint, illegal macro, unconnected supply), `signoff run --early` on the
-placed database, the floorplan and scan check (with the spare cells' mix,
-wiring and reach), a copy of the placed database with its spare cells broken
-that the floorplan check must fail, and the project's own SLVT, stage-spread,
-fanout and scan-shift checks on that database, whose misses pass only while
-`signoff/pending` lists them. For release 1.2 it also applies `eco/rtl.patch`
-and `eco/bench.patch` to a copy of the sources (`make eco-sources`), checks
-that the patched generator writes every case as committed, runs the patched
-model's self-checks, the patched bench's local runs and its wrap run, and
-`signoff run signoff/fhtx_eco.toml --only lock,design,bench,mutants,coverage`
-beside the base configuration's, and the floorplan and scan-shift checks'
-bad inputs for the ECO (a used spare left off the list, a spare flop whose
-select is on no chain, a configuration whose ECO lists are stale, and the ECO
-router's refusals on the kit's gcd example). The base configuration's mutant draw moved from CI to
-`make signoff`: release 1.1's sources are frozen, and with both draws side by
-side CI took 34 minutes (runs/ci.rst) against its aim of 20. The patched
-sources' draw, which is the one that changes, stays in CI.
+four-state reset check and the bad inputs of the scan-shift, stage-spread and
+dead-flop checks, a check that the committed bench cases are what the model
+writes, `signoff run signoff/fhtx.toml --only
+lock,design,bench,mutants,coverage`, the flow through global placement with
+its failure gates (a flop of the synthesized netlist whose value reaches no
+output port and no macro input, unconstrained endpoint, unmatched constraint,
+illegal macro, unconnected supply), `signoff run --early` on the placed
+database, the floorplan and scan check (with the spare cells' mix, wiring and
+reach), a copy of the placed database with its spare cells broken that the
+floorplan check must fail, and the project's own SLVT, stage-spread, fanout
+and scan-shift checks on that database, whose misses pass only while
+`signoff/pending` lists them.
 
 Other targets: `make bench`, `make cases`, `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make final`, `make eco` (the timing
@@ -177,37 +152,30 @@ ECO's database, each Liberty view and each SDC written in a session of its
 own; doc/integration.rst describes them), `make own-checks-routed` (the
 project's own checks on the routed database, with the four-state reset check
 and the latency measured in a gate-level run of its netlist) and `make
-signoff`, which builds everything from a clean checkout to the views, release
-1.2's ECO and its views included, and then runs the whole sign-off and the
-project's own checks on release 1.1's database (signoff/fhtx.toml) and on the
-ECO's (signoff/fhtx_eco.toml). Without the ECO it took 3 h 52 min
-at 11 threads in release-1.1 (peak 44.3 GB), and detailed routing needs 40 to 45 GB of
-memory, so nothing else large should run beside it. The timing ECO starts
+signoff`, which builds everything from a clean checkout to the views and then
+runs the whole sign-off and the project's own checks on the timing ECO's
+database. Detailed routing needs 40 to 45 GB of memory, so nothing else large
+should run beside it. The timing ECO starts
 with a move round, which brings clock buffers that stand outside the box of
 their loads onto it and routes their nets; it then balances the clock trees
 and repairs timing on the routed extraction, and a hold round repairs hold
 once more on the ECO's own extraction. Each round unwires
 only the nets it changed, and the router runs in a session of its own on the
-kept wiring of the rest (release-1.0's ECO still routed every signal net
-again, about 20 and 47 minutes). `make eco-peaks` runs release 1.2's ECO on the timing ECO's database (the flow
-variant `peaks_left`): `eco/peaks_left.py` wires the spares and lists them and
-the changed nets, `eco/route_nets.tcl` routes only those nets with every other
-net held, and ORFS writes the final report and GDS; `make views-peaks` writes
-its hand-off views, and `make own-checks-eco` runs the floorplan and scan-shift
-checks on it with the ECO's list of used spares. `make eco-synth` resynthesizes
-the patched RTL with the frozen settings. `make eco-lists-check` compares
-signoff/fhtx_eco.toml's `nets_rerouted` bound and the flops of its PEAKS_LEFT
-crossing with the ECO's own lists (`eco/eco_lists.py --write RESULTS` sets
-them), `make eco-wrap-netlist` runs the counter's wrap on the ECO's gate-level
-netlist with the same deposit as the RTL run, and `make eco-route-check-bad`
-shows the ECO router refusing a missing net, a lost held wire and a moved
-cell on the kit's gcd example (tests/cases/checks/README.rst). `make signoff`
-runs all three, the list check before sign-off. `make clock-study` takes the
+kept wiring of the rest. `make clock-study` takes the
 clock tree step's balancing one step at a time on the placed database and
 prints the skew after each (runs/flow-clock.rst). `make formal-mutants` and `make
 bench-mutants` run the proofs and the hand-mutated copies of
 runs/mutants.rst. `runs/signoff.csv` holds the figures of the last whole sign-off
 run, written by `signoff run --record`.
+
+Release 1.2's PEAKS_LEFT counter as a metal-only ECO on release 1.1's
+database lies in `eco/` (`eco/peaks_left.py`, `eco/route_nets.tcl`, the RTL
+and bench patches, `signoff/fhtx_eco.toml`) with its cases in
+`tests/cases/eco`. Release 1.1.1's layout has other cells in other places, so
+the ECO no longer serves it, and it is outside the build and CI. Its targets
+(`make eco-peaks`, `eco-synth`, `eco-lists-check`, `eco-wrap-netlist`,
+`eco-route-check-bad` and the patched bench's) run at commit b11464e, with
+release 1.1's database.
 
 The macros are placed from run-time copies of their LEFs in `build/macros`,
 with the M4 supply stripes and obstruction pulled back from the pin edge
@@ -221,7 +189,8 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
 | 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
 
-Release 1.2 (PEAKS_LEFT, signoff/fhtx_eco.toml) has no release run yet.
+Release 1.1.1 (commit fc3ae57's RTL, runs/dead-flops.rst) and release 1.2
+(PEAKS_LEFT, signoff/fhtx_eco.toml) have no release run yet.
 Each release is rebuilt from its own commit (`git checkout f036c19` or
 `git checkout b9925eb`, then `make signoff` with an empty build).
 
@@ -234,7 +203,7 @@ Each release is rebuilt from its own commit (`git checkout f036c19` or
 | `sim/` | simulation models of the fakeram macros and the clock gate, for the project's own simulations |
 | `model/` | bit-exact Python model and the case generator |
 | `tb/` | self-checking testbench |
-| `tests/cases/` | bench cases written by the model, and bad inputs for the project's own checks |
+| `tests/cases/` | bench cases written by the model, bad inputs for the project's own checks, and the probes of runs/port-timing.rst |
 | `flow/` | constraints by mode, ORFS configuration and hook scripts |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
