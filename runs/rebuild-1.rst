@@ -6,9 +6,10 @@ Run rebuild-1 builds release 1.1.1's layout: ``make eco FLOW_THREADS=11``
 from a clean checkout of commit fc3ae57 with an empty build folder (the RTL
 without the flops that reach nothing, runs/dead-flops.rst), on the project's
 15-core machine. It started at 18:39 UTC on 2026-12-23. The working session
-ended before the hold round's routing was done, so no sign-off, no hand-off
-view and none of the project's own checks on the routed database ran, and
-the run stopped with the session. Release 1.1.1 is not signed off.
+had to stop while the hold round's routing was in its third attempt, so no
+sign-off, no hand-off view and none of the project's own checks on the routed
+database ran, and the run stopped with the session. Release 1.1.1 is not
+signed off.
 
 Stages
 ======
@@ -52,8 +53,8 @@ Wall time and peak memory from the stage logs, beside release-1.1's:
      - 13:12 to 13:49 (635 hold buffers, 1,987 instances)
    * - hold round and its routing
      - from 21:56 (830 hold buffers by the round's count on 836 endpoints);
-       the first routing attempt stopped with DRT-1231, the second was still
-       routing when the session ended
+       the first and second routing attempts stopped with DRT-1231, and the
+       third, on every signal net, was routing when the session stopped
      - 13:49 to 14:14 (559 by its count, 1,190 cells; 0 violations at the
        first attempt)
 
@@ -82,11 +83,22 @@ flow SDC, not sign-off's.
   extraction.
 - Hold round, estimated: setup +10.92 ps, hold +12.00 ps with its margin.
 
-The hold round's first routing attempt stopped in its second optimization
-iteration with ``DRT-1231`` on ``u_compressor.u_fifo.store_q[29][47]``/D,
-the trap that ``flow/scripts/eco_route.tcl`` answers by unwiring the net for
-the next attempt. The second attempt began at 22:24 and, like the first, had
-1,253 violations after its initial routing.
+The hold round's routing met ``DRT-1231`` (a pin without an access point)
+twice, each time in the router's second optimization iteration and on a pin
+of a net that the round had not touched::
+
+    [ERROR FLW-0994] ECO: routing attempt 1 stopped at pin u_compressor.u_fifo.store_q\[29\]\[47\]$_DFFE_PP_/D; net _016729_ listed for the next attempt
+    [ERROR FLW-0994] ECO: routing attempt 2 stopped at pin u_evm.entry_data_q\[13\]$_DFF_P_/D; net corr_new\[13\] listed for the next attempt
+    [WARNING FLW-0989] ECO: routing attempt 3 of 3, all 112873 wired signal nets unwired
+
+Both attempts had 1,253 violations after the initial routing and 179 and 183
+after the first optimization iteration, and each took about 28 minutes to
+fail. ``flow/scripts/eco_route.tcl`` unwires one listed net for each new
+attempt, so two such pins used up the attempts, and the third fell back to
+routing every signal net again, as release-1.0's ECO did. Release-1.1's hold
+round routed its 1,190 cells at the first attempt. A next build could list
+every pin of the changed region that has no access point before the first
+attempt and unwire those nets together; this was not tried.
 
 What is open
 ============
@@ -94,6 +106,5 @@ What is open
 - Sign-off of release 1.1.1, whole and with ``--release`` after
   ``--record``, the hand-off views and the project's own checks on its timing
   ECO's database: none ran.
-- The hold round routes 830 buffers where release-1.1's routed 1,190 cells
-  at the first attempt, and its first attempt met ``DRT-1231``. Whether the
-  later attempts close was not seen.
+- The hold round's routing, whose third attempt routes every signal net
+  again: whether it closes, and what its extraction gives, was not seen.
