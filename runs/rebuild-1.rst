@@ -5,11 +5,12 @@ rebuild-1: the layout of the mended RTL
 Run rebuild-1 builds release 1.1.1's layout: ``make eco FLOW_THREADS=11``
 from a clean checkout of commit fc3ae57 with an empty build folder (the RTL
 without the flops that reach nothing, runs/dead-flops.rst), on the project's
-15-core machine. It started at 18:39 UTC on 2026-12-23. The working session
-had to stop while the hold round's routing was in its third attempt, so no
-sign-off, no hand-off view and none of the project's own checks on the routed
-database ran, and the run stopped with the session. Release 1.1.1 is not
-signed off.
+15-core machine. It started at 18:39:33 UTC on 2026-12-23 and ended at
+23:34:40 with exit 0, after 4 h 55 min of wall time with a peak of 42.4 GB
+(GNU time, 42,386,968 kB). It wrote the timing ECO's final database and GDS
+(``build/flow/results/asap7/fhtx/eco``). The working session then had to
+stop, so no sign-off, no hand-off view and none of the project's own checks
+ran on that database. Release 1.1.1 is not signed off.
 
 Stages
 ======
@@ -54,7 +55,8 @@ Wall time and peak memory from the stage logs, beside release-1.1's:
    * - hold round and its routing
      - from 21:56 (830 hold buffers by the round's count on 836 endpoints);
        the first and second routing attempts stopped with DRT-1231, and the
-       third, on every signal net, was routing when the session stopped
+       third routed every signal net again, 0 violations at 23:29; final
+       report and GDS to 23:34
      - 13:49 to 14:14 (559 by its count, 1,190 cells; 0 violations at the
        first attempt)
 
@@ -82,6 +84,8 @@ flow SDC, not sign-off's.
   107.0 to 95.6 ps), 6 delay buffers; no setup violation on the routed
   extraction.
 - Hold round, estimated: setup +10.92 ps, hold +12.00 ps with its margin.
+- Timing ECO's final database, extracted: worst setup slack +15.66 ps, TNS
+  0, in the flow's final report.
 
 The hold round's routing met ``DRT-1231`` (a pin without an access point)
 twice, each time in the router's second optimization iteration and on a pin
@@ -106,5 +110,7 @@ What is open
 - Sign-off of release 1.1.1, whole and with ``--release`` after
   ``--record``, the hand-off views and the project's own checks on its timing
   ECO's database: none ran.
-- The hold round's routing, whose third attempt routes every signal net
-  again: whether it closes, and what its extraction gives, was not seen.
+- The third routing attempt routed every signal net again (24,502
+  violations after the initial routing, 0 after the stubborn-tiles
+  iteration), so the hold round's wiring is not the kept wiring of the rest
+  that the flow aims at. Sign-off's figures of that database were not seen.

@@ -36,4 +36,4 @@ dead-flops-before,2026-12-23,b11464e,synth + check_dead_flops.py,131.2,0.0,,,,13
 dead-flops-after,2026-12-23,fc3ae57,synth + check_dead_flops.py,136.2,0.0,,,,13495,104567,check passes on 15710 flops; the synthesis hook dropped the keep of 104 flops; patched release-1.2 RTL 15759 flops none dead (runs/dead-flops.rst)
 turnaround-1,2026-12-23,fc3ae57 + tests/cases/probes/turnaround.patch,bench workload and passlimit with a beat display,,,,,,,,pass turnaround 54 cycles (first PRB beats 1692 apart at a pass boundary; 1638 within a pass) (runs/port-timing.rst)
 clk-range-1,2026-12-23,fc3ae57,make bench BENCH_PERIOD 0.3 to 8.0 ns with hclk 2.5 ns,,,,,,,,23 of 23 at 0.904; failures elsewhere traced to the bench's timing assumptions; RTL bounds clk only by the hclk ratio (runs/port-timing.rst)
-rebuild-1,2026-12-23,fc3ae57 from a clean checkout,make eco FLOW_THREADS=11: stopped in the hold round's routing when the session ended,11.95 (routed base; flow extraction),0.0,,0,0 router (base; move; ECO round),,104567 synthesized,spare cells 1742 in 67 groups; GRT -60.3 ps est.; ECO round no setup violation and 585 hold buffers; hold round 830 hold buffers; its routing attempt 1 stopped at DRT-1231; no sign-off or own checks (runs/rebuild-1.rst)
+rebuild-1,2026-12-23,fc3ae57 from a clean checkout,make eco FLOW_THREADS=11: timing ECO's final database and GDS; no sign-off,15.66 (flow's final report),0.0,,0,0 router (base; move; ECO round; hold round at its third attempt on every net),,104567 synthesized,spare cells 1742 in 67 groups; GRT -60.3 ps est.; ECO round no setup violation and 585 hold buffers; hold round 830 hold buffers; its routing attempts 1 and 2 stopped at DRT-1231; 4 h 55 min 42.4 GB; no sign-off or own checks (runs/rebuild-1.rst)

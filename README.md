@@ -83,12 +83,11 @@ fc3ae57, in which no flop of the synthesized netlist misses every output port
 and macro input (runs/dead-flops.rst). Release 1.1's synthesized netlist held
 326 such flops, which ORFS's floorplan step removed before placement, so
 release 1.1's layout and scan chains did not carry them. Release 1.1.1 is
-not signed off. Its layout run, rebuild-1 (runs/rebuild-1.rst), reached the
-hold round's routing of the timing ECO when the working session ended, so
-neither sign-off, the views nor the project's own checks have run on its
-database, and every figure in the table above is release-1.1's. On the way
-its spare cells came to 1,742 in 67 groups, and its base database had +11.95
-ps of setup slack in the flow's own extraction.
+not signed off. Its layout run, rebuild-1 (runs/rebuild-1.rst), built the
+timing ECO's final database in 4 h 55 min (setup +15.66 ps in the flow's own
+extraction, spare cells 1,742 in 67 groups), but neither sign-off, the views
+nor the project's own checks have run on it, and every figure in the table
+above is release-1.1's.
 
 Release 1.2 (the PEAKS_LEFT counter at 0x054 as a metal-only change on
 release 1.1's database, specification, Release 1.2: PEAKS_LEFT from spares)
