@@ -132,8 +132,9 @@ The header's other bits are ignored. 552 beats follow, four for each of the
 its low and W_Q in its high 16 bits. The message is 553 beats.
 
 A weight message replaces a set that is still pending, so the builder sends
-the next slot's weights after the strobe of the previous new-slot grid. A
-malformed weight message leaves the pending flag clear, so the current weights
+the next slot's weights 35 or more cycles after the strobe of the previous
+new-slot grid, since a held strobe starts its symbol up to 36 cycles after the
+symbol end. A malformed weight message leaves the pending flag clear, so the current weights
 stay in use.
 
 Grid message (type 2)
@@ -379,7 +380,7 @@ Where requests meet
        clears the pending flag).
    * - ``sym_strobe`` next to a message's last beat or a weight header
      - A strobe sampled at edge S finds a grid complete, or a weight set
-       pending, when its last beat was taken at edge S - 1 or earlier. A
+       pending, when its last beat was taken at edge S - 2 or earlier. A
        weight header taken at edge S - 2 or earlier has cleared the pending
        flag for that strobe.
    * - Correction read and write-back in one cycle
