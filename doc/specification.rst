@@ -621,8 +621,10 @@ the first one after the fall:
      - every ``clk`` flop with a reset holds its reset value
 
 When ``rst_n`` falls within the setup and hold window of the first edge, each
-of these events can come one edge later. Until the ports close the domain runs
-on, so handshakes at the first three edges still take place. The framer can
+of these events can come one edge later. At the pins that window is 124 to
+173 ps after the ``clk`` edge at SS and 79 to 104 ps after it at FF for the
+fall, and 254 to 288 ps and 157 to 178 ps for the rise (run reset-window-1).
+Until the ports close the domain runs on, so handshakes at the first three edges still take place. The framer can
 take beats of the symbol that the reset cuts off, and beats taken from the
 builder are dropped. After ``rst_n`` rises, both resets are released at the
 fifth edge (or the sixth, as above), and ``sym_ready`` rises one edge later,

@@ -98,3 +98,53 @@ down for 24 cycles, which is what needs ``hclk`` above about a seventh of the
 
 The bench's own assumptions are a weakness of the bench at other periods.
 It stays as it is, and its runs at 904 ps are the ones that sign-off judges.
+
+reset-window-1: the window of an rst_n edge
+===========================================
+
+``tests/cases/probes/reset_window.tcl`` times ``rst_n`` at its pin against an
+ideal 904 ps edge at the ``clk`` pin, with the clock tree propagated, with
+``scan_mode`` and ``scan_en`` at 0 and with no uncertainty or derate. The fall
+is timed into the resample flop behind the reset synchronizer through the
+clear arcs of the synchronizer's flops, the rise into the synchronizer's clear
+pins (recovery and removal). An edge of ``rst_n`` at x ps after a ``clk``
+edge acts at that edge up to x = setup slack - period, and at the next edge
+from x = -hold slack on; between the two it can act at either.
+
+It ran on the timing ECO's final database of run rebuild-1 (commit fc3ae57)
+with sign-off's extraction of the same database (``build/signoff/full/
+parasitics/SS.spef`` and ``FF.spef`` of run release-1.1.1), once for each
+corner: ``FHTX_ODB=... FHTX_SPEF=... FHTX_CORNER=SS|FF openroad -no_splash
+-exit tests/cases/probes/reset_window.tcl``. It printed::
+
+    WINDOW SS fall opens -123.7 ps before the edge, closes 172.5 ps after it (slacks 1027.7 and -172.5 ps)
+    WINDOW SS rise opens -254.0 ps before the edge, closes 288.4 ps after it (slacks 1158.0 and -288.4 ps)
+    WINDOW FF fall opens -78.6 ps before the edge, closes 104.0 ps after it (slacks 982.6 and -104.0 ps)
+    WINDOW FF rise opens -156.7 ps before the edge, closes 177.6 ps after it (slacks 1060.7 and -177.6 ps)
+
+A negative "before" is after the edge: the clock's insertion delay to the
+synchronizer is longer than the path from the ``rst_n`` pin, so each window
+lies wholly after the ``clk`` edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` edge, corner
+     - acts at that edge up to
+     - acts one edge later from
+   * - fall, SS
+     - 123.7 ps after the edge
+     - 172.5 ps after the edge
+   * - fall, FF
+     - 78.6 ps after the edge
+     - 104.0 ps after the edge
+   * - rise, SS
+     - 254.0 ps after the edge
+     - 288.4 ps after the edge
+   * - rise, FF
+     - 156.7 ps after the edge
+     - 177.6 ps after the edge
+
+The flow's own extraction of the same database (``6_final.spef``) gave the
+same eight figures. A chip's clock uncertainty and its own path to the pin
+widen the window; the probe applies neither.

@@ -37,3 +37,4 @@ dead-flops-after,2026-12-23,fc3ae57,synth + check_dead_flops.py,136.2,0.0,,,,134
 turnaround-1,2026-12-23,fc3ae57 + tests/cases/probes/turnaround.patch,bench workload and passlimit with a beat display,,,,,,,,pass turnaround 54 cycles (first PRB beats 1692 apart at a pass boundary; 1638 within a pass) (runs/port-timing.rst)
 clk-range-1,2026-12-23,fc3ae57,make bench BENCH_PERIOD 0.3 to 8.0 ns with hclk 2.5 ns,,,,,,,,23 of 23 at 0.904; failures elsewhere traced to the bench's timing assumptions; RTL bounds clk only by the hclk ratio (runs/port-timing.rst)
 rebuild-1,2026-12-23,fc3ae57 from a clean checkout,make eco FLOW_THREADS=11: timing ECO's final database and GDS; no sign-off,15.66 (flow's final report),0.0,,0,0 router (base; move; ECO round; hold round at its third attempt on every net),,104567 synthesized,spare cells 1742 in 67 groups; GRT -60.3 ps est.; ECO round no setup violation and 585 hold buffers; hold round 830 hold buffers; its routing attempts 1 and 2 stopped at DRT-1231; 4 h 55 min 42.4 GB; no sign-off or own checks (runs/rebuild-1.rst)
+reset-window-1,2026-12-24,fc3ae57 (rebuild-1 timing ECO database; sign-off extraction of release-1.1.1),tests/cases/probes/reset_window.tcl at SS and FF,,,,,,,,rst_n at the pin acts at the clk edge up to / one edge later from: fall SS 123.7 / 172.5 ps after the edge; FF 78.6 / 104.0; rise SS 254.0 / 288.4; FF 156.7 / 177.6; ideal clock edge; no uncertainty or derate (runs/port-timing.rst)
