@@ -13,15 +13,14 @@ and registers in the fhtx interface. This document gives what the chip needs
 to place, connect, time, power and test the copies.
 
 Twelve copies take 12 x 97,419 um2 = 1.169 mm2 of die and, at the estimate of
-run release-1.1 (136.0 mW each), about 1.6 W.
+run release-1.1.1 (135.0 mW each), about 1.6 W.
 
-Release 1.1 is built from commit b9925eb by run release-1.1, which is ``make
-signoff SIGNOFF_ARGS=--record FLOW_THREADS=11`` once from a clean checkout of
-that commit with an empty build (its record is runs/release-1.1.rst). Figures
-in this document come from run release-1.0, the same command from commit
-f036c19 (runs/release-1.0.rst), unless a figure names another run: release
-1.1's views were built but not read for this document yet, and its figures
-are in its record.
+Release 1.1.1 is built from commit fc3ae57's sources. Run rebuild-1 built
+its timing ECO's final database from a clean checkout of that commit
+(runs/rebuild-1.rst), and run release-1.1.1 is the hand-off views, sign-off
+and the project's own checks on that database (its record is
+runs/release-1.1.1.rst). Figures in this document come from run
+release-1.1.1 unless a figure names another run.
 
 Outline and placement
 =====================
@@ -44,7 +43,7 @@ the east and west edges. The pins themselves reach the die edge. A neighbour
 may abut the die, but it must keep its own M5 shapes clear of the north and
 south pin spans and its own M4 shapes clear of the west pin span, by the
 layer's spacing, and it must reach each pin from outside the die on the pin's
-layer. The LEF abstract of the release run obstructs M1 to M9 from x = 0 to
+layer. The LEF abstract of run release-1.1.1 obstructs M1 to M9 from x = 0 to
 615.6 um over the full height, that is the whole block except the empty east
 margin, so the chip can route nothing across a copy.
 
@@ -53,7 +52,7 @@ Pins
 
 The pins are 0.024 x 0.4 um on M5 (north and south) and 0.4 x 0.024 um on M4
 (west), each touching the die edge. Spans are pin centres, as read from the
-abstract of the release run (all 252 pins, placed by
+abstract of run release-1.1.1 (all 252 pins, placed by
 ``flow/scripts/pins.tcl``).
 
 .. list-table::
@@ -96,10 +95,11 @@ Supply pins
 ``VDD`` and ``VSS`` are the M9 straps of the block's grid, 28 of each, 1.6 um
 wide, running north and south over the height of the core. They come in pairs
 at a 21.6 um pitch, with centres at x = 14.04 + 21.6k um for ``VSS`` and x =
-17.24 + 21.6k um for ``VDD`` (k = 0 to 27), as in the abstract of the release
-run, each from y = 2.151 to 153.909 um. Below them lie an M8 mesh at 21.6 um,
-M5 and M6 straps at 5.4 um and the M1 and M2 rails (specification, Power
-grid). The block has no power ring and no other supply pin.
+17.24 + 21.6k um for ``VDD`` (k = 0 to 27), as in the abstract of run
+release-1.1.1, each from y = 2.151 to 153.909 um. Below them lie an M8 mesh
+at 21.6 um, M5 and M6 straps at 5.4 um and the M1 and M2 rails
+(specification, Power grid). The block has no power ring and no other supply
+pin.
 
 Timing budgets
 ==============
@@ -160,12 +160,12 @@ mode, and ``scan_out`` keeps the shift budget in functional mode, where its
 each mode. ``rst_n`` has no port budget. Its paths into the reset
 synchronizer are bounded to 904 ps from the pin, counted from the clock
 source, with hold cut, and in the Liberty views this bound appears as a setup
-arc of ``rst_n`` to ``clk`` (-219.2 ps at SS and -142.1 ps at FF in the
-release run's views).
+arc of ``rst_n`` to ``clk`` (-253.9 ps at SS and -156.6 ps at FF in the
+views of run release-1.1.1).
 
-On the timing ECO's database of the release run, sign-off found +46.9 ps of
-output setup slack at SS (``fh_data[35]``), +70.1 ps of output hold slack at
-FF (``fh_data[1]``, in both modes) and a recovery slack of +739.5 ps on the
+On the timing ECO's database of run release-1.1.1, sign-off found +50.0 ps of
+output setup slack at SS (``fh_data[19]``), +68.7 ps of output hold slack at
+FF (``sym_ready``, in both modes) and a recovery slack of +751.8 ps on the
 synchronizer at SS.
 
 Clocks
@@ -185,29 +185,29 @@ registers, whose insertion delay the Liberty views carry as clock tree paths:
      - At FF
      - Mean at the port registers, SS / TT / FF
    * - ``clk``
-     - 354.7 to 401.7 ps
-     - 214.3 to 259.4 ps
-     - 424.0 / 313.7 / 251.2 ps (204 port registers)
+     - 373.6 to 419.9 ps
+     - 229.1 to 285.2 ps
+     - 454.4 / 333.3 / 265.8 ps (204 port registers)
    * - ``hclk``
-     - 127.0 to 143.0 ps
-     - 78.1 to 88.5 ps
-     - 171.3 / 123.5 / 96.9 ps (276 port registers)
+     - 130.2 to 144.8 ps
+     - 79.4 to 89.0 ps
+     - 172.8 / 124.6 / 97.7 ps (276 port registers)
 
 The insertion delays are the rising clock tree paths of the Liberty views of
-the release run, and the means come from its sign-off run. The project's own
+run release-1.1.1, and the means come from its sign-off. The project's own
 clock-tree check on the timing ECO's database of the same run, on the rising
-edge without derates, puts the ``clk`` registers and macros at 402.5 to 450.6
-ps at SS and 224.5 to 270.9 ps at FF, and the ``hclk`` registers at 162.9 to
-179.9 and 87.7 to 98.5 ps. That is a skew of 48.1 ps at SS and 46.4 ps at FF
+edge without derates, puts the ``clk`` registers and macros at 429.7 to 476.4
+ps at SS and 249.1 to 305.3 ps at FF, and the ``hclk`` registers at 164.9 to
+180.6 and 92.5 to 102.2 ps. That is a skew of 46.8 ps at SS and 56.2 ps at FF
 on ``clk``, against the specification's 63 ps, the latest sink at FF being
-the correction macro ``u_corr_store.u_c3``, and 17.0 and 10.9 ps on
+the sequencer register ``u_sequencer.wait_q[0]``, and 15.7 and 9.8 ps on
 ``hclk``. The skew among the port registers stays within 5% of each period
-(at most 14.0 ps on ``clk``, at FF, and 3.1 ps on ``hclk``, sign-off of
-the release run).
+(on ``clk`` at most 10.6 ps in the functional mode and 16.4 ps in shift mode,
+both at FF, and on ``hclk`` 3.0 ps, sign-off of run release-1.1.1).
 
 The three sets of figures differ by the input driver and the derates, as
-``scripts/clock_view_latency.tcl`` shows on the release run's database (one
-corner loaded, the routed SPEF, rising edge, ``clk``):
+``scripts/clock_view_latency.tcl`` shows on the database of run
+release-1.1.1 (one corner loaded, the routed SPEF, rising edge, ``clk``):
 
 .. list-table::
    :header-rows: 1
@@ -216,33 +216,28 @@ corner loaded, the routed SPEF, rising edge, ``clk``):
      - SS
      - FF
    * - no input driver, no derates (the Liberty views)
-     - 354.7 to 401.7 ps
-     - 214.3 to 259.4 ps
+     - 373.6 to 419.9 ps
+     - 229.1 to 285.2 ps
    * - no input driver, 5% OCV
-     - 337.0 to 421.8 ps
-     - 203.6 to 272.3 ps
+     - 354.9 to 440.8 ps
+     - 217.6 to 299.4 ps
    * - the SDC's BUFx2 driver, no derates (the project's check)
-     - 402.5 to 450.6 ps
-     - 231.6 to 277.0 ps
+     - 429.7 to 476.4 ps
+     - 249.1 to 305.3 ps
    * - the SDC's BUFx2 driver, 5% OCV (sign-off)
-     - 382.4 to 473.1 ps
-     - 220.0 to 290.8 ps
+     - 408.2 to 500.3 ps
+     - 236.6 to 320.5 ps
 
 The Liberty views carry neither the driver nor the derates: the driver adds
-about 48 ps at SS and 17 ps at FF to every sink, and the chip's own clock
+about 56 ps at SS and 20 ps at FF to every sink, and the chip's own clock
 driver takes its place. Sign-off times the ports with the driver and the
-derates, and its port-register mean of 424.0 ps at SS lies inside that
-setting's range, above the Liberty's latest sink (401.7 ps); which edge and
+derates, and its port-register mean of 454.4 ps at SS lies inside that
+setting's range, above the Liberty's latest sink (419.9 ps); which edge and
 derate sign-off takes for the mean was not read from its scripts. The chip
-applies its own derates to the views' clock tree paths. In the release run
-the project's clock-tree check loaded SS and FF in one session and read 224.5
-to 270.9 ps at FF, 7 ps and 6 ps below the single-corner figures of the table,
-while at SS the two agreed to the hundredth. The second corner took smaller
-net capacitances and wire delays on the clock nets, and the shift stayed
-without the driver. The check now measures each corner in a session of its own, and on
-the release run's database it reads 231.6 to 277.0 ps at FF, a ``clk`` skew
-of 45.3 ps, with SS unchanged (runs/flow-clock.rst, One corner a session in
-the check).
+applies its own derates to the views' clock tree paths. The project's
+clock-tree check loads each corner in a session of its own, as the Liberty
+views are written, so its ranges are those of the table at both corners
+(runs/flow-clock.rst, One corner a session in the check).
 
 ``clk`` can run at any period from 904 ps up (run clk-range-1), and ``hclk``
 must run whenever ``rst_n`` is pulsed, at more than about a seventh of the
@@ -370,7 +365,7 @@ pair to the edge at which the framer takes the beat that holds the PRB's first
 byte. For a PRB read while the output FIFO is empty and ``fh_ready`` stays
 high, L = 17 cycles at two lanes (specification, Pipeline, pauses and
 latency), and the RTL asserts it. A gate-level run of the routed netlist of
-the release run measured L = 17 cycles for every PRB read with the FIFO empty
+run release-1.1.1 measured L = 17 cycles for every PRB read with the FIFO empty
 (``check_latency_netlist.py``), and that netlist has eleven register stages
 from every grid macro to ``fh_data``, as synthesized (``check_latency.py``).
 
@@ -387,8 +382,8 @@ Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``hclk``, so the tester
 drives both clocks at 10 ns while shifting. The stitch puts the flops behind
 each clock gate in a row, takes the gates' branches from west to east and
 cuts the seven ``clk`` chains from that order, so that neighbours on a chain
-mostly share a leaf buffer and need fewer hold buffers. The release run
-stitched 15,694 flops:
+mostly share a leaf buffer and need fewer hold buffers. Release 1.1.1
+stitches 15,694 flops:
 
 .. list-table::
    :header-rows: 1
@@ -413,10 +408,10 @@ stitched 15,694 flops:
 The scan flop (SDFH) has only a QN output, so each flop takes the inverse of
 the one before it, and a chain's polarity depends on its length and on any
 inverters that repair put on it. The polarities above are those that the
-shift check measured on the ECO's database of the release run. The register
+shift check measured on the ECO's database of run release-1.1.1. The register
 clones made before the clock tree share their original's scan input, so they
 shift in step with it and add no length. The synchronizer flops stay off the
-chains (16, two of them with an asynchronous clear), and 238 clones shift
+chains (16, two of them with an asynchronous clear), and 237 clones shift
 beside their originals.
 
 .. list-table::
@@ -464,9 +459,9 @@ RTL sees them as unloaded cells.
 Power and IR drop
 =================
 
-The block's grid was analysed by sign-off on the timing ECO's database of the
-release run, static, at 0.7 V, with each M9 strap held at the ideal supply
-over its whole length and the workload's 133.9 mW:
+The block's grid was analysed by sign-off on the timing ECO's database of run
+release-1.1.1, static, at 0.7 V, with each M9 strap held at the ideal supply
+over its whole length and the workload's 135.0 mW:
 
 .. list-table::
    :header-rows: 1
@@ -475,14 +470,14 @@ over its whole length and the workload's 133.9 mW:
      - Drop
      - Left for the chip's grid of the 3%
    * - ``VSS``
-     - 1.31% (9.17 mV, at ``clkbuf_macro_7``)
-     - 1.69% (11.8 mV)
+     - 1.22% (8.54 mV, at ``clkbuf_6_52_0_clk_regs``)
+     - 1.78% (12.5 mV)
    * - ``VDD``
-     - 1.12% (7.84 mV, at ``clkbuf_leaf_194_clk_regs``)
-     - 1.88% (13.2 mV)
+     - 1.06% (7.40 mV, at ``clkbuf_5_30_0_precoder_clk``)
+     - 1.94% (13.6 mV)
 
 The drops of the two levels add, so the chip's grid must deliver the supply
-to every M9 strap of every copy within 1.69% of 0.7 V on ``VSS`` and 1.88% on
+to every M9 strap of every copy within 1.78% of 0.7 V on ``VSS`` and 1.94% on
 ``VDD``. The figures include the grid's M5 to M8 via stacks of one column of
 eight cuts, which the kit's M6 width and V6 spacing rules need. Both rest on
 the SRAM estimates below.
@@ -505,7 +500,7 @@ is an estimate:
   specification's assumption (``power.macro_mw``, 4 mW for each
   fakeram7_2048x39 and 6 mW for each fakeram7_256x256) to each instance on
   top of its Liberty power, as the tool documents it, which gives the other
-  44 mW. The block's 133.9 mW and the IR drop above include them.
+  44 mW. The block's 135.0 mW and the IR drop above include them.
 - Layout. The macros are empty cells in the block's GDS. DRC and LVS take
   them as black boxes by their LEF pins.
 
@@ -559,8 +554,8 @@ not signed off serve floorplanning and trial timing only.
    * - ``fhtx.spef``
      - the parasitics of the flow's final extraction, with the kit's one set
        of RC rules, which serves every corner. Sign-off's own extraction of
-       the ECO's database of the release run gave the same file apart from its
-       date, and sign-off times SS, TT and FF with it.
+       the ECO's database of run release-1.1.1 gave the same file apart from
+       its date, and sign-off times SS, TT and FF with it.
    * - ``fhtx_func.sdc``, ``fhtx_shift.sdc``
      - the constraints of each mode as applied to the database, with the port
        delays referred to a register clock pin at the mean arrival
@@ -591,47 +586,46 @@ registers behind the gates without checks in OpenROAD's timer once
 same copies. A chip that times the block flat in shift mode with OpenROAD
 and the kit's own libraries should expect the same loss.
 
-The views of a release come from that release's ECO database. The release
-run (commit f036c19) wrote every view of this section from the timing ECO's
-database that its sign-off judged, except the shift-mode Liberty views, which
-came later. For this document its LEF was read for the outline, pins, supply
-pins and obstructions, its Liberty views for the clock tree paths and the
-``rst_n`` arc, and its SPEF was compared with sign-off's extraction. Its GDS,
-netlist and SDC views were built but not read for this document; sign-off
-judges the ECO's own GDS and netlist, of which ``fhtx.gds`` and ``fhtx.v``
-are a copy and a rewrite without physical-only cells.
+The views of a release come from that release's ECO database. Run
+release-1.1.1 (commit fc3ae57) wrote every view of this section, the
+shift-mode Liberty views among them, from the timing ECO's database that its
+sign-off judged. For this document its LEF was read for the outline, pins,
+supply pins and obstructions, its four Liberty views for the clock tree paths,
+the functional ones also for the ``rst_n`` arc, and its SPEF was compared with
+sign-off's extraction. Its netlist and SDC views were built but not read for
+this document. Sign-off judges the ECO's own GDS and netlist, of which
+``fhtx.gds`` is a copy, equal byte for byte, and ``fhtx.v`` a rewrite without
+physical-only cells.
 
-The shift-mode views were first written in trial views-shift-1, from the same
-ECO database of the release-1.0 run at commit f036c19 (runs/views-shift.rst).
-Release 1.1's run wrote ``fhtx_shift_ss.lib`` and ``fhtx_shift_ff.lib``
-(176 and 175 kB), each in a session of its own and without an input driver,
-from the timing ECO's database that its sign-off judged (commit b9925eb,
-runs/release-1.1.rst). Their contents were not read for this document; the
-figures of runs/views-shift.rst are those of the trial views.
+The shift views of run release-1.1.1 (``fhtx_shift_ss.lib`` and
+``fhtx_shift_ff.lib``, 175 kB each) were also read for their scan ports. All
+16 ``scan_in`` and ``scan_out`` ports have the arcs described above, and the
+rising clock tree paths equal those of the functional views. The figures of
+runs/views-shift.rst are those of trial views-shift-1, which first wrote the
+shift views from release-1.0's database.
 
 Open items
 ==========
 
-Sign-off passes on the timing ECO's database of run release-1.1 (SIGNOFF
-PASS, and SIGNOFF PASS with ``--release``), with every check: timing in both
-modes at every corner (setup +30.0 ps, hold +9.2 ps at FF in both modes
-against the specification's 6 ps margin), routing, LVS, slew, capacitance,
-port buffers, IR drop (1.26% on VDD, 1.41% on VSS), power (136.0 mW) and the
-comparison with the RTL. The project's own checks pass on
-the same database, and ``signoff/pending`` is empty. What the chip team should
-still know:
+Sign-off passes on the timing ECO's database of run release-1.1.1 (SIGNOFF
+PASS), with every check: timing in both modes at every corner (setup
++15.7 ps, hold +9.8 ps at FF in both modes against the specification's 6 ps
+margin), routing, LVS, slew, capacitance, port buffers, IR drop (1.06% on
+VDD, 1.22% on VSS), power (135.0 mW) and the comparison with the RTL. The
+project's own checks pass on the same database, and ``signoff/pending`` is
+empty. What the chip team should still know:
 
-- Hold at FF is +9.2 ps inside the block in release 1.1 (+2.6 ps in release
-  1.0). Hold inside a block can read 4 to 6 ps worse in the parent's flat
-  timing than alone, which that margin allows for; the parent should still
-  time this block flat with its own netlist and SPEF before it relies on the
-  Liberty views' hold figures.
+- Hold at FF is +9.8 ps inside the block in release 1.1.1. Hold inside a
+  block can read 4 to 6 ps worse in the parent's flat timing than alone,
+  which that margin allows for; the parent should still time this block
+  flat with its own netlist and SPEF before it relies on the Liberty views'
+  hold figures.
 - The DRC deck ran on only 202 of the die's 1,008 windows, which the tool
   draws, so the rest of the die was not checked by it.
 - Every SRAM figure (timing, power, IR drop, layout) rests on the kit's
   typical-only views and LEF abstracts, as described under SRAM macros.
-- The Liberty views of release 1.0 model the functional mode only; release
-  1.1 adds the shift-mode views at SS and FF. Their contents were not read for
-  these notes.
+- The shift-mode Liberty views were read for these notes only for their
+  clock tree paths and for which scan ports have arcs. Their arc values were
+  not compared with sign-off's shift timing.
 
-Figures without a run named are release-1.0's (runs/release-1.0.rst).
+Figures without a run named are release-1.1.1's (runs/release-1.1.1.rst).
