@@ -608,7 +608,7 @@ Open items
 ==========
 
 Sign-off passes on the timing ECO's database of run release-1.1.1 (SIGNOFF
-PASS), with every check: timing in both modes at every corner (setup
+PASS, and SIGNOFF PASS with ``--release``), with every check: timing in both modes at every corner (setup
 +15.7 ps, hold +9.8 ps at FF in both modes against the specification's 6 ps
 margin), routing, LVS, slew, capacitance, port buffers, IR drop (1.06% on
 VDD, 1.22% on VSS), power (135.0 mW) and the comparison with the RTL. The

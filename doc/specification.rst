@@ -785,8 +785,8 @@ outline:
      - 92,100
 
 The core then holds 52.94% of its area in cells, taps and macros. The timing
-ECO's database (16,106 um2 of cells and taps) gives the same outline at
-52.97%.
+ECO's database of run release-1.1.1 (16,338 um2 of cells and taps) fills it
+to 53.22% in the floorplan check.
 ``scripts/outline.py`` computes these figures from a routed database. From
 RTL freeze on, an RTL change needs a reason from a report, a review or a
 failing test, and that reason is recorded in runs/.
@@ -904,11 +904,11 @@ bounding box of the ``hclk`` registers, gets a grid at half the pitch, and
 its groups hang their flops on ``hclk``. A counter fix needs 16 ``hclk``
 flops there, and the check asks for at least 24.
 
-On the release-1.0 placement the grid gives 69 groups: 57 on the grid, 9 in
-the register port's area and 3 beside registers past the grid's reach. That
-is 1,794 cells, 276 of them flops, and about 233 um2, a quarter of a point of
-utilization. Across the block this is about five counter fixes' worth of
-flops and 550 NAND and NOR gates, and a fix draws on the groups around its
+On the placement of run release-1.1.1 the grid gives 67 groups: 58 on the grid,
+6 in the register port's area and 3 beside registers past the grid's reach.
+That is 1,742 cells, 268 of them flops, and about 227 um2, a quarter of a
+point of utilization. Across the block this is about five counter fixes' worth of
+flops and 536 NAND and NOR gates, and a fix draws on the groups around its
 logic. The floorplan check holds at least 60 groups, the mix in every group,
 the ties, the open outputs and the 40 um reach, on the placed database in CI
 and on the routed one.
@@ -1136,7 +1136,7 @@ The spare flops (Spare cells) hang on the trees, the register port's groups
 on ``hclk`` and the others on ``clk``. The tree builder balances them with the
 registers, so a metal fix connects only their data, reset and output pins
 and never touches a tree, and its flops start with a balanced clock. This
-costs 276 more sinks, under 2% of the registers, and their share of the
+costs 268 more sinks, under 2% of the registers, and their share of the
 clock power. The spare flops count in the skew like any register. They are
 not dont_touch, since the tree builder stops on a dont_touch sink, but no
 repair step works on a flop with a constant input and an open output.

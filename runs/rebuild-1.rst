@@ -109,7 +109,8 @@ What is open
 
 - Sign-off of release 1.1.1, whole and with ``--release`` after
   ``--record``, the hand-off views and the project's own checks on its timing
-  ECO's database: none ran.
+  ECO's database did not run in this run. Run release-1.1.1 ran them later on
+  this run's build folder (runs/release-1.1.1.rst).
 - The third routing attempt routed every signal net again (24,502
   violations after the initial routing, 0 after the stubborn-tiles
   iteration), so the hold round's wiring is not the kept wiring of the rest

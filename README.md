@@ -10,45 +10,46 @@ carries twelve copies.
 
 ![Routed fhtx](runs/fhtx_routed.png)
 
-The picture is the timing ECO's database of the release run, release-1.1
-(commit b9925eb), on the frozen outline: grid macros north-east, correction macros south-east,
-weight macros north-west, pins in red, flops orange, other cells blue (fill
-cells are not drawn). The logic fills the west and middle of the core; the
-correction store's register file sits in the band between the east macro
-stacks.
+The picture is the timing ECO's database of release 1.1.1 (run rebuild-1,
+commit fc3ae57) on the frozen outline: grid macros north-east, correction
+macros south-east, weight macros north-west, pins in red, flops orange, other
+cells blue (fill cells are not drawn). The logic fills the west and middle of
+the core; the correction store's register file sits in the band between the
+east macro stacks.
 
 ## Targets and measured figures
 
-Release 1.1 is commit b9925eb. Its release run, release-1.1
-(runs/release-1.1.rst), is `make signoff SIGNOFF_ARGS=--record
-FLOW_THREADS=11` once from a clean checkout of that commit with an empty
-build: the flow to the routed database, the timing ECO, the hand-off views,
-sign-off on the ECO's database and the project's own checks on it. Sign-off
-gives **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable), and `signoff run signoff/fhtx.toml
---release` on the same database gives **SIGNOFF PASS** (29 passed, the
-record compared). Every figure below is that run's; runs/release-1.1.rst
-sets them beside release-1.0's.
+Release 1.1.1 is built from commit fc3ae57. Run rebuild-1
+(runs/rebuild-1.rst) is `make eco FLOW_THREADS=11` once from a clean
+checkout of that commit with an empty build: the flow to the routed database
+and the timing ECO. Run release-1.1.1 (runs/release-1.1.1.rst) then built
+the hand-off views, ran `signoff run signoff/fhtx.toml --record` and the
+project's own checks on the ECO's database, and `signoff run
+signoff/fhtx.toml --release` after the record was written. Sign-off gives
+**SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record not applicable), and the `--release` run gives **SIGNOFF PASS**
+(29 passed, the record compared). Every figure below is release-1.1.1's;
+runs/release-1.1.1.rst sets them beside release-1.1's.
 
-| Target | Specification | Measured in release-1.1 | Check |
+| Target | Specification | Measured in release-1.1.1 | Check |
 |---|---|---|---|
-| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +30.0 ps, shift +95.2 ps; every mode and corner passes | sign-off |
-| Hold at FF | WNS >= 0; a 6 ps margin in both modes (specification, Clocking) | +9.2 ps in both modes | sign-off (goals) |
+| Main clock at SS, 5% OCV, extracted | 904 ps, WNS >= 0 | func +15.7 ps, shift +71.6 ps; every mode and corner passes | sign-off |
+| Hold at FF | WNS >= 0; a 6 ps margin in both modes (specification, Clocking) | +9.8 ps in both modes | sign-off (goals) |
 | Throughput | symbol_cycles <= 39,456 | 32,998 | sign-off, bench workload run |
 | Symbols per second | >= 28,000 | 33,515 | sign-off, from symbol_cycles |
 | Latency L (grid read to first beat) | <= 28 cycles | 17 cycles for every PRB read with the FIFO empty, in a gate-level run of the routed netlist | check_latency_netlist.py |
-| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 106,938 synthesized (every RTL register its own flop), 119,629 placed with buffers and 1,794 spare cells | sign-off and check_slvt.py |
-| SLVT share | <= 35% of cells | 11.7% | check_slvt.py |
-| Stage spread (precoder, lanes) | within 15% of the slowest stage | 92.4 ps against 95.0 ps | check_stage_spread.py |
+| Cells | 100,000 planned; sign-off allows 1.5 times in synthesis | 104,569 synthesized with 15,710 flops, none of which misses every output port and macro input; 117,041 placed with buffers and 1,742 spare cells | sign-off, check_dead_flops.py and check_slvt.py |
+| SLVT share | <= 35% of cells | 11.2% | check_slvt.py |
+| Stage spread (precoder, lanes) | within 15% of the slowest stage | 82.8 ps against 94.4 ps | check_stage_spread.py |
 | Fanout of precoder and lane registers | <= 24 loads | largest 24 | check_fanout.py |
-| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 49.37 ps at SS, 45.29 ps at FF; hclk 22.55 and 15.13 ps (each corner in a session of its own) | check_clock_tree.py |
-| Clock slew, port-register skew | sign-off's limits | 47.5 ps; 18.3 ps on clk (limit 45.2), 6.9 ps on hclk | sign-off |
-| Utilization | 53% at RTL freeze | 53.41% on the frozen 624.24 x 156.06 um die (spare cells 233.4 um2 of it) | check_floorplan.py |
-| Power, static IR drop | drop <= 3% | 136.0 mW (SRAM share an estimate); 1.26% (8.85 mV) on VDD, 1.41% (9.87 mV) on VSS | sign-off |
-| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (68,489 markers in rules that stock blocks break are not judged); LVS passes | sign-off |
-| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 280 ps (limit 320), capacitance worst 15.5 fF (limit 23.0), every port buffered | sign-off |
-| RTL comparison | every register paired | 102 outputs, 20,167 of 20,171 next states proved (4 rest on 64 random runs of 20,000 cycles, with no difference), every clock, reset and macro input proved | sign-off |
-| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.8%; mutants 90.0% and 90.0% | sign-off |
+| Clock skew | clk 63 ps, hclk 175 ps (specification, Clocking) | clk 46.77 ps at SS, 56.20 ps at FF; hclk 15.66 and 9.77 ps (each corner in a session of its own) | check_clock_tree.py |
+| Clock slew, port-register skew | sign-off's limits | 43.9 ps; on clk 10.6 ps in functional mode (limit 45.2) and 16.4 ps in shift mode, on hclk 3.0 ps | sign-off |
+| Utilization | 53% at RTL freeze | 53.22% on the frozen 624.24 x 156.06 um die (spare cells 226.6 um2 of it) | check_floorplan.py |
+| Power, static IR drop | drop <= 3% | 135.0 mW (SRAM share an estimate); 1.06% (7.40 mV) on VDD, 1.22% (8.54 mV) on VSS | sign-off |
+| Routing, DRC, LVS | clean | 0 router violations, no open or short; DRC deck 0 judged markers on the 202 of 1,008 windows it drew (69,355 markers in rules that stock blocks break are not judged); LVS passes | sign-off |
+| Slew, capacitance, port buffers | Liberty and SDC limits | slew worst 288 ps (limit 320), capacitance worst 15.7 fF (limit 23.0), every port buffered | sign-off |
+| RTL comparison | every register paired | 102 outputs, 20,166 of 20,170 next states proved (4 rest on 64 random runs of 20,000 cycles, with no difference), every clock, reset and macro input proved | sign-off |
+| Bench, coverage, mutants | pass | bench passes; lines 98.1%, branches 96.7%; mutants 93.3% and 90.0% | sign-off |
 | Gate-level runs, equivalence | pass | every run passes on the synthesized and the routed netlist; the netlists are proved equal | sign-off |
 | Scan | every flop on a chain | 8 chains, 15,694 flops, each shifts with its polarity | check_scan_shift.py |
 | Four-state reset | control outputs known | known at every checked edge; registers read as reset | check_reset_x.py |
@@ -58,36 +59,27 @@ there is no hierarchy to time across.
 
 ## Status
 
-Closed in release-1.1: every target in the table above. Sign-off passes on
-the timing ECO's database, whole and with `--release`, with the 6 ps hold
-goal at FF in both modes (+9.2 ps); `signoff/pending` is empty; the project's
-own checks pass on the same database, the spare cells' count, mix and reach
-among them; and `make views` built the hand-off views from it, the shift-mode
-Liberty at SS and FF included. Release 1.1 is signed off.
+Closed in release-1.1.1: every target in the table above. Sign-off passes on
+the timing ECO's database, whole and with `--release`, with the 6 ps hold goal
+at FF in both modes (+9.8 ps); `signoff/pending` is empty; the project's own
+checks pass on the same database, the spare cells' count, mix and reach among
+them; and the hand-off views were built from it, the shift-mode Liberty at SS
+and FF included. Release 1.1.1 is signed off. It has release 1.1's function,
+and its synthesized netlist holds no flop whose value reaches no output port
+and no macro input (runs/dead-flops.rst).
 
-Still open or thin, and listed in runs/release-1.1.rst:
+Still open or thin, and listed in runs/release-1.1.1.rst:
 
+- Release-1.1.1 is not one `make signoff` from a clean checkout: the flow ran
+  as rebuild-1, and the views, sign-off and own checks ran afterwards on its
+  build folder with the same inputs.
 - The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws;
   the rest of the die was not checked by it.
 - Every SRAM figure rests on the kit's typical-only views and LEF abstracts.
-- The `--release` run ended before the `--record` run wrote the new
-  runs/signoff.csv, so it compared the record with release-1.0's figures.
-- Setup at SS fell from +36.8 to +30.0 ps, and the stage spread is within
-  2.6 ps of its limit.
-- The integration notes' figures of the views (clock latencies, pin lists)
-  are still release-1.0's where they name that run; release-1.1's views were
-  built but not read for them.
-
-Release 1.1.1 has release 1.1's function, built from the RTL of commit
-fc3ae57, in which no flop of the synthesized netlist misses every output port
-and macro input (runs/dead-flops.rst). Release 1.1's synthesized netlist held
-326 such flops, which ORFS's floorplan step removed before placement, so
-release 1.1's layout and scan chains did not carry them. Release 1.1.1 is
-not signed off. Its layout run, rebuild-1 (runs/rebuild-1.rst), built the
-timing ECO's final database in 4 h 55 min (setup +15.66 ps in the flow's own
-extraction, spare cells 1,742 in 67 groups), but neither sign-off, the views
-nor the project's own checks have run on it, and every figure in the table
-above is release-1.1's.
+- Setup at SS fell from +30.0 to +15.7 ps, and the clk skew at FF rose from
+  45.29 to 56.20 ps against 63 ps.
+- The hold round's routing stopped twice at DRT-1231 on untouched nets and
+  routed every signal net again at its third attempt.
 
 Release 1.2 (the PEAKS_LEFT counter at 0x054 as a metal-only change on
 release 1.1's database, specification, Release 1.2: PEAKS_LEFT from spares)
@@ -97,8 +89,8 @@ timing ECO's database (runs/eco-trial.rst). Its scripts run at commit b11464e
 (Test command, below).
 
 The chip team's notes are in doc/integration.rst: outline, pins, budgets,
-clocks and resets, latency, scan, supply and the hand-off views, with the
-release run's figures.
+clocks and resets, latency, scan, supply and the hand-off views, with
+release-1.1.1's figures.
 
 ## RTL freeze
 
@@ -187,11 +179,11 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
 | 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
+| 1.1.1 | commit fc3ae57, RTL fc3ae57 | rebuild-1 and release-1.1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | release 1.1's function with no flop that reaches no output port and no macro input, and a flow check that fails on one (runs/dead-flops.rst) |
 
-Release 1.1.1 (commit fc3ae57's RTL, runs/dead-flops.rst) and release 1.2
-(PEAKS_LEFT, signoff/fhtx_eco.toml) have no release run yet.
-Each release is rebuilt from its own commit (`git checkout f036c19` or
-`git checkout b9925eb`, then `make signoff` with an empty build).
+Release 1.2 (PEAKS_LEFT, signoff/fhtx_eco.toml) has no release run.
+Each release is rebuilt from its own commit (`git checkout f036c19`,
+`b9925eb` or `fc3ae57`, then `make signoff` with an empty build).
 
 ## Layout of the repository
 
