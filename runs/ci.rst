@@ -152,6 +152,9 @@ Dry runs of the closure round
      - 19.8 min (1,188 s; beside the flow of run rebuild-1 at 11 threads)
      - pass; release 1.2's checks out of CI, the sources' mutant draw back in (28 of 30 and 18
        of 20 caught), the dead-flop check in the flow and its bad input added
+   * - 16bf40a
+     - 15.8 min (950 s; nothing else running)
+     - pass; documents, records and the layout picture changed since f0d7296
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
