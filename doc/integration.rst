@@ -257,8 +257,9 @@ as AHB-Lite does.
 
 The cycle counts below follow from ``fhtx_reset_sync`` (flops ``sync_s1_q``,
 ``sync_s2_q``, ``assert_sync_s1_q``, ``assert_sync_s2_q``,
-``logic_reset_n_q``). Edges are ``clk`` edges, the first being the first edge
-after ``rst_n`` changes.
+``logic_reset_n_q``). Edges are ``clk`` edges, the first being the one that
+takes the change of ``rst_n`` (engine specification, Clocks, resets and
+crossings).
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +286,7 @@ after ``rst_n`` changes.
      -
      - ``sym_ready`` rises; a strobe sampled at this edge or later counts
 
-Each event can come one edge later when ``rst_n`` changes within the setup
-and hold window of the first edge. ``rst_n`` must be held low for at least
+``rst_n`` must be held low for at least
 one ``clk`` period (904 ps). A pulse that clears the synchronizer but spans
 no edge still holds the domain reset for at least one cycle, because a
 cleared flop passes its 0 down the chain before the synchronizer sets again.

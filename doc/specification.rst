@@ -606,7 +606,7 @@ While a domain is in reset its ports take nothing. ``sym_ready`` and
 ``clk`` edge, one cycle before the logic behind them is reset, and they stay low
 until that logic is out of reset. No path runs from ``rst_n`` to an output
 port. Counted in ``clk`` edges after ``rst_n`` falls, the first edge being
-the first one after the fall:
+the one that takes the fall:
 
 .. list-table::
    :header-rows: 1
@@ -620,14 +620,16 @@ the first one after the fall:
    * - 4
      - every ``clk`` flop with a reset holds its reset value
 
-When ``rst_n`` falls within the setup and hold window of the first edge, each
-of these events can come one edge later. At the pins that window is 124 to
-173 ps after the ``clk`` edge at SS and 79 to 104 ps after it at FF for the
-fall, and 254 to 288 ps and 157 to 178 ps for the rise (run reset-window-1).
+At the pins a ``clk`` edge takes an ``rst_n`` fall that comes up to 124 ps
+after it at SS (79 ps at FF), the next edge takes one that comes 173 ps
+(104 ps) or more after it, and either edge can take one in between. For the
+rise these figures are 254 and 288 ps at SS and 157 and 178 ps at FF (run
+reset-window-1). In RTL simulation, which has no clock tree, the first edge
+after a change of ``rst_n`` takes it.
 Until the ports close the domain runs on, so handshakes at the first three edges still take place. The framer can
 take beats of the symbol that the reset cuts off, and beats taken from the
 builder are dropped. After ``rst_n`` rises, both resets are released at the
-fifth edge (or the sixth, as above), and ``sym_ready`` rises one edge later,
+fifth edge, counted from the one that takes the rise, and ``sym_ready`` rises one edge later,
 and a strobe sampled from that edge on counts. ``rst_n`` must be held low for at least one ``clk`` period
 (904 ps). A shorter pulse may or may not clear the synchronizer, but every
 pulse that clears either of its flops holds the domain reset for at least one
