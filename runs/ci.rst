@@ -155,6 +155,10 @@ Dry runs of the closure round
    * - 16bf40a
      - 15.8 min (950 s; nothing else running)
      - pass; documents, records and the layout picture changed since f0d7296
+   * - 2e39c55
+     - 19.0 min (1,142 s; beside synthesis and placement of a clean ``make signoff`` at 11
+       threads)
+     - pass; two documents changed since 16bf40a
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
