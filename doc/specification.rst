@@ -797,9 +797,10 @@ Regions
 -------
 
 The macros take fixed places, and the placer is left free to put the logic
-where its timing pulls it. The table gives where the units of release-1.0's
-routed database lie (the middle 80% of each unit's named cells, x from the
-die's west edge).
+where its timing pulls it. The table gives where the units lie on the timing
+ECO's final database of run release-1.1.1 (the middle 80% of each unit's named
+cells, x from the die's west edge). ``scripts/unit_regions.py`` computes these
+figures from a placed or routed database.
 
 .. list-table::
    :header-rows: 1
@@ -810,20 +811,22 @@ die's west edge).
      - grid macros in a 2 x 2 stack, bank 0 (G0, G1) next to the logic band
        and bank 1 behind it, so each lane's grid data comes from one column
    * - north band, west (x 59 to 230 um)
-     - W0 and W1 side by side, the loader and the weight store's read
-       registers along their pin edge
-   * - west and middle of the core (x 20 to 330 um)
-     - clip lanes (x 90 to 320 um) across the middle band, the precoder
-       (x 180 to 290 um) at the west end of the grid stack under the
-       ``sym_*`` pins, and the sequencer
+     - W0 and W1 side by side, the loader (x 131 to 266 um) and the weight
+       store's read registers (x 102 to 222 um) along their pin edge
+   * - west and middle of the core (x 30 to 300 um)
+     - clip lanes (x 75 to 299 um) across the middle band, the precoder
+       (x 186 to 295 um) at the west end of the grid stack under the
+       ``sym_*`` pins, and the sequencer (x 29 to 272 um)
    * - band between the east stacks (x 250 to 450 um)
-     - filter, update and the frozen map, and the correction store's
-       register file; east of x 450 um the band holds little but spare cells
+     - filter (x 249 to 338 um), update (x 300 to 379 um), the EVM checker with
+       the frozen map (x 342 to 402 um), the correction store's register file
+       (x 345 to 449 um); east of x 450 um the band holds about 1,600 cells,
+       a fifth of them spare cells
    * - south band, east (x 280 to 616 um)
      - correction macros in a 2 x 2 stack
-   * - south band, west (x 30 to 120 um)
+   * - south band, west (x 29 to 120 um)
      - compressor and output FIFO, next to the ``fh_*`` pins
-   * - west end (x 20 to 65 um)
+   * - west end (x 20 to 70 um)
      - register port, crossings, counter snapshot, reset synchronizers and
        the scan ports
 
