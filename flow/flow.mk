@@ -173,7 +173,7 @@ clock-study: place
 	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_study.tcl RUN_LOG_NAME_STEM=clock_study
 
 # Hand-off views of the ECO's database: GDS, LEF, netlist, SPEF, and the SDC and the Liberty at SS
-# and FF of each mode, one corner or mode a session
+# and FF of each mode. A Liberty view has its corner alone loaded, and an SDC view both.
 views: eco
 	$(MAKE) -f $(FLOW_ROOT)/flow/flow.mk views-only
 
@@ -182,8 +182,8 @@ views-only:
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_ff CORNERS=fast FHTX_VIEW_NAME=ff
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_shift_ss CORNERS=slow FHTX_VIEW_NAME=shift_ss
 	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_shift_ff CORNERS=fast FHTX_VIEW_NAME=shift_ff
-	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_func CORNERS=slow FHTX_VIEW_NAME=func
-	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_shift CORNERS=slow FHTX_VIEW_NAME=shift
+	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_func CORNERS='slow fast' FHTX_VIEW_NAME=func
+	$(FLOW_ECO) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_shift CORNERS='slow fast' FHTX_VIEW_NAME=shift
 	ls -l $(FLOW_ECO_RESULTS)/views
 
 # Layout picture of a database, the routed one by default (runs/fhtx_routed.png)

@@ -6,28 +6,30 @@ set views $::env(RESULTS_DIR)/views
 file mkdir $views
 set view $::env(FHTX_VIEW_NAME)
 
-# Liberty of the view's corner
-if {$view in {shift_ss shift_ff}} {
+# Liberty of the view's corners
+if {$view in {shift_ss shift_ff shift}} {
     # The kit's clock gates time their falling CLK to GCLK arc only when (ENA) + (!ENA * SE). With scan_en
     # held at 1 the registers behind the gates then lost their checks (no arc on scan_in[0] to scan_in[6] or on
-    # any scan_out), so the shift views read copies of the flop libraries without that condition, like sign-off's.
-    set corner $::env(CORNERS)
-    define_corners $corner
+    # any scan_out) and their clock, which also moved the mean arrival that the shift SDC's port budgets refer
+    # to. So every shift view reads copies of the flop libraries without that condition, like sign-off's.
+    define_corners {*}$::env(CORNERS)
     file mkdir $::env(OBJECTS_DIR)/liberty_shift
     set conditions 0
-    foreach lib $::env([string toupper $corner]_LIB_FILES) {
-        if {[string match *_SEQ_* [file tail $lib]]} {
-            set file [open $lib]
-            set text [read $file]
-            close $file
-            incr conditions [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-                $text {\1} text]
-            set lib $::env(OBJECTS_DIR)/liberty_shift/[file tail $lib]
-            set file [open $lib w]
-            puts -nonewline $file $text
-            close $file
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            if {[string match *_SEQ_* [file tail $lib]]} {
+                set file [open $lib]
+                set text [read $file]
+                close $file
+                incr conditions [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                    $text {\1} text]
+                set lib $::env(OBJECTS_DIR)/liberty_shift/[file tail $lib]
+                set file [open $lib w]
+                puts -nonewline $file $text
+                close $file
+            }
+            read_liberty -corner $corner $lib
         }
-        read_liberty -corner $corner $lib
     }
     if {$conditions == 0} {
         error "no clock gate arc with the (ENA) + (!ENA * SE) condition in the flop libraries"
@@ -42,10 +44,35 @@ set ::clock_tree_built 1
 # Constraints of each mode as the chip's timing reads them, with the port budgets resolved
 # against this database's tree. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
 if {$view in {func shift}} {
+    # The SDC refers each port budget to the register nearest the mean clock arrival at every loaded corner.
+    # Both corners are loaded and extracted before it is read, so that the register it picks serves SS and
+    # FF alike. Its set_load calls need the SPEF read again afterwards.
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
     read_sdc $::env(FHTX_FLOW_DIR)/constraints/fhtx_$view.sdc
-    read_spef $::env(RESULTS_DIR)/6_final.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $views/fhtx_$view.sdc
+
+    # Each corner's SRAM library matches the SDC's macro derates, so write_sdc repeats those lines once a corner.
+    set file [open $views/fhtx_$view.sdc]
+    set lines [split [read -nonewline $file] "\n"]
+    close $file
+    set kept {}
+    set seen {}
+    foreach line $lines {
+        if {[string match "set_timing_derate -cell_delay *" $line]} {
+            if {[dict exists $seen $line]} continue
+            dict set seen $line 1
+        }
+        lappend kept $line
+    }
+    set file [open $views/fhtx_$view.sdc w]
+    puts $file [join $kept "\n"]
+    close $file
     report_checks -path_delay min_max -format summary
 } else {
     # Functional models as ss and ff, shift-mode models as shift_ss and shift_ff
