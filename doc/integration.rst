@@ -558,15 +558,18 @@ not signed off serve floorplanning and trial timing only.
        its date, and sign-off times SS, TT and FF with it.
    * - ``fhtx_func.sdc``, ``fhtx_shift.sdc``
      - the constraints of each mode as applied to the database, with the port
-       delays referred to a register clock pin at the mean arrival
+       delays referred to the clock pin of the register nearest the mean
+       arrival at SS and FF
 
 Each Liberty view is written in a session with its own corner alone loaded,
 because with both corners loaded the FF view took the SS clock-to-output
 times. Every Liberty view is written without an input driver, since the
 timing model would otherwise count the driver into every arc and the parent
 adds its own. The models hold the clock tree's insertion delay and no source
-latency. Each SDC view is also written in a session of its own, with the
-mode's constraints alone.
+latency. Each SDC view is written in a session of its own, with the mode's
+constraints alone and both corners loaded, and the SPEF is read before the
+constraints, so that the register that the port budgets refer to lies near
+the mean arrival at both corners.
 
 The functional views are written from ``fhtx_func.sdc``, and the shift views
 from ``fhtx_shift.sdc``, which holds ``scan_en`` and ``scan_mode`` at 1 and
@@ -578,24 +581,29 @@ times them, and the same clock tree paths as the functional views. All four
 Liberty views name their library and cell ``fhtx``, so the chip reads the
 file of the mode that it times.
 
-The shift views are written with copies of the kit's flop libraries in which
-the clock gates' falling arc from ``CLK`` to ``GCLK`` has no condition. With
-the kit's own libraries, that arc's condition, (ENA) + (!ENA * SE), left the
-registers behind the gates without checks in OpenROAD's timer once
-``scan_en`` was held at 1, and most scan ports had no arc. Sign-off reads the
-same copies. A chip that times the block flat in shift mode with OpenROAD
-and the kit's own libraries should expect the same loss.
+The shift views, the SDC view among them, are written with copies of the
+kit's flop libraries in which the clock gates' falling arc from ``CLK`` to
+``GCLK`` has no condition. With the kit's own libraries, that arc's
+condition, (ENA) + (!ENA * SE), left the registers behind the gates without
+checks in OpenROAD's timer once ``scan_en`` was held at 1, and most scan
+ports had no arc. Sign-off reads the same copies. A chip that times the block
+flat in shift mode with OpenROAD and the kit's own libraries should expect
+the same loss.
 
 The views of a release come from that release's ECO database. Run
-release-1.1.1 (commit fc3ae57) wrote every view of this section, the
+release-1.1.1 (commit fc3ae57) wrote the views of this section, the
 shift-mode Liberty views among them, from the timing ECO's database that its
-sign-off judged. For this document its LEF was read for the outline, pins,
-supply pins and obstructions, its four Liberty views for the clock tree paths,
-the functional ones also for the ``rst_n`` arc, and its SPEF was compared with
-sign-off's extraction. Its netlist and SDC views were built but not read for
-this document. Sign-off judges the ECO's own GDS and netlist, of which
-``fhtx.gds`` is a copy, equal byte for byte, and ``fhtx.v`` a rewrite without
-physical-only cells.
+sign-off judged, and run views-read-2 (commit e3e12f3) wrote the two SDC
+views again from the same database (runs/views-read.rst). For this document
+its LEF was read for the outline, pins, supply pins and obstructions, its
+four Liberty views for the clock tree paths, the functional ones also for the
+``rst_n`` arc, and its SPEF was compared with sign-off's extraction. Its
+netlist, SPEF and SDC views were read back in OpenSTA at SS and FF in both
+modes (run views-read-2). Register-to-register slacks equal sign-off's, and the worst slacks to
+the output ports equal sign-off's at FF and lie within 0.7 ps of them at SS.
+Sign-off judges the ECO's own GDS and netlist, of which ``fhtx.gds`` is a
+copy, equal byte for byte, and ``fhtx.v`` a rewrite without physical-only
+cells.
 
 The shift views of run release-1.1.1 (``fhtx_shift_ss.lib`` and
 ``fhtx_shift_ff.lib``, 175 kB each) were also read for their scan ports. All

@@ -39,3 +39,7 @@ clk-range-1,2026-12-23,fc3ae57,make bench BENCH_PERIOD 0.3 to 8.0 ns with hclk 2
 rebuild-1,2026-12-23,fc3ae57 from a clean checkout,make eco FLOW_THREADS=11: timing ECO's final database and GDS; no sign-off,15.66 (flow's final report),0.0,,0,0 router (base; move; ECO round; hold round at its third attempt on every net),,104567 synthesized,spare cells 1742 in 67 groups; GRT -60.3 ps est.; ECO round no setup violation and 585 hold buffers; hold round 830 hold buffers; its routing attempts 1 and 2 stopped at DRT-1231; 4 h 55 min 42.4 GB; no sign-off or own checks (runs/rebuild-1.rst)
 reset-window-1,2026-12-24,fc3ae57 (rebuild-1 timing ECO database; sign-off extraction of release-1.1.1),tests/cases/probes/reset_window.tcl at SS and FF,,,,,,,,rst_n at the pin acts at the clk edge up to / one edge later from: fall SS 123.7 / 172.5 ps after the edge; FF 78.6 / 104.0; rise SS 254.0 / 288.4; FF 156.7 / 177.6; ideal clock edge; no uncertainty or derate (runs/port-timing.rst)
 release-1.1.1,2026-12-24,fc3ae57 (rebuild-1 database; views and sign-off from a checkout of 2f474d9 with the same inputs),make views-only + signoff --record + make own-checks-routed; then signoff --release: SIGNOFF PASS both (28 and 29 passed; record 18 of 18),15.7,0.0,9.8,0,0 router; 0 judged DRC markers on 202 of 1008 windows,48864 (with macros),117041,hold FF +9.8 ps both modes (goal 6); setup shift +71.6 ps; clk skew 46.77 ps SS / 56.20 ps FF (one corner a session); 1742 spare cells in 67 groups (226.6 um2; reach 35.0/40 um); hold buffers 6482 (scan 2920 / func 3338 / both 224); every own check passes (stage spread 82.8/94.4 ps; L=17 gate-level; SLVT 11.2%; util 53.22%; 8 chains 15694 flops); power 135.0 mW; IR 1.06/1.22%; sign-off --record 45 min at 6 jobs (runs/release-1.1.1.rst)
+views-read-1,2026-12-24,fc3ae57 (release-1.1.1 views of the rebuild-1 database),tests/cases/probes/read_views.tcl in sta at SS and FF in func and shift,15.7,,9.8,,,,117051,register paths equal sign-off's; output port slack off by up to 10.4 ps (func FF hold 77.3 vs 68.7 ps); SDC reference register picked without SPEF at SS only (runs/views-read.rst)
+views-read-2,2026-12-24,e3e12f3 on the rebuild-1 database,make views-only FLOW_THREADS=2 then read_views.tcl at SS and FF in func and shift,15.7,,9.8,,,,117051,only the two SDC views changed; output port slacks equal sign-off's at FF and within 0.7 ps at SS; 8 unconstrained SI endpoints in func (runs/views-read.rst)
+drc-seed-2,2026-12-24,fc3ae57 (rebuild-1 database),signoff run --only drc --seed 2,,,,,0 judged; 65847 stock markers in 18 rules; 202 of 1008 windows,,,29 min at 4 jobs (runs/drc-draws.rst)
+drc-seed-3,2026-12-24,fc3ae57 (rebuild-1 database),signoff run --only drc --seed 3,,,,,0 judged; 68313 stock markers in 18 rules; 202 of 1008 windows,,,35 min at 4 jobs (runs/drc-draws.rst)

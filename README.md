@@ -64,7 +64,8 @@ the timing ECO's database, whole and with `--release`, with the 6 ps hold goal
 at FF in both modes (+9.8 ps); `signoff/pending` is empty; the project's own
 checks pass on the same database, the spare cells' count, mix and reach among
 them; and the hand-off views were built from it, the shift-mode Liberty at SS
-and FF included. Release 1.1.1 is signed off. It has release 1.1's function,
+and FF included, with the two SDC views written again after a read-back found
+their port budgets off by up to 10.4 ps (runs/views-read.rst). Release 1.1.1 is signed off. It has release 1.1's function,
 and its synthesized netlist holds no flop whose value reaches no output port
 and no macro input (runs/dead-flops.rst).
 
@@ -73,8 +74,9 @@ Still open or thin, and listed in runs/release-1.1.1.rst:
 - Release-1.1.1 is not one `make signoff` from a clean checkout: the flow ran
   as rebuild-1, and the views, sign-off and own checks ran afterwards on its
   build folder with the same inputs.
-- The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws;
-  the rest of the die was not checked by it.
+- The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws,
+  and on two more draws of 202 (runs/drc-draws.rst). How much of the die the
+  three cover was not measured, and windows outside them were not checked.
 - Every SRAM figure rests on the kit's typical-only views and LEF abstracts.
 - Setup at SS fell from +30.0 to +15.7 ps, and the clk skew at FF rose from
   45.29 to 56.20 ps against 63 ps.
@@ -179,11 +181,13 @@ macro's pin 0 otherwise. Sign-off reads the same copies.
 |---|---|---|---|
 | 1.0 | commit f036c19, RTL b78c71e | release-1.0: SIGNOFF PASS, whole and with `--release` | the frozen RTL routed flat with the timing ECO, functional Liberty views |
 | 1.1 | commit b9925eb, RTL b78c71e | release-1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | spare cells (specification, Floorplan, Spare cells); a hold round after the ECO and a 6 ps FF hold goal in both modes, and a move round that brings far clock buffers onto their loads before the ECO (specification, Clocking); shift-mode Liberty views; the clock-tree check one corner a session; a proof that mutant 17 is equivalent; a Regions table of the placement the flow makes |
-| 1.1.1 | commit fc3ae57, RTL fc3ae57 | rebuild-1 and release-1.1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | release 1.1's function with no flop that reaches no output port and no macro input, and a flow check that fails on one (runs/dead-flops.rst) |
+| 1.1.1 | commit fc3ae57, RTL fc3ae57 | rebuild-1 and release-1.1.1: SIGNOFF PASS of signoff/fhtx.toml, whole and with `--release` | release 1.1's function with no flop that reaches no output port and no macro input, and a flow check that fails on one (runs/dead-flops.rst); SDC views written again at commit e3e12f3 (runs/views-read.rst) |
 
 Release 1.2 (PEAKS_LEFT, signoff/fhtx_eco.toml) has no release run.
 Each release is rebuilt from its own commit (`git checkout f036c19`,
-`b9925eb` or `fc3ae57`, then `make signoff` with an empty build).
+`b9925eb` or `fc3ae57`, then `make signoff` with an empty build). Release
+1.1.1's SDC views then come from `make views-only` at commit e3e12f3 or
+later on that build.
 
 ## Layout of the repository
 
@@ -194,8 +198,8 @@ Each release is rebuilt from its own commit (`git checkout f036c19`,
 | `sim/` | simulation models of the fakeram macros and the clock gate, for the project's own simulations |
 | `model/` | bit-exact Python model and the case generator |
 | `tb/` | self-checking testbench |
-| `tests/cases/` | bench cases written by the model, bad inputs for the project's own checks, and the probes of runs/port-timing.rst |
+| `tests/cases/` | bench cases written by the model, bad inputs for the project's own checks, and the probes of runs/port-timing.rst and runs/views-read.rst |
 | `flow/` | constraints by mode, ORFS configuration and hook scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and the measurements behind some document figures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and run records |
