@@ -159,6 +159,10 @@ Dry runs of the closure round
      - 19.0 min (1,142 s; beside synthesis and placement of a clean ``make signoff`` at 11
        threads)
      - pass; two documents changed since 16bf40a
+   * - e34e18f
+     - 22.5 min (1,348 s; nothing else running)
+     - pass; the Regions table and its script, the SDC views' session, the views probe and
+       records changed since 2e39c55
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
