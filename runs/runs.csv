@@ -43,3 +43,4 @@ views-read-1,2026-12-24,fc3ae57 (release-1.1.1 views of the rebuild-1 database),
 views-read-2,2026-12-24,e3e12f3 on the rebuild-1 database,make views-only FLOW_THREADS=2 then read_views.tcl at SS and FF in func and shift,15.7,,9.8,,,,117051,only the two SDC views changed; output port slacks equal sign-off's at FF and within 0.7 ps at SS; 8 unconstrained SI endpoints in func (runs/views-read.rst)
 drc-seed-2,2026-12-24,fc3ae57 (rebuild-1 database),signoff run --only drc --seed 2,,,,,0 judged; 65847 stock markers in 18 rules; 202 of 1008 windows,,,29 min at 4 jobs (runs/drc-draws.rst)
 drc-seed-3,2026-12-24,fc3ae57 (rebuild-1 database),signoff run --only drc --seed 3,,,,,0 judged; 68313 stock markers in 18 rules; 202 of 1008 windows,,,35 min at 4 jobs (runs/drc-draws.rst)
+rebuild-2,2026-12-24,2e39c55 from a clean checkout,make signoff FLOW_THREADS=11 SIGNOFF_JOBS=12: stopped at the start of the ECO hold round; no views or sign-off,14.97 (ECO round before repair),,,,0 router (base; move; ECO round),,,base flow and move round databases byte-equal to rebuild-1's; ECO round databases equal in cells placement nets and wires by dump; one start lost to an out-of-memory kill of detailed route (runs/rebuild-2.rst)

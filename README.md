@@ -73,7 +73,9 @@ Still open or thin, and listed in runs/release-1.1.1.rst:
 
 - Release-1.1.1 is not one `make signoff` from a clean checkout: the flow ran
   as rebuild-1, and the views, sign-off and own checks ran afterwards on its
-  build folder with the same inputs.
+  build folder with the same inputs. Run rebuild-2, that command from a clean
+  checkout, matched rebuild-1's databases up to the ECO's hold round and was
+  stopped there (runs/rebuild-2.rst).
 - The DRC deck ran on 202 of the die's 1,008 windows, which the tool draws,
   and on two more draws of 202 (runs/drc-draws.rst). How much of the die the
   three cover was not measured, and windows outside them were not checked.
