@@ -200,7 +200,7 @@ later on that build.
 | `sim/` | simulation models of the fakeram macros and the clock gate, for the project's own simulations |
 | `model/` | bit-exact Python model and the case generator |
 | `tb/` | self-checking testbench |
-| `tests/cases/` | bench cases written by the model, bad inputs for the project's own checks, and the probes of runs/port-timing.rst and runs/views-read.rst |
+| `tests/cases/` | bench cases written by the model, bad inputs for the project's own checks, and the probes of runs/port-timing.rst, runs/views-read.rst and runs/rebuild-2.rst |
 | `flow/` | constraints by mode, ORFS configuration and hook scripts |
 | `scripts/` | the project's own checks, and the measurements behind some document figures |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
