@@ -163,6 +163,9 @@ Dry runs of the closure round
      - 22.5 min (1,348 s; nothing else running)
      - pass; the Regions table and its script, the SDC views' session, the views probe and
        records changed since 2e39c55
+   * - a8b7b41
+     - 17.1 min (1,023 s; nothing else running)
+     - pass; rebuild-2's record, the database dump probe and the README changed since e34e18f
 
 The sources' side (the case check, then the local runs beside ``signoff run --only
 lock,design,bench,mutants,coverage``) ended after about 12 minutes. The physical side
